@@ -1,0 +1,127 @@
+spindle-hdr integration notes
+=============================
+
+spindle-hdr sits between the warp engine, which abuts its south edge, and
+the encoder's scaler on the far side of the die. Four exposure streams come in
+and one fused stream goes out, all on the south edge. APB, the interrupt,
+scan and the resets are on the west edge, and the core clock enters on the
+north edge. The ports and registers are specified in the interface
+specification, and the floorplan in the plan, section Floorplan.
+
+Outline and pins
+----------------
+
+The first outline is 572 x 286 um. The final one is set at RTL freeze from
+the lanes' synthesized area and can grow to about 584 x 292 um (the plan,
+section Floorplan). The engine routes signals on M1 to M7, and M8 and M9 over it
+carry its power mesh, so no chip signal can cross it.
+
+=======  ==================================================================
+Edge     Pins
+=======  ==================================================================
+south    west to east: ``exp0``, ``exp1``, ``exp2``, ``exp3``, ``fused``.
+         Each group runs ``tdata`` LSB first, then ``tuser``, ``tlast``,
+         ``tvalid`` and ``tready``. Each exposure's pins lie under its own
+         lane, and the fused pins under the east column.
+west     ``apb_*``, ``irq``, ``scan_en``, ``test_mode``, ``scan_in[16:0]``,
+         ``scan_out[16:0]``, ``rst_n``, ``pclk``, ``presetn``
+north    ``clk``, at the middle of the edge
+=======  ==================================================================
+
+The south edge follows the warp engine's pin order, and its outputs meet our
+inputs straight across the abutment.
+
+Clocks and resets
+-----------------
+
+==============  ===========================================================
+Signal          Requirement
+==============  ===========================================================
+``clk``         943 ps (1.06 GHz) in functional mode, 10 ns in scan shift
+``pclk``        10 ns, asynchronous to ``clk``. No phase or ratio is
+                assumed.
+``rst_n``       asserted asynchronously, low for at least 4 ``clk`` cycles
+                while ``clk`` runs. Release needs no timing to ``clk``.
+``presetn``     asserted asynchronously, low for at least 4 ``pclk`` cycles
+                while ``pclk`` runs. Release needs no timing to ``pclk``.
+``scan_en``     low in functional mode
+``test_mode``   low in functional mode, static
+==============  ===========================================================
+
+Both resets are synchronized inside, and the registers behind them take a
+synchronous reset. Each clock must therefore run during its reset. Either
+reset may be asserted alone while the other domain carries on. A core reset
+drops the stripe in flight, and the fused stream starts again with the next
+whole stripe. The weight tables are not reset, and software loads all 96
+entries after power-up and before the first stripe.
+
+Stream budgets
+--------------
+
+Port budgets count from the mean arrival of ``clk`` at the engine's
+registers. The chip's tree must clock the warp engine's and the scaler's port
+registers at that same mean arrival, or the difference comes out of these
+budgets. The driver and load are those of the specification's limits.
+
+===================  ========  ==============  ======  ======================
+Interface            Outside   Driver          Load    Inside, after 30 ps of
+                                                       uncertainty
+===================  ========  ==============  ======  ======================
+``expK_*``           425 ps    BUFx2 (RVT)     5 fF    488 ps
+``fused_*``          470 ps    BUFx2 (RVT)     10 fF   443 ps
+``apb_*``, ``irq``   4 ns      BUFx2 (RVT)     5 fF    about 6 ns
+===================  ========  ==============  ======  ======================
+
+The exposure inputs go to a register in the lane above them, and
+``expK_tready`` comes from a register, so the warp engine sees a plain
+flop-to-flop path of one cycle across the abutment. The fused stream leaves
+from registers at the south end of the east column, and the 470 ps outside
+budget covers the wire across the die and the scaler's own input logic.
+
+Rates
+-----
+
+Each input accepts one pixel a cycle while its FIFO has room, and the streams
+may be up to 8 pixels apart. For 8K at 24 fps each exposure must deliver
+834.7 pixels per 1000 cycles, and the encoder must take 667.7 fused pixels
+per 1000 cycles on average. The engine sustains about 994 pixels per 1000
+cycles on each input. Between stripes it spends about 6,400 cycles on the
+tail of the old stripe, and the FIFOs take only their first 8 pixels of the
+new one during that time. When ``fused_tready`` is held low the band stores
+fill, and then the inputs stop.
+
+Power
+-----
+
+Our IR analysis feeds the engine on its M9 straps at bumps on a 50 um pitch
+for each rail, and models each bump as feed points spread over a 16 um pad.
+This feed is an integration assumption. A coarser bump pitch or smaller pads
+will raise the drop, and the engine's IR result then no longer holds. The
+static drop limit of 3% a rail is shared as 2.5% in the top and 0.5% in each
+lane, measured with this feed. The SRAM power in that analysis is the
+specification's figure at full activity, 3 mW for each 64x256 and 6 mW for
+each 256x256.
+
+Hand-off views
+--------------
+
+The Makefile builds these views from the routed top, with the four lanes
+inside it as hardened blocks.
+
+=========  ==================================================================
+View       Contents
+=========  ==================================================================
+GDS        the merged layout of the top and its lanes
+LEF        abstract of ``spindle_top`` with its pins and obstructions
+Liberty    timing view of ``spindle_top`` for the slow and fast corners
+Netlist    the routed Verilog netlist, lanes as instances
+SPEF       extracted parasitics of the top and of the lane
+SDC        constraints for the functional and scan shift modes
+=========  ==================================================================
+
+The SRAMs are the kit's fakeram7 macros. They have a typical Liberty view
+only (218 ps from clock to output, 50 ps of setup and hold), which we use at
+every corner with a 10% derate, and they have no layout, so the GDS holds
+empty cells in their place. Every SRAM figure in the timing and power
+results is therefore an estimate, and the SRAMs must be replaced by real
+views and layouts before tape-out.

@@ -50,15 +50,15 @@ package spindle_pkg;
   localparam int OUTPUT_CHANNEL_WIDTH = 10;
 
   // stripe tail: level-0 row times that flush the mirrored rows below a stripe
-  localparam int TAIL_ROWS = 20;
+  localparam int TAIL_ROWS = 5 << (PYRAMID_LEVELS - 2);
 
   // band stores: rows of B_k that the top holds for each level
   function automatic int store_rows(int level);
     case (level)
-      0: return 31;
-      1: return 12;
-      2: return 8;
-      default: return 4;
+      0: return 32;
+      1: return 13;
+      2: return 6;
+      default: return 8;
     endcase
   endfunction
 

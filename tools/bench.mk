@@ -1,0 +1,65 @@
+# Testbench of spindle_top in Verilator, as sign-off builds it, and in Poppy
+
+BENCH_OUT = $(BUILD)/bench
+BENCH_TESTS ?= workload valid_gaps ready_holds stripe_sizes flat_clipped random_stalls \
+               framing apb core_reset apb_reset reset_sweep tail_backpressure
+BENCH_SEED ?= 1
+BENCH_PERIOD_NS ?= 0.943
+BENCH_THREADS ?= $(THREADS)
+POPPY ?= poppy
+VERILATOR ?= verilator
+
+# The package first, then the rest of rtl/, the macro models and the bench.
+# The clock gate cell is read from the kit's Verilog as a library, because
+# sign-off makes its own from Liberty and no copy is kept here.
+BENCH_RTL = $(RTL_DIR)/spindle_pkg.sv $(filter-out $(RTL_DIR)/spindle_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+BENCH_SOURCES = $(BENCH_RTL) model/fakeram7_64x256.sv model/fakeram7_256x256.sv \
+                model/spindle_model.sv tb/spindle_scene.sv tb/spindle_tb.sv
+BENCH_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: bench bench-verilator bench-poppy
+
+bench: bench-verilator
+
+# bench_runs DIR,COMMAND: runs every test, each with +period_ns last as
+# sign-off gives it, and passes only if each log's own last line (Verilator's
+# closing report aside) is BENCH PASS. Verilator starts every register and
+# memory from a random value drawn from BENCH_SEED.
+define bench_runs
+	@failed=0; total=0; \
+	for test in $(BENCH_TESTS); do \
+	  log=$(1)/$$test.log; \
+	  begin=$$(date +%s%N); \
+	  status=0; \
+	  $(2) +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || status=$$?; \
+	  milliseconds=$$(( ($$(date +%s%N) - begin) / 1000000 )); \
+	  total=$$(( total + milliseconds )); \
+	  verdict=$$(grep -v '^- ' $$log | tail -n 1 || true); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+	    printf 'pass  %-18s %6d ms  %s\n' $$test $$milliseconds "$$(grep -h '^FIGURE' $$log | grep -v cycles | tr '\n' ' ')"; \
+	  else \
+	    printf 'FAIL  %-18s %6d ms  exit %d  %s\n' $$test $$milliseconds $$status $$log; \
+	    grep -h -m 5 '^ERROR\|^MISMATCH' $$log || tail -n 3 $$log; \
+	    failed=1; \
+	  fi; \
+	done; \
+	echo "all runs: $$total ms"; \
+	exit $$failed
+endef
+
+$(BENCH_OUT)/verilator/Vspindle_tb: $(BENCH_SOURCES) tools/bench.mk | build
+	mkdir -p $(BENCH_OUT)/verilator
+	$(VERILATOR) --binary --timing -Wno-fatal -j $(BENCH_THREADS) --top-module spindle_tb \
+	  --x-initial unique --x-assign unique \
+	  -Mdir $(BENCH_OUT)/verilator/obj -o ../Vspindle_tb -v $(BENCH_CELLS) $(BENCH_SOURCES) \
+	  > $(BENCH_OUT)/verilator/build.log 2>&1 || { tail -20 $(BENCH_OUT)/verilator/build.log; exit 1; }
+
+bench-verilator: $(BENCH_OUT)/verilator/Vspindle_tb
+	$(call bench_runs,$(BENCH_OUT)/verilator,$(BENCH_OUT)/verilator/Vspindle_tb +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED))
+
+$(BENCH_OUT)/poppy/files.f: $(BENCH_SOURCES) tools/bench.mk | build
+	mkdir -p $(dir $@)
+	printf '%s\n' -v $(BENCH_CELLS) $(abspath $(BENCH_SOURCES)) > $@
+
+bench-poppy: $(BENCH_OUT)/poppy/files.f
+	$(call bench_runs,$(BENCH_OUT)/poppy,$(POPPY) sim -f $< --top spindle_tb --seed $(BENCH_SEED) --threads 1 --build-threads $(BENCH_THREADS))

@@ -1,0 +1,55 @@
+# spindle_lane: OpenROAD-flow-scripts settings by stage
+export DESIGN_NAME = spindle_lane
+export DESIGN_NICKNAME = spindle_lane
+export PLATFORM = asap7
+
+# Slow corner, RVT and LVT only, so that repair never reaches for SLVT.
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+
+export SDC_FILE = $(LEVEL_SDC)
+export SYNTH_NETLIST_FILES = $(LEVEL_DIR)/synth/spindle_lane.v
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# floorplan
+# Two columns of four macros, 33.25 um wide and flush with the east and
+# west edges, around the logic channel; four macros and three 0.96 um gaps
+# fill the 190.08 um height exactly. The width gives the placed cells
+# (4,900 um2 with scan) 48% of the core less its macros, which leaves 12%
+# for the tree and repair below the routed 54%. It is a multiple of both the
+# site (0.054) and the M5 pitch (0.048), so the top puts the lane on track.
+export LANE_WIDTH = 119.232
+export LANE_HEIGHT = 190.08
+export DIE_AREA = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
+export CORE_AREA = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
+export FOOTPRINT_TCL = $(FLOW_DIR)/spindle_lane/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/spindle_lane/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/spindle_lane/pdn.tcl
+# offset, width, spacing and pitch of the VDD and VSS strap pairs; pins keep
+# clear of the M5 pairs
+export STRAPS_M5 = 0.3 0.12 0.072 5.4
+export STRAPS_M6 = 0.513 0.288 0.096 5.4
+export POST_PDN_TCL = $(FLOW_DIR)/floorplan_outputs.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# place
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_outputs.tcl
+export SCAN_CHAINS = 16
+export SCAN_ORDER = stripes
+
+# repair
+# Slew is repaired to 75 ps and hold with a 10 ps margin, so that the B
+# stepping's limits come at no extra cost.
+export SLEW_MARGIN = 25
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,71 @@
+# spindle_top: OpenROAD-flow-scripts settings by stage
+export DESIGN_NAME = spindle_top
+export DESIGN_NICKNAME = spindle_top
+export PLATFORM = asap7
+
+# Slow corner, RVT and LVT only, so that repair never reaches for SLVT.
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+
+export SDC_FILE = $(LEVEL_SDC)
+export SYNTH_NETLIST_FILES = $(LEVEL_DIR)/synth/spindle_top.v
+export LANE_VIEWS = $(LEVEL_DIR)/../spindle_lane/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+  $(LANE_VIEWS)/spindle_lane.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+  $(LANE_VIEWS)/spindle_lane_slow.lib
+
+# floorplan
+# A 2:1 outline on the 2.16 um grid that rows (0.27) and the M4 and M6
+# tracks (0.048, 0.064 with offsets) share. Lanes stand in a row from
+# y = 12.096 with 8.064 um channels; the east column holds the top's seven
+# macros around a 30 um channel.
+export TOP_WIDTH = 617.76
+export TOP_HEIGHT = 308.88
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export LANE_Y = 12.096
+export LANE_CHANNEL = 8.064
+export EAST_COLUMN_WIDTH = 96.528
+# offset from a lane's west edge and width of the span under its channel
+# that holds its stream pins and their port buffers
+export LANE_PIN_WINDOW = 35.0 37.136
+export FOOTPRINT_TCL = $(FLOW_DIR)/spindle_top/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export SCAN_EXCLUDE = *_sync.*
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/spindle_top/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/spindle_top/pdn.tcl
+# offset, width, spacing and pitch of the VDD and VSS strap pairs
+export STRAPS_M5 = 0.3 0.12 0.072 5.4
+export STRAPS_M6 = 0.513 0.288 0.096 5.4
+export STRAPS_M7 = 2.0 0.544 0.32 10.8
+export STRAPS_M8 = 5.0 1.6 1.6 25.0
+export STRAPS_M9 = 5.0 1.6 1.6 25.0
+export POST_PDN_TCL = $(FLOW_DIR)/floorplan_outputs.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# place
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_outputs.tcl
+# The lanes' chains go on through the top's own flops; the pclk flops have
+# a chain of their own.
+export SCAN_CHAINS = 16
+export SCAN_ORDER = path
+export SCAN_HEAD_MACRO = spindle_lane
+export SCAN_OWN_CHAIN_CLOCKS = pclk
+
+# repair
+# Slew is repaired to 75 ps and hold with a 10 ps margin, so that the B
+# stepping's limits come at no extra cost.
+export SLEW_MARGIN = 25
+export HOLD_SLACK_MARGIN = 10

@@ -5,7 +5,6 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 BUILD ?= build
-BUILD_CACHE ?= /var/cache/spindle-build
 RTL_DIR ?= rtl
 CONSTRAINTS_DIR ?= constraints
 THREADS ?= 3
@@ -23,10 +22,10 @@ help:
 	@echo "make synth-LEVEL floorplan-LEVEL place-LEVEL equivalence-LEVEL picture-LEVEL"
 	@echo "     (LEVEL is one of $(LEVELS)), trial-synth, tool-versions"
 
-# build/ is a link to a cache that outlives the checkout
+# A clean checkout builds into a fresh build/. A work tree may link build/
+# to a cache of its own instead, which later stages reuse by content.
 build:
-	mkdir -p $(BUILD_CACHE)
-	ln -sfn $(BUILD_CACHE) build
+	mkdir -p build
 
 # Sources. The lane is built from its own files, so that a change in the
 # top's RTL leaves the lane's layout as it is.

@@ -583,8 +583,14 @@ module lane_level
       .gated_clk(top_hold_clk)
     );
 
+    // Each slot is written through a constant select. Yosys writes a variable part-select
+    // on the left out as a select from a negative offset, which Verilator reads as zero.
     always_ff @(posedge top_hold_clk) begin
-      top_held[int'(control[STORE+3].top_phase)*PIXEL_WIDTH +: PIXEL_WIDTH] <= reduced[PIXEL_WIDTH-1:0];
+      for (int phase = 0; phase < 4; phase++) begin
+        if (control[STORE+3].top_phase == 2'(phase)) begin
+          top_held[phase*PIXEL_WIDTH +: PIXEL_WIDTH] <= reduced[PIXEL_WIDTH-1:0];
+        end
+      end
     end
 
     assign guest_data = {{(WORD_WIDTH - 2 * TOP_SLOT_WIDTH){1'b0}}, top_held, top_word[2*TOP_SLOT_WIDTH-1:TOP_SLOT_WIDTH]};

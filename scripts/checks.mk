@@ -1,0 +1,234 @@
+# Own checks beside sign-off, and make signoff, included by the Makefile
+
+CHECKS_OUT = $(BUILD)/checks
+SIGNOFF_OUT = $(BUILD)/signoff
+PYTHON ?= python3
+
+# The stage whose netlist and DEF the checks read. make signoff sets final.
+CHECK_STAGE ?= place
+check_netlist = $(BUILD)/$(1)/$(CHECK_STAGE)/$(1).v
+check_layout = $(BUILD)/$(1)/$(CHECK_STAGE)/$(1).def
+
+# need FILE,CHECK: a missing input fails the check
+need = test -s $(1) || { echo "FAIL $(2): can't read $(1)"; exit 1; }
+
+# logged LOG,COMMAND keeps the whole output and the exit status
+define logged
+	@mkdir -p $(dir $(1))
+	@status=0; $(2) > $(1) 2>&1 || status=$$?; echo "exit $$status" >> $(1)
+endef
+
+# verdict LOG prints the item lines, and fails on a FAIL line, a non-zero
+# exit, or a log with no exit or no item at all
+define verdict
+	@grep -h "^PASS\|^FAIL" $(1) || true
+	@if grep -q "^FAIL" $(1) || grep -qx "exit [1-9][0-9]*" $(1) || ! grep -qx "exit 0" $(1) || ! grep -q "^PASS" $(1); then \
+	  grep -q "^FAIL" $(1) || tail -20 $(1); \
+	  echo "failed: $(1)"; \
+	  exit 1; \
+	fi
+endef
+
+CELL_MODELS = $(CHECKS_OUT)/cells/asap7_cells.v
+
+$(CELL_MODELS): scripts/cell_models.py | build
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@ \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+# Scan shift through every chain
+SCAN_SOURCES.spindle_lane = model/fakeram7_64x256.sv $(call check_netlist,spindle_lane)
+SCAN_SOURCES.spindle_top = model/fakeram7_64x256.sv model/fakeram7_256x256.sv \
+  $(call check_netlist,spindle_lane) $(call check_netlist,spindle_top)
+SCAN_DEFINES.spindle_top = SCAN_TOP
+
+# scan flops of a level, each copy of the lane counted in full
+count_flops = $$(awk '/^ SDFHx[0-9]_ASAP7/ {count++} END {print count + 0}' $(1))
+SCAN_FLOPS.spindle_lane = $(call count_flops,$(call check_netlist,spindle_lane))
+SCAN_FLOPS.spindle_top = $$(( $(call count_flops,$(call check_netlist,spindle_top)) \
+  + $$(awk '/^ spindle_lane / {count++} END {print count + 0}' $(call check_netlist,spindle_top)) \
+  * $(call count_flops,$(call check_netlist,spindle_lane)) ))
+
+.PHONY: $(addprefix scan-shift-,$(LEVELS))
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%: $(CELL_MODELS)
+	@for file in $(filter $(BUILD)/%,$(SCAN_SOURCES.$*)); do $(call need,$$file,scan_shift); done
+	$(call logged,$(CHECKS_OUT)/scan_shift/$*.log,$(call simulate,scan_shift_tb,$(SCAN_DEFINES.$*),$(CELL_MODELS),$(SCAN_SOURCES.$*) scripts/scan_shift_tb.sv,+flops=$(SCAN_FLOPS.$*)))
+	$(call verdict,$(CHECKS_OUT)/scan_shift/$*.log)
+
+# Control outputs after each reset from an all-X start, on the RTL and on
+# the netlists
+RESET_SOURCES.rtl-spindle_lane = $(RTL.spindle_lane) model/fakeram7_64x256.sv
+RESET_SOURCES.rtl-spindle_top = $(RTL.spindle_top) model/fakeram7_64x256.sv model/fakeram7_256x256.sv
+RESET_SOURCES.spindle_lane = $(SCAN_SOURCES.spindle_lane)
+RESET_SOURCES.spindle_top = $(SCAN_SOURCES.spindle_top)
+RESET_DEFINES.rtl-spindle_lane = RESET_LANE
+RESET_DEFINES.spindle_lane = RESET_LANE
+RESET_RUNS := $(addprefix rtl-,$(LEVELS)) $(LEVELS)
+
+.PHONY: $(addprefix reset-x-,$(RESET_RUNS))
+$(addprefix reset-x-,$(RESET_RUNS)): reset-x-%: $(CELL_MODELS)
+	@for file in $(RESET_SOURCES.$*); do $(call need,$$file,reset_x); done
+	$(call logged,$(CHECKS_OUT)/reset_x/$*.log,$(call simulate,reset_x_tb,$(RESET_DEFINES.$*),$(CELL_MODELS),$(RESET_SOURCES.$*) scripts/reset_x_tb.sv,))
+	$(call verdict,$(CHECKS_OUT)/reset_x/$*.log)
+
+# Targets of each level that sign-off does not measure: the specification's
+# SLVT share and hold buffer area, and the macros and cell counts of the
+# plan, sections Lane line stores and Band stores in the top
+TARGET_LEFS.spindle_lane = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+TARGET_LEFS.spindle_top = $(TARGET_LEFS.spindle_lane) $(BUILD)/spindle_lane/views/spindle_lane.lef
+TARGET_OPTIONS.spindle_lane = --macros fakeram7_64x256=8
+TARGET_OPTIONS.spindle_top = --macros fakeram7_256x256=5 fakeram7_64x256=2 spindle_lane=4 \
+  --block spindle_lane=$(call check_layout,spindle_lane) --all-macros 39
+SLVT_MAX_PERCENT := 32
+HOLD_MAX_PERCENT := 10
+HOLD_PATTERN ?= hold*
+
+target_command = $(PYTHON) scripts/check_targets.py --level $(1) --def $(2) --netlist $(3) \
+  $(foreach lef,$(TARGET_LEFS.$(1)),--lef $(lef)) --limits signoff/$(1).limits.toml $(TARGET_OPTIONS.$(1)) \
+  --slvt-max-percent $(SLVT_MAX_PERCENT) --hold-max-percent $(HOLD_MAX_PERCENT) --hold-pattern '$(HOLD_PATTERN)'
+
+.PHONY: $(addprefix targets-,$(LEVELS))
+$(addprefix targets-,$(LEVELS)): targets-%:
+	$(call logged,$(CHECKS_OUT)/targets/$*.log,$(call target_command,$*,$(call check_layout,$*),$(call check_netlist,$*)))
+	$(call verdict,$(CHECKS_OUT)/targets/$*.log)
+
+# Flat timing of the whole chip: the top and four lanes from sign-off's
+# final netlists and parasitics, each mode at the slow and the fast corner
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+flat_libs = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
+  $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_256x256.lib
+
+# flat_sessions OUT,NETLIST,SPEF,TREE runs one session a mode and corner.
+# NETLIST and SPEF name functions of the level and corner, and TREE is 1
+# once the clock trees are built.
+define flat_sessions
+	@rm -rf $(1)
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),
+	$(call logged,$(1)/$(mode)_$(corner).log,MODE=$(mode) CORNER=$(corner) REPORT_DIR=$(1)/$(mode)_$(corner) \
+	  LIBS="$(call flat_libs,$(corner))" SDC=constraints/spindle_top.$(mode).sdc CLOCK_TREE_BUILT=$(4) \
+	  TOP_NETLIST=$(call $(2),spindle_top) LANE_NETLIST=$(call $(2),spindle_lane) \
+	  TOP_SPEF=$(call $(3),spindle_top,$(corner)) LANE_SPEF=$(call $(3),spindle_lane,$(corner)) \
+	  $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl)))
+	@cat $(1)/*.log > $(1)/all.log
+	$(call verdict,$(1)/all.log)
+endef
+
+signoff_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
+signoff_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+
+.PHONY: flat-timing flat-timing-placed
+flat-timing:
+	$(call flat_sessions,$(CHECKS_OUT)/flat_timing,signoff_netlist,signoff_spef,1)
+
+# Before routing: the placed netlists with parasitics estimated from
+# placement, and ideal clocks
+placed_netlist = $(BUILD)/$(1)/place/$(1).v
+placed_spef = $(CHECKS_OUT)/flat_placed/$(1).spef
+ESTIMATE_LEFS.spindle_lane = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+ESTIMATE_LEFS.spindle_top = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+  $(BUILD)/spindle_lane/views/spindle_lane.lef
+ESTIMATE_LIBS.spindle_top = $(BUILD)/spindle_lane/views/spindle_lane_slow.lib
+
+# estimate LEVEL writes the level's SPEF from its placed DEF
+define estimate
+	@$(call need,$(BUILD)/$(1)/place/$(1).def,flat_timing)
+	$(call logged,$(CHECKS_OUT)/flat_placed/$(1)_estimate.log,PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PLACED_DEF=$(BUILD)/$(1)/place/$(1).def SPEF=$(call placed_spef,$(1)) \
+	  EXTRA_LEFS="$(ESTIMATE_LEFS.$(1))" LIBS="$(call flat_libs,SS) $(ESTIMATE_LIBS.$(1))" \
+	  $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit scripts/estimate_spef.tcl)
+	@grep -qx "exit 0" $(CHECKS_OUT)/flat_placed/$(1)_estimate.log && test -s $(call placed_spef,$(1)) \
+	  || { tail -20 $(CHECKS_OUT)/flat_placed/$(1)_estimate.log; echo "FAIL flat_timing: no estimated SPEF of $(1)"; exit 1; }
+endef
+
+flat-timing-placed: | build
+	$(call estimate,spindle_lane)
+	$(call estimate,spindle_top)
+	$(call flat_sessions,$(CHECKS_OUT)/flat_timing_placed,placed_netlist,placed_spef,0)
+
+# Every own check on the layouts of CHECK_STAGE
+OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) $(addprefix reset-x-,$(RESET_RUNS)) \
+  $(addprefix targets-,$(LEVELS)) flat-timing
+
+# run_steps FAILED_FILE,STEPS,MAKE_ARGUMENTS runs every step even after a
+# failure, lists each failure with its row in signoff/pending, if it has
+# one, and ends true only if all passed
+define run_steps
+failed=0; \
+	for step in $(2); do \
+	  echo "== $$step $$(date +%T)"; \
+	  if ! $(MAKE) --no-print-directory $$step $(3); then \
+	    key=$$(echo $$step | tr '-' '_'); \
+	    reason=$$(awk -v key=$$key '$$1 == key {$$1 = ""; print substr($$0, 2)}' signoff/pending); \
+	    echo "$$step failed$${reason:+ (pending: $$reason)}" >> $(1); \
+	    failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+endef
+
+.PHONY: checks checks-faults signoff
+checks: | build
+	@mkdir -p $(CHECKS_OUT) && rm -f $(CHECKS_OUT)/checks.failed
+	@$(call run_steps,$(CHECKS_OUT)/checks.failed,$(OWN_CHECKS),CHECK_STAGE=$(CHECK_STAGE)) \
+	  || { echo "== own checks failed"; cat $(CHECKS_OUT)/checks.failed; exit 1; }
+
+# expect_failure LOG,COMMAND,LINES: the check must fail on its bad input and
+# print every line named
+define expect_failure
+	@mkdir -p $(dir $(1))
+	@if $(2) > $(1) 2>&1; then tail -20 $(1); echo "FAIL $(notdir $(1)): passed on a bad input"; exit 1; fi
+	@for line in $(3); do \
+	  grep -q "$$line" $(1) || { tail -20 $(1); echo "FAIL $(notdir $(1)): no '$$line'"; exit 1; }; \
+	done
+	@echo "PASS $(notdir $(basename $(1))) on its bad input: $$(grep -c '^FAIL' $(1)) items fail, among them $(subst ^,,$(3))"
+endef
+
+# Each own check on a broken copy of the placed lane, its parasitics or
+# the RTL
+FAULTS_OUT = $(CHECKS_OUT)/faults
+FAULT_RTL = $(patsubst $(RTL_DIR)/%,$(FAULTS_OUT)/rtl/%,$(RTL.spindle_top))
+
+checks-faults: $(CELL_MODELS)
+	@mkdir -p $(FAULTS_OUT)
+	$(PYTHON) tests/cases/scan_chain_cut.py $(BUILD)/spindle_lane/place/spindle_lane.v $(FAULTS_OUT)/spindle_lane.v
+	$(call expect_failure,$(FAULTS_OUT)/scan_shift.log,$(call simulate,scan_shift_tb,,$(CELL_MODELS),model/fakeram7_64x256.sv $(FAULTS_OUT)/spindle_lane.v scripts/scan_shift_tb.sv,+flops=$(call count_flops,$(BUILD)/spindle_lane/place/spindle_lane.v)),"^FAIL scan_chain" "^FAIL scan_flops")
+	$(PYTHON) tests/cases/reset_x_drop_reset.py $(RTL_DIR) $(FAULTS_OUT)/rtl
+	$(call expect_failure,$(FAULTS_OUT)/reset_x.log,$(call simulate,reset_x_tb,,$(CELL_MODELS),$(FAULT_RTL) model/fakeram7_64x256.sv model/fakeram7_256x256.sv scripts/reset_x_tb.sv,),"^FAIL reset_x apb_pslverr")
+	$(PYTHON) tests/cases/targets_fault.py $(BUILD)/spindle_lane/place/spindle_lane.def $(FAULTS_OUT)/spindle_lane.def
+	$(call expect_failure,$(FAULTS_OUT)/targets.log,$(call target_command,spindle_lane,$(FAULTS_OUT)/spindle_lane.def,$(BUILD)/spindle_lane/place/spindle_lane.v),"^FAIL slvt" "^FAIL hold_buffers" "^FAIL macros")
+	$(call estimate,spindle_lane)
+	$(call estimate,spindle_top)
+	$(PYTHON) tests/cases/spef_drop_net.py $(call placed_spef,spindle_lane) $(FAULTS_OUT)/spindle_lane.spef
+	$(call expect_failure,$(FAULTS_OUT)/flat_timing.log,MODE=func CORNER=SS REPORT_DIR=$(FAULTS_OUT)/flat_timing \
+	  LIBS="$(call flat_libs,SS)" SDC=constraints/spindle_top.func.sdc CLOCK_TREE_BUILT=0 \
+	  TOP_NETLIST=$(call placed_netlist,spindle_top) LANE_NETLIST=$(call placed_netlist,spindle_lane) \
+	  TOP_SPEF=$(call placed_spef,spindle_top) LANE_SPEF=$(FAULTS_OUT)/spindle_lane.spef \
+	  $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl,"^FAIL parasitics")
+
+# Sign-off: every level from its sources to GDS, the sign-off command at
+# each level, lane first, then the own checks on the final layouts. It
+# passes only with SIGNOFF PASS at both levels and every own check passed.
+# Where a build step fails, nothing is judged, so that no stale layout is.
+SIGNOFF_BUILD := final-spindle_lane views-spindle_lane final-spindle_top
+SIGNOFF_RUNS := $(addprefix signoff-run-,$(LEVELS))
+
+.PHONY: $(SIGNOFF_RUNS)
+$(SIGNOFF_RUNS): signoff-run-%: | build
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; signoff run signoff/$*.toml > $(CHECKS_OUT)/signoff_$*.log 2>&1 || status=$$?; \
+	grep -h "^FAIL\|^SIGNOFF" $(CHECKS_OUT)/signoff_$*.log || tail -20 $(CHECKS_OUT)/signoff_$*.log; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(CHECKS_OUT)/signoff_$*.log | cut -d' ' -f1-2)" = "SIGNOFF PASS"
+
+signoff: | build
+	@mkdir -p $(CHECKS_OUT) && rm -f $(CHECKS_OUT)/signoff.failed
+	@status=0; \
+	$(call run_steps,$(CHECKS_OUT)/signoff.failed,$(SIGNOFF_BUILD),) || status=1; \
+	if [ $$status -eq 0 ]; then \
+	  $(call run_steps,$(CHECKS_OUT)/signoff.failed,$(SIGNOFF_RUNS) $(OWN_CHECKS),CHECK_STAGE=final) || status=1; \
+	else \
+	  for step in $(SIGNOFF_RUNS) $(OWN_CHECKS); do echo "$$step not run, since the build failed" >> $(CHECKS_OUT)/signoff.failed; done; \
+	fi; \
+	if [ $$status -ne 0 ]; then echo "== not signed off"; cat $(CHECKS_OUT)/signoff.failed; exit 1; fi; \
+	echo "== signed off: SIGNOFF PASS at both levels, and every own check passed"

@@ -57,10 +57,8 @@ set_output_delay {*}$outside -max 470 $fused_out
 set_output_delay {*}$outside -min 0 $fused_out
 
 # clk: scan chains 0 to 15, which run through the lanes. The tester gets 30%
-# of the period at each scan port, and the rest covers the route along the
-# south strip to the first and last flop of a chain and its lockup latch. The
-# same share holds in functional mode, so the stitched chains are never left
-# unconstrained.
+# of the period at each scan port, as in shift mode, so that every stitched
+# chain keeps a budget.
 set scan_budget [expr {round(0.3 * $clk_period)}]
 set core_scan_in [get_ports {scan_en test_mode}]
 set core_scan_out {}
@@ -72,6 +70,23 @@ set_input_delay {*}$outside -max $scan_budget $core_scan_in
 set_input_delay {*}$outside -min 0 $core_scan_in
 set_output_delay {*}$outside -max $scan_budget $core_scan_out
 set_output_delay {*}$outside -min 0 $core_scan_out
+
+# Chain paths that cross the die carry no data in this mode. scan_en is 0
+# here (case analysis above) and reaches only the scan flops' SE pins and the
+# clock gates' test enables, and an SDFH with SE at 0 stores D, so a bit that
+# leaves a lane's chain on its scan_out is never stored by the next lane or
+# by the top's flops. The kit's Liberty keeps the SI checks without a
+# condition on SE, so the case analysis alone does not remove them. Only the
+# setup check goes: hold does not depend on the period, and it stays here as
+# in shift mode, where the shift constraints time these paths at 10 ns.
+set_false_path -setup -through [get_pins {u_lane*/scan_out*}]
+# The lockup latches that end chains 0 to 15 drive scan_out across the north
+# strip. The tester reads scan_out only while scan_en is high, so in this mode
+# nothing samples it, and again only the setup check goes. The flow adds the
+# latches with the chains, and before that scan_out is tied low.
+if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+  set_false_path -setup -to $core_scan_out
+}
 
 # pclk: APB and interrupt
 set apb_in [get_ports {apb_paddr apb_psel apb_penable apb_pwrite apb_pwdata}]
@@ -111,8 +126,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 # Both resets are asserted asynchronously and reach only the clear pins of
-# their reset synchronizers by the west-edge pins, so one core period bounds
-# them with room to spare.
+# reset synchronizers: presetn and the core's rst_n by the west-edge pins, and
+# rst_n also those of the five streams by their pins on the south edge. One
+# core period bounds them, which closes every stream's handshake within a
+# cycle of rst_n.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Removal is left out because the synchronizers release the reset on their own clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -58,9 +58,7 @@ set_output_delay {*}$outside -min 0 $fused_out
 
 # clk: scan chains 0 to 15, which run through the lanes. The tester gets 30%
 # of the period at each scan port, and the rest covers the route along the
-# south strip to the first and last flop of a chain and its lockup latch. The
-# same share holds in functional mode, so the stitched chains are never left
-# unconstrained.
+# south strip to the first and last flop of a chain and its lockup latch.
 set scan_budget [expr {round(0.3 * $clk_period)}]
 set core_scan_in [get_ports {scan_en test_mode}]
 set core_scan_out {}
@@ -111,8 +109,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 # Both resets are asserted asynchronously and reach only the clear pins of
-# their reset synchronizers by the west-edge pins, so one core period bounds
-# them with room to spare.
+# reset synchronizers: presetn and the core's rst_n by the west-edge pins, and
+# rst_n also those of the five streams by their pins on the south edge. One
+# core period bounds them, which closes every stream's handshake within a
+# cycle of rst_n.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Removal is left out because the synchronizers release the reset on their own clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -68,7 +68,7 @@
       "+test=reset_sweep",
       "+test=tail_backpressure"
     ],
-    "instance": "dut.g_lane[0].u_lane"
+    "instance": "dut.u_lane0"
   },
   "spec": "doc/plan.rst",
   "model": "model/spindle_model.sv",

@@ -6,6 +6,10 @@ file mkdir $out
 write_def $out/$design.def
 write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $out/$design.v
 
+# The committed constraints once more, now that the chains and their lockup
+# latches exist, so that the reports below time the layout as sign-off will.
+source $::env(LEVEL_SDC)
+
 # timing at the slow corner, ideal clocks, placement parasitics
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out/timing.rpt

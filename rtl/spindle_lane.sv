@@ -42,6 +42,15 @@ module spindle_lane
 
   assign test_enable = scan_en | test_mode;
 
+  // The reset pin goes to one register, which then fans out to the whole
+  // lane, so that the pin meets a flop within one gate like every other
+  // input. The top's tree counts this register as its last level.
+  logic lane_rst_n;
+
+  always_ff @(posedge clk) begin
+    lane_rst_n <= rst_n;
+  end
+
   // control
   logic pop;
   logic step;
@@ -64,7 +73,7 @@ module spindle_lane
 
   lane_ctrl u_ctrl (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(lane_rst_n),
     .ctl_advance(ctl_advance),
     .ctl_tail(ctl_tail),
     .ctl_first(ctl_first),
@@ -94,7 +103,7 @@ module spindle_lane
 
   lane_input u_input (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(lane_rst_n),
     .in_tdata(in_tdata),
     .in_tuser(in_tuser),
     .in_tlast(in_tlast),
@@ -120,7 +129,7 @@ module spindle_lane
 
   lane_table u_table (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(lane_rst_n),
     .test_enable(test_enable),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
@@ -140,7 +149,7 @@ module spindle_lane
 
   lane_weight u_weight (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(lane_rst_n),
     .step(step),
     .column(column),
     .zero_event(zero_event),
@@ -179,7 +188,7 @@ module spindle_lane
       .LEVEL(level)
     ) u_level (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(lane_rst_n),
       .test_enable(test_enable),
       .event_early(level_early[level]),
       .pixel(level_pixel[level]),
@@ -228,7 +237,7 @@ module spindle_lane
 
   lane_band u_band (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(lane_rst_n),
     .zero_valid(zero_valid),
     .zero_first(zero_first),
     .zero_last(zero_last),

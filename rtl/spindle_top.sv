@@ -56,6 +56,8 @@ module spindle_top
 
   // resets
   logic core_active;
+  logic [3:0] exposure_active;
+  logic fused_active;
   logic [3:0] lane_rst_n;
   logic north_rst_n;
   logic east_rst_n;
@@ -67,6 +69,8 @@ module spindle_top
     .pclk(pclk),
     .presetn(presetn),
     .core_active(core_active),
+    .exposure_active(exposure_active),
+    .fused_active(fused_active),
     .lane_rst_n(lane_rst_n),
     .north_rst_n(north_rst_n),
     .east_rst_n(east_rst_n),
@@ -89,10 +93,10 @@ module spindle_top
   assign in_tvalid = {exp3_tvalid, exp2_tvalid, exp1_tvalid, exp0_tvalid};
 
   // tready falls as rst_n does, ahead of the reset tree
-  assign exp0_tready = in_tready[0] && core_active;
-  assign exp1_tready = in_tready[1] && core_active;
-  assign exp2_tready = in_tready[2] && core_active;
-  assign exp3_tready = in_tready[3] && core_active;
+  assign exp0_tready = in_tready[0] && exposure_active[0];
+  assign exp1_tready = in_tready[1] && exposure_active[1];
+  assign exp2_tready = in_tready[2] && exposure_active[2];
+  assign exp3_tready = in_tready[3] && exposure_active[3];
 
   // lane control
   logic ctl_advance;
@@ -125,38 +129,130 @@ module spindle_top
   assign lane_scan_in[2] = lane_scan_out[1];
   assign lane_scan_in[3] = lane_scan_out[2];
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    spindle_lane u_lane (
-      .clk(clk),
-      .rst_n(lane_rst_n[lane]),
-      .in_tdata(in_tdata[lane]),
-      .in_tuser(in_tuser[lane]),
-      .in_tlast(in_tlast[lane]),
-      .in_tvalid(in_tvalid[lane]),
-      .in_tready(in_tready[lane]),
-      .ctl_advance(ctl_advance),
-      .ctl_tail(ctl_tail),
-      .ctl_first(ctl_first),
-      .ctl_rows(ctl_rows),
-      .cfg_write(cfg_write),
-      .cfg_addr(cfg_addr),
-      .cfg_data(cfg_data),
-      .fine_valid(fine_valid[lane]),
-      .fine_first(fine_first[lane]),
-      .fine_data(fine_data[lane]),
-      .coarse_valid(coarse_valid[lane]),
-      .coarse_first(coarse_first[lane]),
-      .coarse_level(coarse_level[lane]),
-      .coarse_data(coarse_data[lane]),
-      .sts_accept(sts_accept[lane]),
-      .sts_tuser_error(sts_tuser_error[lane]),
-      .sts_tlast_error(sts_tlast_error[lane]),
-      .scan_en(scan_en),
-      .test_mode(test_mode),
-      .scan_in(lane_scan_in[lane]),
-      .scan_out(lane_scan_out[lane])
-    );
-  end
+  // lanes, west to east
+  spindle_lane u_lane0 (
+    .clk(clk),
+    .rst_n(lane_rst_n[0]),
+    .in_tdata(in_tdata[0]),
+    .in_tuser(in_tuser[0]),
+    .in_tlast(in_tlast[0]),
+    .in_tvalid(in_tvalid[0]),
+    .in_tready(in_tready[0]),
+    .ctl_advance(ctl_advance),
+    .ctl_tail(ctl_tail),
+    .ctl_first(ctl_first),
+    .ctl_rows(ctl_rows),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_data(cfg_data),
+    .fine_valid(fine_valid[0]),
+    .fine_first(fine_first[0]),
+    .fine_data(fine_data[0]),
+    .coarse_valid(coarse_valid[0]),
+    .coarse_first(coarse_first[0]),
+    .coarse_level(coarse_level[0]),
+    .coarse_data(coarse_data[0]),
+    .sts_accept(sts_accept[0]),
+    .sts_tuser_error(sts_tuser_error[0]),
+    .sts_tlast_error(sts_tlast_error[0]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(lane_scan_in[0]),
+    .scan_out(lane_scan_out[0])
+  );
+
+  spindle_lane u_lane1 (
+    .clk(clk),
+    .rst_n(lane_rst_n[1]),
+    .in_tdata(in_tdata[1]),
+    .in_tuser(in_tuser[1]),
+    .in_tlast(in_tlast[1]),
+    .in_tvalid(in_tvalid[1]),
+    .in_tready(in_tready[1]),
+    .ctl_advance(ctl_advance),
+    .ctl_tail(ctl_tail),
+    .ctl_first(ctl_first),
+    .ctl_rows(ctl_rows),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_data(cfg_data),
+    .fine_valid(fine_valid[1]),
+    .fine_first(fine_first[1]),
+    .fine_data(fine_data[1]),
+    .coarse_valid(coarse_valid[1]),
+    .coarse_first(coarse_first[1]),
+    .coarse_level(coarse_level[1]),
+    .coarse_data(coarse_data[1]),
+    .sts_accept(sts_accept[1]),
+    .sts_tuser_error(sts_tuser_error[1]),
+    .sts_tlast_error(sts_tlast_error[1]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(lane_scan_in[1]),
+    .scan_out(lane_scan_out[1])
+  );
+
+  spindle_lane u_lane2 (
+    .clk(clk),
+    .rst_n(lane_rst_n[2]),
+    .in_tdata(in_tdata[2]),
+    .in_tuser(in_tuser[2]),
+    .in_tlast(in_tlast[2]),
+    .in_tvalid(in_tvalid[2]),
+    .in_tready(in_tready[2]),
+    .ctl_advance(ctl_advance),
+    .ctl_tail(ctl_tail),
+    .ctl_first(ctl_first),
+    .ctl_rows(ctl_rows),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_data(cfg_data),
+    .fine_valid(fine_valid[2]),
+    .fine_first(fine_first[2]),
+    .fine_data(fine_data[2]),
+    .coarse_valid(coarse_valid[2]),
+    .coarse_first(coarse_first[2]),
+    .coarse_level(coarse_level[2]),
+    .coarse_data(coarse_data[2]),
+    .sts_accept(sts_accept[2]),
+    .sts_tuser_error(sts_tuser_error[2]),
+    .sts_tlast_error(sts_tlast_error[2]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(lane_scan_in[2]),
+    .scan_out(lane_scan_out[2])
+  );
+
+  spindle_lane u_lane3 (
+    .clk(clk),
+    .rst_n(lane_rst_n[3]),
+    .in_tdata(in_tdata[3]),
+    .in_tuser(in_tuser[3]),
+    .in_tlast(in_tlast[3]),
+    .in_tvalid(in_tvalid[3]),
+    .in_tready(in_tready[3]),
+    .ctl_advance(ctl_advance),
+    .ctl_tail(ctl_tail),
+    .ctl_first(ctl_first),
+    .ctl_rows(ctl_rows),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_data(cfg_data),
+    .fine_valid(fine_valid[3]),
+    .fine_first(fine_first[3]),
+    .fine_data(fine_data[3]),
+    .coarse_valid(coarse_valid[3]),
+    .coarse_first(coarse_first[3]),
+    .coarse_level(coarse_level[3]),
+    .coarse_data(coarse_data[3]),
+    .sts_accept(sts_accept[3]),
+    .sts_tuser_error(sts_tuser_error[3]),
+    .sts_tlast_error(sts_tlast_error[3]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(lane_scan_in[3]),
+    .scan_out(lane_scan_out[3])
+  );
 
   // join
   logic [ROW_WIDTH-1:0] stripe_rows;
@@ -299,7 +395,7 @@ module spindle_top
   top_output u_output (
     .clk(clk),
     .rst_n(east_rst_n),
-    .core_active(core_active),
+    .port_active(fused_active),
     .in_valid(out_valid),
     .in_ready(out_ready),
     .in_data(out_data),

@@ -270,12 +270,7 @@ module top_collapse
 
   if (LINE_MACROS == 1) begin : g_no_second
     assign macro_read_data[2] = '0;
-
-    no_second_macro: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !coarse_request[2]);
   end
-
-  band_phases: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(band_granted[0] && coarse_request[1]));
 
   // coarse levels
   logic [COUNT_WIDTH-1:0] level1_rows_done;

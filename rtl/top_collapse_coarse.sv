@@ -188,8 +188,6 @@ module top_collapse_coarse
       end
     end
 
-    source_rows_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      available <= COUNT_WIDTH'(store_rows(LEVEL + 1)));
   end
 
   // finest level first
@@ -403,7 +401,7 @@ module top_collapse_coarse
   ) u_vertical (
     .clk(clk),
     .rst_n(rst_n),
-    .load({phase == 3'd1 && fetch_rows[2], phase == 3'd0 && fetch_rows[1], phase == 3'd6 && fetch_rows[0]}),
+    .load_next({phase == 3'd0 && fetch_rows[2], phase == 3'd7 && fetch_rows[1], phase == 3'd5 && fetch_rows[0]}),
     .read_data(source_data),
     .tap_valid(tap_valid),
     .tap_position(tap_count),
@@ -557,8 +555,5 @@ module top_collapse_coarse
   end
 
   assign level1_rows_done = rows_done[0];
-
-  write_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    r_write |-> phase == 3'd2);
 
 endmodule

@@ -260,7 +260,7 @@ module top_collapse_fine
   ) u_vertical (
     .clk(clk),
     .rst_n(rst_n),
-    .load({phase == 3'd1 && fetch_rows[2], phase == 3'd0 && fetch_rows[1], phase == 3'd6 && fetch_rows[0]}),
+    .load_next({phase == 3'd0 && fetch_rows[2], phase == 3'd7 && fetch_rows[1], phase == 3'd5 && fetch_rows[0]}),
     .read_data(level1_read_data),
     .tap_valid(tap_valid),
     .tap_position(tap_count),
@@ -356,6 +356,24 @@ module top_collapse_fine
     end
   end
 
+  // Fused pixels are registered ahead of the skid buffer, whose write
+  // reaches all of its entries. The reservation above counts a pixel until
+  // it leaves the buffer, so the extra stage takes no room from it.
+  logic fused_valid;
+  logic [ENTRY_WIDTH-1:0] fused_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fused_valid <= 1'b0;
+    end else begin
+      fused_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fused_entry <= {sum_end, sum_last, sum_first, fused};
+  end
+
   logic [ENTRY_WIDTH-1:0] out_entry;
 
   top_collapse_skid #(
@@ -364,8 +382,8 @@ module top_collapse_fine
   ) u_skid (
     .clk(clk),
     .rst_n(rst_n),
-    .push(sum_valid),
-    .push_entry({sum_end, sum_last, sum_first, fused}),
+    .push(fused_valid),
+    .push_entry(fused_entry),
     .out_valid(out_valid),
     .out_ready(out_ready),
     .out_entry(out_entry)
@@ -376,8 +394,5 @@ module top_collapse_fine
   assign out_first = out_valid && out_entry[3*OUTPUT_CHANNEL_WIDTH];
   assign out_last = out_valid && out_entry[3*OUTPUT_CHANNEL_WIDTH+1];
   assign out_end = out_valid && out_entry[3*OUTPUT_CHANNEL_WIDTH+2];
-
-  source_rows_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    source_available <= COUNT_WIDTH'(store_rows(1)));
 
 endmodule

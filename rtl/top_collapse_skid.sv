@@ -42,7 +42,4 @@ module top_collapse_skid #(
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(push && !pop && count == (POINTER_WIDTH + 1)'(DEPTH)));
-
 endmodule

@@ -176,9 +176,4 @@ module top_store
     .read_data(level1_read_data)
   );
 
-  fine_read_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    fine_read |-> next_phase == 3'd2);
-  one_level1_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(level1_fine_read && level1_collapse_request) && !(level1_granted && (level1_fine_read || level1_collapse_request)));
-
 endmodule

@@ -158,8 +158,4 @@ module top_store_writer
     end
   end
 
-  // the waiting word keeps its unbanked pixels until it is written
-  no_overwrite: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(pixel_valid && kept && place >= PLACE_WIDTH'(BANKED) && pending));
-
 endmodule

@@ -105,3 +105,48 @@ foreach inst $lanes {
   set x [expr {double($next) / $dbu + $lane_width}]
 }
 [blockage $x $lane_y $column_x $lane_top] setSoft
+
+# Regions. A few registers that meet pins or far units stand in boxes, so
+# that the placer cannot draw them up the column or across the lanes.
+proc region {name x1 y1 x2 y2 patterns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $region addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    utl::error FLW 933 "no cells for the region $name"
+  }
+  puts [format "floorplan: region %s, %d cells in %.1f x %.1f um" $name $members [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+}
+
+# The fused stream's port stage, the register that marks the end of a
+# stripe and the stream's reset synchronizer stand by the fused pins under
+# the column's channel. So fused_tready and fused_tvalid have short ways to
+# their registers, and rst_n reaches the synchronizer along the south strip
+# within a core period. The FIFO ahead of the stage stays up the channel, a
+# register away.
+region fused_port [expr {$column_x + $sram_width + 1.0}] 0.5 [expr {$east_x - 1.0}] 20.0 \
+  {u_output.port_* u_output.spare* u_output.last_taken* u_reset.u_fused_sync.*}
+
+# The end of a stripe goes on to STATUS at the west end of the north strip
+# through one register at the west end of the south strip. Both halves of
+# the way then run where repeaters can stand, not across the lanes.
+region stripe_done 0.5 0.5 40.0 [expr {$lane_y - 0.5}] {u_output.stripe_done*}
+
+# The join stands mid-row in the north strip, above the channel between
+# u_lane1 and u_lane2, so that its advance and row count reach the farthest
+# lane's north pins within their budget.
+set lane_mid [expr {(double([lindex [[lindex $lanes 1] getLocation] 0]) / $dbu + $lane_width
+  + double([lindex [[lindex $lanes 2] getLocation] 0]) / $dbu) / 2}]
+region join [expr {$lane_mid - 40.0}] [expr {$lane_top + 1.0}] [expr {$lane_mid + 40.0}] [expr {$lane_top + 25.0}] {u_join.*}

@@ -102,15 +102,20 @@ set pins [pin_list {fused_tdata fused_tuser fused_tlast fused_tvalid fused_tread
 incr placed [place_edge $pins south [expr {$column_x + 34.5}] [expr {$die_width - 34.5}]]
 
 # West edge. The chain inputs that feed u_lane0 sit in the south strip; the
-# APB side, resets, pclk, the scan enables and the chain outputs sit in the
+# APB side, presetn, pclk, the scan enables and the chain outputs sit in the
 # north strip, where the top's own flops end the chains, so that no net has
 # to cross the row of lanes.
 set chain_in [pin_list scan_in]
 set lane_chains [lrange $chain_in 0 end-1]
-set pins [pin_list {rst_n presetn pclk irq apb_psel apb_penable apb_pwrite apb_pready apb_pslverr apb_paddr apb_pwdata apb_prdata scan_en test_mode}]
+set pins [pin_list {presetn pclk irq apb_psel apb_penable apb_pwrite apb_pready apb_pslverr apb_paddr apb_pwdata apb_prdata scan_en test_mode}]
 lappend pins [lindex $chain_in end] {*}[pin_list scan_out]
 incr placed [place_edge [lreverse $pins] west [expr {$::env(LANE_Y) + $lane_height + 2.0}] [expr {$die_height - 1.0}]]
-incr placed [place_edge $lane_chains west 0.5 [expr {$::env(LANE_Y) - 0.5}]]
+
+# rst_n sits in the south strip above the chain inputs. Besides the core's
+# synchronizer in the north strip it clears a synchronizer by each stream's
+# pins on the south edge, as far as the fused pins at the east end, and the
+# whole way must stay within one core period.
+incr placed [place_edge [concat $lane_chains [pin_list rst_n]] west 0.5 [expr {$::env(LANE_Y) - 0.5}]]
 
 incr placed [place_edge [list clk] north [expr {$die_width / 2 - 0.5}] [expr {$die_width / 2 + 0.5}]]
 

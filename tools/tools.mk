@@ -32,6 +32,15 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx
 equivalence_job = tools/eqcheck/$(1).$(2).yaml
 REFERENCE_SCRIPT := tools/reference.tcl
 
+# The tree builder's own bounds on skew and on clock pin slew, from the
+# level's CTS_MAX_SKEW and CTS_MAX_SLEW (ps), go to the flow's CTS_ARGS.
+LAYOUT_TOOL_VARS = CTS_ARGS='-max_skew $$(CTS_MAX_SKEW) -max_slew $$(CTS_MAX_SLEW)'
+
+# view_session CORNER,LIBERTY_CORNER writes the lane's Liberty of one corner,
+# and its abstract LEF with the slow one, in a session of their own
+view_session = LEVEL_DIR=$(abspath $(BUILD))/spindle_lane VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs,$(2))" \
+  $(OPENROAD_EXE) -no_init -threads $(BACKEND_THREADS) -exit flow/spindle_lane/views.tcl
+
 # equivalence LEVEL,WORK_DIR,REFERENCE,NETLIST,STAGES,LIBS,TEMPLATE
 # eqcheck refuses paths through links and inputs in its working folder, so
 # the job runs in the real folder with its inputs one level below.

@@ -17,10 +17,14 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 -include tools/tools.mk
 -include tools/bench.mk
 -include scripts/ci.mk
+-include tools/checks.mk
+-include scripts/checks.mk
 
 help:
 	@echo "make synth-LEVEL floorplan-LEVEL place-LEVEL equivalence-LEVEL picture-LEVEL"
 	@echo "     (LEVEL is one of $(LEVELS)), trial-synth, tool-versions"
+	@echo "make cts-spindle_lane grt-spindle_lane route-spindle_lane final-spindle_lane"
+	@echo "     views-spindle_lane picture-final-spindle_lane"
 
 # A clean checkout builds into a fresh build/. A work tree may link build/
 # to a cache of its own instead, which later stages reuse by content.
@@ -89,8 +93,14 @@ FLOORPLAN_FILES = flow/$(1)/config.mk flow/$(1)/macros.tcl flow/$(1)/pins.tcl fl
   flow/taps.tcl flow/scan_swap.tcl flow/floorplan_outputs.tcl
 PLACE_FILES = flow/$(1)/config.mk flow/scan_stitch.tcl flow/place_outputs.tcl
 
-# The top places each lane as a macro from the placed lane's views.
-FLOORPLAN_EXTRA.spindle_top = $(BUILD)/spindle_lane/views/spindle_lane.lef $(BUILD)/spindle_lane/views/spindle_lane_slow.lib
+# The top places each lane as a macro from the lane's views, its abstract
+# read through a copy whose obstructions end at the outline.
+TOP_LANE_LEF = $(BUILD)/spindle_top/lane/spindle_lane.lef
+FLOORPLAN_EXTRA.spindle_top = $(TOP_LANE_LEF) $(BUILD)/spindle_lane/views/spindle_lane_slow.lib
+
+$(TOP_LANE_LEF): $(BUILD)/spindle_lane/views/spindle_lane.lef flow/spindle_top/lane_abstract.tcl
+	mkdir -p $(@D)
+	tclsh flow/spindle_top/lane_abstract.tcl $< $@
 
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) equivalence-$(1) picture-$(1)
@@ -158,21 +168,114 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 PICTURE_LEFS.spindle_lane = $(foreach macro,$(MACROS.spindle_lane),$(PLATFORM_DIR)/lef/$(macro).lef)
-PICTURE_LEFS.spindle_top = $(foreach macro,$(MACROS.spindle_top),$(PLATFORM_DIR)/lef/$(macro).lef) $(abspath $(BUILD))/spindle_lane/views/spindle_lane.lef
+PICTURE_LEFS.spindle_top = $(foreach macro,$(MACROS.spindle_top),$(PLATFORM_DIR)/lef/$(macro).lef) $(abspath $(TOP_LANE_LEF))
 
-.PHONY: views-spindle_lane
-views-spindle_lane: $(BUILD)/spindle_lane/views/spindle_lane.lef
+# Back end of a hardened level: clock tree, global and detailed routing,
+# fill, final report and GDS. The thread count is fixed, so that a rerun of
+# the router repeats its result.
+BACKEND_THREADS := 5
+# The top keeps to four threads, to share the machine.
+BACKEND_THREADS.spindle_lane := $(BACKEND_THREADS)
+BACKEND_THREADS.spindle_top := 4
+CTS_STEPS := do-4_1_cts do-4_cts
+GRT_STEPS := do-5_1_grt
+ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+FINAL_STEPS := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+CTS_FILES = flow/$(1)/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/test_nets.tcl $(CTS_EXTRA.$(1))
+GRT_FILES = flow/$(1)/config.mk flow/grt_finish.tcl flow/test_nets.tcl $(GRT_EXTRA.$(1))
+ROUTE_FILES = flow/$(1)/config.mk
+FINAL_FILES = flow/$(1)/config.mk flow/final_outputs.tcl $(FINAL_EXTRA.$(1))
 
-$(BUILD)/spindle_lane/views/inputs.sha: $(BUILD)/spindle_lane/place/spindle_lane.def FORCE
-	$(call stamp,$(BUILD)/spindle_lane/place/inputs.sha flow/spindle_lane/views.tcl $(SDC.spindle_lane) tools/tools.mk,)
+# The top's own hooks around the clock tree, global route and final report
+CTS_EXTRA.spindle_top = flow/spindle_top/cts_prepare.tcl
+GRT_EXTRA.spindle_top = flow/spindle_top/grt_prepare.tcl
+FINAL_EXTRA.spindle_top = flow/spindle_top/final_prepare.tcl
 
-$(BUILD)/spindle_lane/views/spindle_lane.lef: $(BUILD)/spindle_lane/views/inputs.sha
+define backend_rules
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+cts-$(1): $(BUILD)/$(1)/cts/$(1).def
+grt-$(1): $(BUILD)/$(1)/grt/summary.txt
+route-$(1): $(BUILD)/$(1)/route/drc.rpt
+final-$(1): $(BUILD)/$(1)/final/$(1).gds
+
+$(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(1).def FORCE
+	$$(call stamp,$(BUILD)/$(1)/place/inputs.sha $$(call CTS_FILES,$(1)),$$(CTS_STEPS) $$(BACKEND_THREADS.$(1)))
+
+$(BUILD)/$(1)/cts/$(1).def: $(BUILD)/$(1)/cts/inputs.sha
+	rm -f $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/[456]_* $(BUILD)/$(1)/cts/$(1).def
+	$$(call run_stage,cts-$(1),$(BUILD)/$(1)/cts/flow.log,$$(call orfs,$(1),$$(CTS_STEPS) NUM_CORES=$$(BACKEND_THREADS.$(1)) $$(LAYOUT_TOOL_VARS)))
+	cat $(BUILD)/$(1)/cts/summary.txt $(BUILD)/$(1)/cts/macro_clocks.txt
+	test -s $$@
+
+$(BUILD)/$(1)/grt/inputs.sha: $(BUILD)/$(1)/cts/$(1).def FORCE
+	$$(call stamp,$(BUILD)/$(1)/cts/inputs.sha $$(call GRT_FILES,$(1)),$$(GRT_STEPS))
+
+$(BUILD)/$(1)/grt/summary.txt: $(BUILD)/$(1)/grt/inputs.sha
+	rm -f $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/5_* $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_* $$@
+	$$(call run_stage,grt-$(1),$(BUILD)/$(1)/grt/flow.log,$$(call orfs,$(1),$$(GRT_STEPS) NUM_CORES=$$(BACKEND_THREADS.$(1))))
+	cat $$@
+	test -s $$@
+
+$(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/grt/summary.txt FORCE
+	$$(call stamp,$(BUILD)/$(1)/grt/inputs.sha $$(call ROUTE_FILES,$(1)),$$(ROUTE_STEPS))
+
+$(BUILD)/$(1)/route/drc.rpt: $(BUILD)/$(1)/route/inputs.sha
+	rm -f $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/5_[23]* $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/5_route* \
+	  $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_* $$@
+	$$(call run_stage,route-$(1),$(BUILD)/$(1)/route/flow.log,$$(call orfs,$(1),$$(ROUTE_STEPS) NUM_CORES=$$(BACKEND_THREADS.$(1))))
+	cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt $$@
+	echo "router violations: $$$$(grep -c 'violation type' $$@ || true)"
+
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/drc.rpt FORCE
+	$$(call stamp,$(BUILD)/$(1)/route/inputs.sha $$(call FINAL_FILES,$(1)),$$(FINAL_STEPS))
+
+# Sign-off reads the DEF; the .odb is the router's own database.
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/inputs.sha
+	rm -f $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_* $(BUILD)/$(1)/final/$(1).*
+	$$(call run_stage,final-$(1),$(BUILD)/$(1)/final/flow.log,$$(call orfs,$(1),$$(FINAL_STEPS) NUM_CORES=$$(BACKEND_THREADS.$(1))))
+	for kind in def odb v spef; do cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.$$$$kind $(BUILD)/$(1)/final/$(1).$$$$kind; done
+	cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.gds $$@.next
+	cat $(BUILD)/$(1)/final/summary.txt
+	mv $$@.next $$@
+$(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/$(1).gds
+endef
+$(eval $(call backend_rules,spindle_lane))
+$(eval $(call backend_rules,spindle_top))
+
+# Views of the routed lane for the top: abstract LEF, its GDS, and Liberty
+# at each corner, each written in a session with that corner alone. The
+# constraints come without their driving cells, which a view would count
+# into every arc.
+corner_libs = $(foreach vt,$(VT),$(foreach group,$(CELL_GROUPS),$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))) \
+  $(foreach macro,$(MACROS.spindle_lane),$(LIB_DIR)/$(macro).lib)
+LANE_VIEWS := $(BUILD)/spindle_lane/views
+
+.PHONY: views-spindle_lane picture-final-spindle_lane
+views-spindle_lane: $(LANE_VIEWS)/spindle_lane.lef
+
+$(LANE_VIEWS)/inputs.sha: $(BUILD)/spindle_lane/final/spindle_lane.gds FORCE
+	$(call stamp,$(BUILD)/spindle_lane/final/inputs.sha flow/spindle_lane/views.tcl $(SDC.spindle_lane) tools/tools.mk,$(call corner_libs,SS) $(call corner_libs,TT) $(call corner_libs,FF))
+
+$(LANE_VIEWS)/spindle_lane.lef: $(LANE_VIEWS)/inputs.sha
+	rm -f $(@D)/spindle_lane*
 	grep -v set_driving_cell $(SDC.spindle_lane) > $(@D)/views.sdc
-	$(call run_stage,views-spindle_lane,$(@D)/views.log,\
-	  LEVEL_DIR=$(abspath $(BUILD))/spindle_lane PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBS="$(LIBS.spindle_lane)" \
-	  $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit flow/spindle_lane/views.tcl)
-	test -s $@ && test -s $(@D)/spindle_lane_slow.lib
-$(BUILD)/spindle_lane/views/spindle_lane_slow.lib: $(BUILD)/spindle_lane/views/spindle_lane.lef
+	$(call run_stage,views-spindle_lane-slow,$(@D)/views_slow.log,$(call view_session,slow,SS))
+	$(call run_stage,views-spindle_lane-typical,$(@D)/views_typical.log,$(call view_session,typical,TT))
+	$(call run_stage,views-spindle_lane-fast,$(@D)/views_fast.log,$(call view_session,fast,FF))
+	cp $(BUILD)/spindle_lane/final/spindle_lane.gds $(@D)/spindle_lane.gds
+	for corner in slow typical fast; do test -s $(@D)/spindle_lane_$$corner.lib; done
+	test -s $@
+$(foreach corner,slow typical fast,$(LANE_VIEWS)/spindle_lane_$(corner).lib) $(LANE_VIEWS)/spindle_lane.gds: $(LANE_VIEWS)/spindle_lane.lef
+
+# Picture of the routed lane
+picture-final-spindle_lane: $(BUILD)/spindle_lane/final/spindle_lane.png
+
+$(BUILD)/spindle_lane/final/spindle_lane.png: $(BUILD)/spindle_lane/final/spindle_lane.gds flow/final_picture.tcl
+	LEVEL=spindle_lane LEVEL_DIR=$(abspath $(BUILD))/spindle_lane PLATFORM_DIR=$(PLATFORM_DIR) \
+	  EXTRA_LEFS="$(PICTURE_LEFS.spindle_lane)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/final_picture.tcl > $(BUILD)/spindle_lane/final/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/spindle_lane/final/picture.log; exit 1; }
+	test -s $@
 
 # Trial synthesis at each accepted pyramid depth, from a run-time copy of
 # the package with the constant changed.

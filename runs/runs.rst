@@ -5,7 +5,10 @@ One row per run that decided something. Setup figures are at SS with 5% OCV
 and 30 ps uncertainty in mode func. Before the clock tree, clocks are ideal
 and hold is not repaired, so the hold column only shows that nothing is
 already broken. Area is the placed standard-cell area without taps or
-macros.
+macros. For a routed run, WNS, TNS and hold (the worst at FF) are sign-off's
+where sign-off timed the layout, and else the flow's final report on
+extracted parasitics; area is then the routed cell area without taps or
+fill.
 
 .. list-table::
    :header-rows: 1
@@ -50,3 +53,83 @@ macros.
      - not routed
      - 8,304
      - `first placement <first_placement.rst>`_
+   * - lane route 1
+     - spindle_lane
+     - final, GDS
+     - -25.3
+     - -234
+     - +11.6
+     - not kept
+     - 0
+     - 5,302
+     - `macro clocks <lane_macro_clocks.rst>`_
+   * - lane route 2
+     - spindle_lane
+     - final, GDS
+     - -8.7
+     - -22
+     - +10.2
+     - not kept
+     - 0
+     - 5,285
+     - `macro clocks <lane_macro_clocks.rst>`_
+   * - lane route 3
+     - spindle_lane
+     - final, GDS
+     - -12.4
+     - -76
+     - +12.3
+     - not kept
+     - 0
+     - 5,292
+     - `macro clocks <lane_macro_clocks.rst>`_
+   * - lane route 4
+     - spindle_lane
+     - final, GDS
+     - +18.2
+     - 0
+     - +11.7
+     - not kept
+     - 0
+     - 5,300
+     - `test nets <lane_test_nets.rst>`_
+   * - lane route 5
+     - spindle_lane
+     - final, GDS
+     - +25.9
+     - 0
+     - +11.5
+     - not kept
+     - 0
+     - 5,301
+     - `test nets <lane_test_nets.rst>`_
+   * - lane route 6
+     - spindle_lane
+     - final, GDS
+     - +13.9
+     - 0
+     - +11.2
+     - not kept
+     - 0
+     - 5,288
+     - `test nets <lane_test_nets.rst>`_
+   * - lane route 7
+     - spindle_lane
+     - whole sign-off
+     - +18.2
+     - 0
+     - +12.2
+     - 1 track, free
+     - 0
+     - 5,295
+     - `lane sign-off <lane_signoff.rst>`_
+   * - lane route 8
+     - spindle_lane
+     - whole sign-off
+     - +18.2
+     - 0
+     - +12.2
+     - 1 track, free
+     - 0
+     - 5,295
+     - `lane sign-off <lane_signoff.rst>`_

@@ -80,6 +80,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement; scan_en and test_mode only open the scan muxes and clock gates"
 
+# The flow ends each chain in a lockup latch on its last flop's clock.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch that is open while the clock is low, so that the next chain's first flop can take the bit on a clock edge that arrives later"
+
 [files]
 synth = "build/spindle_lane/synth/spindle_lane.v"
 def = "build/spindle_lane/final/spindle_lane.def"

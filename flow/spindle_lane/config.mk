@@ -7,6 +7,12 @@ export PLATFORM = asap7
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 
+# Setup is repaired at the slow corner and hold at both. The SRAM has one
+# view, which stands in both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
 export SDC_FILE = $(LEVEL_SDC)
 export SYNTH_NETLIST_FILES = $(LEVEL_DIR)/synth/spindle_lane.v
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
@@ -53,3 +59,28 @@ export SCAN_ORDER = stripes
 # stepping's limits come at no extra cost.
 export SLEW_MARGIN = 25
 export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+# Port budgets count from the tree's mean arrival, so timing repair waits
+# until the constraints have been read again over the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
+# The tree builder holds skew to 20 ps, within the 30 ps that sign-off allows
+# registers on port paths, and register clock pins to 60 ps of slew at SS,
+# which leaves the typical corner well under its own 60 ps.
+export CTS_MAX_SKEW = 20
+export CTS_MAX_SLEW = 60
+# SRAM clock pins are hung on the tree 60 ps ahead of the flops' mean
+# arrival at the slow corner, each through a buffer of its own by the pin.
+export MACRO_CLOCK_PORT = clk
+export MACRO_CLOCK_PIN = clk
+export MACRO_CLOCK_EARLY = 60
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export CASE_PORTS = scan_en test_mode
+
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_finish.tcl
+
+# final report
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_outputs.tcl

@@ -1,14 +1,18 @@
-# Lane views for the top: abstract LEF and slow corner Liberty
+# Lane views for the top: abstract LEF and Liberty of one corner
 set views $::env(LEVEL_DIR)/views
+set corner $::env(VIEW_CORNER)
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
-read_db $::env(LEVEL_DIR)/orfs/results/asap7/spindle_lane/base/3_place.odb
-# The constraints come without their driving cells, which the model would
-# else count into every arc.
-read_sdc $views/views.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_db $::env(LEVEL_DIR)/final/spindle_lane.odb
+read_spef $::env(LEVEL_DIR)/final/spindle_lane.spef
 
-write_abstract_lef -bloat_occupied_layers $views/spindle_lane.lef
-write_timing_model -library_name spindle_lane_slow $views/spindle_lane_slow.lib
+# Port budgets count from the built tree.
+set ::clock_tree_built 1
+read_sdc $views/views.sdc
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name spindle_lane_$corner $views/spindle_lane_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/spindle_lane.lef
+}

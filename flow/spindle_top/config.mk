@@ -12,10 +12,18 @@ export SYNTH_NETLIST_FILES = $(LEVEL_DIR)/synth/spindle_top.v
 export LANE_VIEWS = $(LEVEL_DIR)/../spindle_lane/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
   $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
-  $(LANE_VIEWS)/spindle_lane.lef
+  $(LEVEL_DIR)/lane/spindle_lane.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
   $(LANE_VIEWS)/spindle_lane_slow.lib
+export ADDITIONAL_GDS = $(LANE_VIEWS)/spindle_lane.gds
+
+# Setup is repaired at the slow corner and hold at both. The SRAMs have one
+# view, which stands in both corners; the lane has a view for each.
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/spindle_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/spindle_lane_fast.lib
 
 # floorplan
 # A 2:1 outline on the 2.16 um grid that rows (0.27) and the M4 and M6
@@ -69,3 +77,29 @@ export SCAN_OWN_CHAIN_CLOCKS = pclk
 # stepping's limits come at no extra cost.
 export SLEW_MARGIN = 25
 export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+# The tree is balanced to the lanes' own insertion delay, which their
+# timing views give, so that flops on both sides of a crossing see the same
+# arrival. Port budgets count from the tree's mean arrival, so timing repair
+# waits until the constraints have been read again over the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/spindle_top/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
+export CTS_MAX_SKEW = 20
+export CTS_MAX_SLEW = 60
+# SRAM clock pins are hung on the register tree 60 ps ahead of the flops'
+# mean arrival at the slow corner, as in the lane.
+export MACRO_CLOCK_PORT = clk
+export MACRO_CLOCK_PIN = clk
+export MACRO_CLOCK_EARLY = 60
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export CASE_PORTS = scan_en test_mode
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/spindle_top/grt_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_finish.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/spindle_top/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_outputs.tcl

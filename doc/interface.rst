@@ -207,7 +207,8 @@ passed, although the FIFOs go on filling. ``TAIL_ROWS`` and the throughput
 that follows from it are derived in the plan.
 
 ``fused_tvalid`` stays high until the transfer is taken, and ``fused_tdata``,
-``fused_tuser`` and ``fused_tlast`` do not change meanwhile.
+``fused_tuser`` and ``fused_tlast`` do not change meanwhile. ``fused_tuser``
+and ``fused_tlast`` are low while ``fused_tvalid`` is low.
 
 APB registers
 -------------
@@ -257,7 +258,8 @@ read as 0 and ignore writes.
 ``STRIPE_ROWS`` and ``STATUS`` are held in the core clock domain and reset by
 ``rst_n``. Their read values pass through two-flop synchronizers, so a read
 shows a change at most three ``pclk`` cycles after it took place in the core.
-``STRIPE_DONE`` is set when the last pixel of a fused stripe is sent.
+``STRIPE_DONE`` is set two core cycles after the last pixel of a fused
+stripe is taken on the port.
 
 ``STRIPE_ROWS`` is sampled when the first pixel of a stripe is advanced. A
 write during a stripe applies from the next stripe on.

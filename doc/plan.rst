@@ -455,7 +455,15 @@ shift  1            1              scan shift at 100 MHz on both clocks
 Both resets leave synchronously, each through a reset synchronizer in its
 clock domain. The core reset goes on from its synchronizer through a
 registered tree of equal depth to the four lanes and the top's units, so that
-all of them leave reset in the same cycle. Datapath registers carry no reset.
+all of them leave reset in the same cycle. The last stage of a lane's branch
+is the flop at the lane's own ``rst_n`` input, and the top's branch for the
+lanes is one stage shorter to match. Each exposure port and the fused port
+also have a reset synchronizer of their own by their pins, which gates the
+port's handshake. It asserts as ``rst_n`` does and releases at least three
+cycles before the logic behind the port leaves reset, so no port accepts a
+transfer while that logic is in reset, and the gate's path to the pin stays
+short. ``rst_n`` enters on the west edge within the south strip, so that it
+reaches the five port synchronizers along the strip within a core period. Datapath registers carry no reset.
 Control registers take the synchronous reset, because the kit's scan flops
 have no asynchronous one. The synchronized reset is ORed into the enable of
 every clock gate in front of reset registers, since those registers would
@@ -517,9 +525,10 @@ Top chain 0 to 15          4 x 469 lane flops, then about 560 of the   2,440
 =========================  ==========================================  ======
 
 The counts are from the placed lane and top (stitching after global
-placement). A load of the longest chain takes about 25 us at 100 MHz. The
-scan shift simulation, which reports the lengths it shifted (R11), has not
-been written yet.
+placement). The scan shift simulation flushed every chain of the placed
+netlists and measured 468 or 469 flops a lane chain, 2,430 to 2,434 a top
+chain with its four lanes, and 67 on the ``pclk`` chain. A load of the
+longest chain takes about 25 us at 100 MHz.
 
 Floorplan
 ---------
@@ -590,8 +599,18 @@ The north strip west of the column holds a blend slice above each lane's fine
 and coarse pins, the chain of running sums to the east, the APB block, the
 registers and the reset synchronizers at its west end by their pins, and the
 clock trunk. The top's own logic synthesizes to 42,309 cells, which place at
-8,304 um2, in some 80,000 um2 outside the lanes and macros. The strip is large for what it holds, which is the price of the
-2:1 outline with four lanes in a row.
+8,304 um2, in some 80,000 um2 outside the lanes and macros. The strip is
+large for what it holds, which is the price of the 2:1 outline with four
+lanes in a row.
+
+Three placement regions hold registers that meet pins or far units. The
+fused port stage, its reset synchronizer and the end-of-stripe register sit
+by the fused pins under the column's channel, so that ``fused_tready`` and
+``fused_tvalid`` have short paths. The end-of-stripe pulse goes on through
+one register at the west end of the south strip to ``STATUS``. The join sits
+mid-row in the north strip above the channel between ``u_lane1`` and
+``u_lane2``, so that its advance and row count reach the farthest lane's
+north pins within their budget.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -658,13 +677,15 @@ path.
 
 At both levels the macros' clock pins are taken from an upper level of the
 tree, about 60 ps ahead of the flops at SS and about 33 ps at FF, where the
-tree is faster. The fakeram's typical-only view asks for 50 ps of hold at
+tree is faster. The routed lane has them 57 to 67 ps early at SS and 22 to
+31 ps at FF, each on a BUFx12f by the macro fed from a tap of its own. The fakeram's typical-only view asks for 50 ps of hold at
 every corner. The early clock adds to the launching flop's clock-to-output
 (about 75 ps at SS and 35 ps at FF for the scan flop), which meets that hold
 with few buffers, and the read data, 218 ps after the macro's clock, gains
 the same time. The macro inputs lose it from their setup window, which still
 leaves about 800 ps (943 - 60 - 50 - 30). FF is the tight corner. There
-``35 + 33 - 50 - 5`` leaves about 13 ps of hold slack before any wire delay.
+``35 + 33 - 50 - 5`` leaves about 13 ps of hold slack before any wire delay,
+and the routed lane's worst hold at FF is +12.2 ps after repair.
 
 Clock gates are the kit's ICG with a test enable. They sit on the level 1 to
 3 stages of each lane, the weight tables and the APB registers, and

@@ -30,15 +30,15 @@ gating of ``expK_tready`` and ``fused_tvalid`` comes from the synchronizer at
 the west end to the south pins (-152 and -124 ps). Register to register the
 top is at -35 ps, in the collapse's vertical tap select and three-input add.
 
-====================  =========  ==========
-Figure                Lane       Top
-====================  =========  ==========
-Cells (no taps)       31,961     59,736
-Cell area (um2)       5,025      8,304
-Utilization           49.2%      10.0%
-WNS / TNS func (ps)   -40.5/-474 -190.8/-3,565
-SLVT                  0%         0%
-====================  =========  ==========
+=====================  ============  ==============
+Figure                 Lane          Top
+=====================  ============  ==============
+Cells (no taps)        31,961        59,736
+Cell area (um2)        5,025         8,304
+Utilization            49.2%         10.0%
+WNS / TNS func (ps)    -40.5 / -474  -190.8 / -3,565
+SLVT                   0%            0%
+=====================  ============  ==============
 
 Fixes that follow, all at the cause: a flop at the lane's ``rst_n`` input
 with the top's reset tree one stage shorter for the lanes, a registered

@@ -42,12 +42,17 @@ ci: | $(BUILD)
 	done; \
 	echo "$$passed passed, 0 failed"
 
-# Sign-off's lock, design and bench checks at each level
+# Sign-off's lock, design and bench checks at each level, with the mutants
+# and the coverage of the testbench. The mutant runs take most of the time
+# and spread over every core.
+CI_SIGNOFF_CHECKS = lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage
+CI_SIGNOFF_CORES ?= $(shell nproc)
+
 ci-signoff-lane: | $(BUILD)
-	$(call run_check,$(CI_OUT)/lane.log,signoff run signoff/spindle_lane.toml --only lock$(comma)design$(comma)bench --out $(CI_OUT)/lane)
+	$(call run_check,$(CI_OUT)/lane.log,signoff run signoff/spindle_lane.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/lane)
 
 ci-signoff-top: | $(BUILD)
-	$(call run_check,$(CI_OUT)/top.log,signoff run signoff/spindle_top.toml --only lock$(comma)design$(comma)bench --out $(CI_OUT)/top)
+	$(call run_check,$(CI_OUT)/top.log,signoff run signoff/spindle_top.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/top)
 
 # The lane through placement, then its constraints, macros and supplies
 ci-place-lane: | $(BUILD)

@@ -5,7 +5,8 @@ package spindle_scene;
 
   typedef enum int {
     SCENE_BRACKETED,
-    SCENE_FLAT_CLIPPED
+    SCENE_FLAT_CLIPPED,
+    SCENE_MIXED
   } scene_kind;
 
   localparam int RADIANCE_MAX = 4095;
@@ -35,8 +36,13 @@ package spindle_scene;
 
   // Table set 0 is the contrast ramp, a saturation ramp with a floor and the
   // Gaussian around mid-grey; set 1 has steeper ramps and the darker Gaussian.
+  // Every higher set is random, so that across the runs each bit of each
+  // entry is seen both set and clear.
   function automatic int table_entry(int set, int table_index, int entry);
     int value;
+    if (set > 1) begin
+      return int'(hash(set, 13, table_index, entry) % 256);
+    end
     case (table_index)
       TABLE_CONTRAST: value = set == 0 ? 24 * entry : 40 * entry;
       TABLE_SATURATION: value = set == 0 ? 32 + 16 * entry : 8 + 24 * entry;
@@ -114,33 +120,41 @@ package spindle_scene;
   // The flat and clipped scene gives each exposure its own uniform colour
   // in the upper half of the stripe. Below, every exposure is saturated on
   // the left and black on the right.
+  //
+  // The mixed scene gives each exposure a scene of its own at full range,
+  // with blocks of random colour, so that every lane's weight and bands
+  // reach the fused pixel. A bracketed scene leaves the longest exposure
+  // mostly clipped and its lane with the least weight.
+  function automatic int exposure_value(scene_kind kind, int unsigned seed, int rows, int row,
+                                        int column, int channel, int exposure);
+    case (kind)
+      SCENE_FLAT_CLIPPED: begin
+        if (row < rows / 2) begin
+          return int'(hash(seed, 11, exposure, channel) % 256);
+        end
+        return column < STRIPE_COLUMNS / 2 ? 255 : 0;
+      end
+      SCENE_MIXED: begin
+        if ((row / 4 + column / 8 + 3 * exposure) % 11 == 0) begin
+          return int'(hash(seed, row, column, 4 * exposure + channel) % 256);
+        end
+        return radiance(hash(seed, 12, exposure), rows, row, column, channel) >> 4;
+      end
+      default: return exposed(radiance(seed, rows, row, column, channel), exposure);
+    endcase
+  endfunction
+
   function automatic void fill(fusion model, scene_kind kind, int unsigned seed);
-    int level;
-    int value;
-    int unsigned rgb[EXPOSURES];
+    int unsigned rgb;
 
     for (int r = 0; r < model.rows; r++) begin
       for (int c = 0; c < STRIPE_COLUMNS; c++) begin
         for (int e = 0; e < EXPOSURES; e++) begin
-          rgb[e] = 0;
-        end
-        for (int ch = 0; ch < 3; ch++) begin
-          if (kind == SCENE_FLAT_CLIPPED) begin
-            level = c < STRIPE_COLUMNS / 2 ? 255 << 6 : 0;
-          end else begin
-            level = radiance(seed, model.rows, r, c, ch);
+          rgb = 0;
+          for (int ch = 0; ch < 3; ch++) begin
+            rgb |= exposure_value(kind, seed, model.rows, r, c, ch, e) << (8 * ch);
           end
-          for (int e = 0; e < EXPOSURES; e++) begin
-            if (kind == SCENE_FLAT_CLIPPED && r < model.rows / 2) begin
-              value = int'(hash(seed, 11, e, ch) % 256);
-            end else begin
-              value = exposed(level, e);
-            end
-            rgb[e] |= value << (8 * ch);
-          end
-        end
-        for (int e = 0; e < EXPOSURES; e++) begin
-          model.set_pixel(e, r, c, rgb[e]);
+          model.set_pixel(e, r, c, rgb);
         end
       end
     end

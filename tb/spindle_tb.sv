@@ -206,6 +206,9 @@ module spindle_tb;
   logic [31:0] stalled_data;
   logic stalled_user;
   logic stalled_last;
+  bit locked[EXPOSURES];
+  longint credited[EXPOSURES];
+  int lead_peak[EXPOSURES];
   int table_shadow[TABLE_COUNT][TABLE_ENTRIES];
   int rows_shadow = RESET_STRIPE_ROWS;
   int jobs_made = 0;
@@ -337,12 +340,48 @@ module spindle_tb;
     return chance(valid_percent[exposure]);
   endfunction
 
+  // After a core reset a lane takes nothing before a pixel with tuser, so
+  // only transfers from there on are credited.
+  task automatic count_transfer(int exposure);
+    if (rst_n !== 1'b1) begin
+      return;
+    end
+    if (exp_tuser[exposure] === 1'b1) begin
+      locked[exposure] = 1'b1;
+    end
+    if (locked[exposure]) begin
+      credited[exposure]++;
+    end
+  endtask
+
+  // A stream may run at most INPUT_FIFO_DEPTH pixels ahead of the slowest
+  task automatic check_lead();
+    longint slowest;
+    int lead;
+    slowest = credited[0];
+    for (int e = 1; e < EXPOSURES; e++) begin
+      if (credited[e] < slowest) begin
+        slowest = credited[e];
+      end
+    end
+    for (int e = 0; e < EXPOSURES; e++) begin
+      lead = int'(credited[e] - slowest);
+      if (lead > INPUT_FIFO_DEPTH) begin
+        fail($sformatf("exposure %0d ran %0d pixels ahead", e, lead));
+      end
+      if (lead > lead_peak[e]) begin
+        lead_peak[e] = lead;
+      end
+    end
+  endtask
+
   task automatic drive_inputs();
     stripe_job job;
     bit moved;
     for (int e = 0; e < EXPOSURES; e++) begin
       moved = 1'b0;
       if (exp_tvalid[e] === 1'b1 && exp_tready[e] === 1'b1) begin
+        count_transfer(e);
         job = schedule[job_index[e]];
         if (e == 0 && pixel_index[e] % STRIPE_COLUMNS == 0) begin
           job.row_start[pixel_index[e] / STRIPE_COLUMNS] = cycle;
@@ -516,6 +555,10 @@ module spindle_tb;
     int first_whole;
     reset_edges++;
     run_edges = 0;
+    for (int e = 0; e < EXPOSURES; e++) begin
+      locked[e] = 1'b0;
+      credited[e] = 0;
+    end
     stalled_output = 1'b0;
     if (reset_edges == 1) begin
       first_whole = 0;
@@ -555,6 +598,9 @@ module spindle_tb;
       check_output();
     end
     drive_inputs();
+    if (rst_n === 1'b1) begin
+      check_lead();
+    end
     drive_ready();
 
     if (out_job < schedule.size() && cycle - last_output_cycle > OUTPUT_TIMEOUT) begin
@@ -778,9 +824,9 @@ module spindle_tb;
     join
   endtask
 
-  task automatic start();
+  task automatic start(int table_set = 0);
     power_up(16, 6);
-    load_tables(0);
+    load_tables(table_set);
     write_rows(48);
   endtask
 
@@ -799,7 +845,8 @@ module spindle_tb;
     real period;
     real turnaround;
     start();
-    run_jobs(2);
+    run_jobs(1);
+    run_jobs(1, SCENE_MIXED);
     drain();
 
     // The output runs a fixed time behind the join, so the distance between
@@ -815,29 +862,38 @@ module spindle_tb;
     $display("FIGURE latency_rows %0d", latency_rows);
   endtask
 
-  // gaps of 1 to 3 cycles on one exposure at a time, then each exposure
-  // in turn on a random pattern for six rows
+  // Gaps of 1 to 3 cycles on one exposure at a time, and one long enough
+  // for the others to fill their FIFOs, then each exposure in turn on a
+  // random pattern for six rows. Every exposure must have run exactly
+  // INPUT_FIFO_DEPTH pixels ahead.
   task automatic test_valid_gaps();
     stripe_job job;
-    start();
-    make_job(job, SCENE_BRACKETED);
+    start(2);
+    make_job(job, SCENE_MIXED);
     for (int e = 0; e < EXPOSURES; e++) begin
       for (int length = 1; length <= 3; length++) begin
         job.gaps.push_back(valid_gap'{e, (3 + 4 * e + length) * STRIPE_COLUMNS + 37 + 61 * length, length});
       end
+      job.gaps.push_back(valid_gap'{e, (19 + e) * STRIPE_COLUMNS + 150, 30});
     end
     push_job(job);
     wait_input(0, 24);
     one_random_exposure = 1'b1;
     drain();
+    for (int e = 0; e < EXPOSURES; e++) begin
+      if (lead_peak[e] != INPUT_FIFO_DEPTH) begin
+        fail($sformatf("exposure %0d ran at most %0d pixels ahead, not %0d", e, lead_peak[e],
+                       INPUT_FIFO_DEPTH));
+      end
+    end
   endtask
 
   // fused_tready low for 1 cycle, 300 cycles and two row times, each at
   // the four phases of a group of four rows
   task automatic test_ready_holds();
     stripe_job job;
-    start();
-    make_job(job, SCENE_BRACKETED);
+    start(3);
+    make_job(job, SCENE_MIXED);
     for (int phase = 0; phase < 4; phase++) begin
       job.holds.push_back(ready_hold'{(1 + phase) * FUSED_COLUMNS + 60 * phase, 1});
       job.holds.push_back(ready_hold'{(8 + 5 * phase) * FUSED_COLUMNS + 70 * phase, 300});
@@ -849,11 +905,11 @@ module spindle_tb;
 
   // back to back, with a new row count written during the first stripe
   task automatic test_stripe_sizes();
-    start();
+    start(4);
     run_jobs(1);
     wait_input(0, 10);
     write_rows(64);
-    run_jobs(1);
+    run_jobs(1, SCENE_MIXED);
     drain();
   endtask
 
@@ -864,18 +920,30 @@ module spindle_tb;
   endtask
 
   task automatic test_random_stalls();
-    start();
+    start(5);
     for (int e = 0; e < EXPOSURES; e++) begin
       valid_percent[e] = 70 + int'(draw() % 26);
     end
     ready_percent = 75;
-    run_jobs(2);
+    run_jobs(1, SCENE_MIXED);
+    run_jobs(1);
     drain();
+  endtask
+
+  // irq with one enable at a time, then the enables as they were
+  task automatic sweep_irq(logic [31:0] status, logic [31:0] enables);
+    for (int b = 0; b < 12; b++) begin
+      if (STATUS_BITS[b]) begin
+        apb_write(ADDRESS_IRQ, 32'(1) << b);
+        expect_irq(status[b]);
+      end
+    end
+    apb_write(ADDRESS_IRQ, enables);
   endtask
 
   task automatic test_framing();
     stripe_job job;
-    start();
+    start(6);
     expect_status(0);
 
     make_job(job, SCENE_BRACKETED);
@@ -886,6 +954,7 @@ module spindle_tb;
     wait_output(1);
     expect_status(32'h0000_0421);
     expect_irq(1'b0);
+    sweep_irq(32'h0000_0421, 0);
 
     apb_write(ADDRESS_IRQ, 32'h0000_00f0);
     expect_irq(1'b1);
@@ -902,8 +971,30 @@ module spindle_tb;
     wait_output(2);
     expect_status(32'h0000_0691);
     expect_irq(1'b1);
+    sweep_irq(32'h0000_0691, 32'h0000_00f0);
 
     apb_write(ADDRESS_STATUS, 32'h0000_0fff);
+    expect_status(0);
+    expect_irq(1'b0);
+
+    // the other flags of each exposure, then cleared one bit at a time
+    make_job(job, SCENE_MIXED);
+    job.faults.push_back(flag_fault'{2, 11 * STRIPE_COLUMNS, 1'b1, 1'b0});
+    job.faults.push_back(flag_fault'{0, 13 * STRIPE_COLUMNS + 77, 1'b0, 1'b1});
+    job.faults.push_back(flag_fault'{3, 17 * STRIPE_COLUMNS + 319, 1'b0, 1'b0});
+    push_job(job);
+    wait_output(3);
+    expect_status(32'h0000_0941);
+    sweep_irq(32'h0000_0941, STATUS_BITS);
+    apb_write(ADDRESS_STATUS, 32'h0000_0100);
+    expect_status(32'h0000_0841);
+    expect_irq(1'b1);
+    apb_write(ADDRESS_STATUS, 32'h0000_0040);
+    expect_status(32'h0000_0801);
+    apb_write(ADDRESS_STATUS, 32'h0000_0800);
+    expect_status(32'h0000_0001);
+    expect_irq(1'b1);
+    apb_write(ADDRESS_STATUS, 32'h0000_0001);
     expect_status(0);
     expect_irq(1'b0);
     drain();
@@ -952,8 +1043,11 @@ module spindle_tb;
         fail($sformatf("read of unmapped %h gave %h", unmapped[a], data));
       end
     end
+    apb_write(ADDRESS_STATUS, 0);
     apb_write(12'h010, 32'h0000_0fff, 1'b1);
     apb_write(12'h200, 32'h0000_0fff, 1'b1);
+    apb_write(table_address(TABLE_CONTRAST, 0), table_entry(0, TABLE_CONTRAST, 0));
+    apb_write(12'h3fc, 32'h0000_0fff, 1'b1);
     expect_read(ADDRESS_IRQ, STATUS_BITS, 0);
     expect_read(ADDRESS_ID, 32'hffff_ffff, ID_VALUE);
     load_tables(0);
@@ -987,7 +1081,7 @@ module spindle_tb;
   // rst_n alone while pixels flow both ways, one exposure 5 pixels behind
   task automatic test_core_reset();
     stripe_job job;
-    start();
+    start(7);
     apb_write(ADDRESS_IRQ, 32'h0000_0080);
     make_job(job, SCENE_BRACKETED);
     job.faults.push_back(flag_fault'{3, 2 * STRIPE_COLUMNS + 5, 1'b1, 1'b0});
@@ -1016,9 +1110,9 @@ module spindle_tb;
   // presetn alone while pixels flow; the core keeps its state
   task automatic test_apb_reset();
     stripe_job job;
-    start();
+    start(8);
     apb_write(ADDRESS_IRQ, 32'h0000_0080);
-    make_job(job, SCENE_BRACKETED);
+    make_job(job, SCENE_MIXED);
     job.faults.push_back(flag_fault'{3, STRIPE_COLUMNS + 17, 1'b1, 1'b0});
     push_job(job);
     wait_input(0, 3);
@@ -1138,13 +1232,13 @@ module spindle_tb;
   // to stall, and no stripe follows until the first is out.
   task automatic test_tail_backpressure();
     stripe_job job;
-    start();
+    start(10);
     make_job(job, SCENE_BRACKETED);
     job.holds.push_back(ready_hold'{(job.rows - 36) * FUSED_COLUMNS, 10000});
     push_job(job);
     wait_output(1);
     wait_clk(1000);
-    make_job(job, SCENE_BRACKETED);
+    make_job(job, SCENE_MIXED);
     job.holds.push_back(ready_hold'{(job.rows - 4) * FUSED_COLUMNS + 128, 3000});
     push_job(job);
     drain();
@@ -1156,6 +1250,9 @@ module spindle_tb;
       pixel_index[e] = 0;
       gap_left[e] = 0;
       valid_percent[e] = 100;
+      locked[e] = 1'b0;
+      credited[e] = 0;
+      lead_peak[e] = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) begin

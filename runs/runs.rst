@@ -133,3 +133,63 @@ fill.
      - 0
      - 5,295
      - `lane sign-off <lane_signoff.rst>`_
+   * - lane route 8, fourth whole run
+     - spindle_lane
+     - SIGNOFF PASS
+     - +18.2
+     - 0
+     - +12.2
+     - 1 track, free
+     - 0
+     - 5,295
+     - `lane sign-off <lane_signoff.rst>`_
+   * - top route 1
+     - spindle_top
+     - clock tree (global route stopped, DRT-0073)
+     - 0.0
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - 8,531
+     - `top route <top_route.rst>`_
+   * - top route 2
+     - spindle_top
+     - global route
+     - 0.0
+     - 0
+     - +10.1
+     - 5 edges, 1 track
+     - not routed
+     - 8,657
+     - `top route <top_route.rst>`_
+   * - top route 3
+     - spindle_top
+     - global route
+     - -221.0
+     - -16,345
+     - +10.1
+     - not judged
+     - not routed
+     - not kept
+     - `top route <top_route.rst>`_
+   * - top route 4
+     - spindle_top
+     - final, GDS
+     - 0.0
+     - 0
+     - +11.7
+     - 20 edges, 1 track
+     - 0
+     - 8,612
+     - `top route <top_route.rst>`_
+   * - top route 5
+     - spindle_top
+     - final, GDS
+     - 0.0
+     - 0
+     - +11.7
+     - 39 edges, free
+     - 0
+     - 8,571
+     - `top route <top_route.rst>`_

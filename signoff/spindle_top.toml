@@ -17,10 +17,12 @@ model = ["model/fakeram7_64x256.sv"]
 name = "fakeram7_256x256"
 model = ["model/fakeram7_256x256.sv"]
 
-# The hardened lane, placed four times, from the lane's own build and run
+# The hardened lane, placed four times, from the lane's own build and run.
+# Its abstract is the copy that the top was laid out with, whose
+# obstructions end at the lane's outline (flow/spindle_top/lane_abstract.tcl).
 [[macro]]
 name = "spindle_lane"
-lef = "build/spindle_lane/views/spindle_lane.lef"
+lef = "build/spindle_top/lane/spindle_lane.lef"
 gds = "build/spindle_lane/views/spindle_lane.gds"
 lib = { slow = "build/spindle_lane/views/spindle_lane_slow.lib", typical = "build/spindle_lane/views/spindle_lane_typical.lib", fast = "build/spindle_lane/views/spindle_lane_fast.lib" }
 report = "build/signoff/spindle_lane/report.json"
@@ -114,6 +116,32 @@ reason = "STATUS bits are independent sticky flags; STRIPE_ROWS changes only on 
 scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "both resets are asserted asynchronously and released through reset_sync in their own domain"
+
+# Structure the design intends
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch that is open while the clock is low, so that the tester or the next chain takes the bit on a clock edge that arrives later"
+
+[[allow]]
+what = "constant_output"
+names = ["fused_tdata[30]", "fused_tdata[31]"]
+reason = "the fused word is {2'b0, B, G, R}, so its top two bits are 0 (interface, section Top ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "address bits 1:0 are ignored, and no register holds a written bit above bit 11 (interface, section APB registers)"
+
+# Supply feed: bumps on a 50 um pitch, each as feed points over a 16 um pad
+# on the M9 straps, an integration assumption. The lines between the markers
+# are written by flow/spindle_top/bumps.tcl from the die size and the M9
+# straps; run it again after either changes.
+[power]
+# bumps: begin
+sources.VDD = [["M9", 33.200, 21.440], ["M9", 33.200, 23.440], ["M9", 33.200, 25.440], ["M9", 33.200, 27.440], ["M9", 33.200, 29.440], ["M9", 33.200, 31.440], ["M9", 33.200, 33.440], ["M9", 33.200, 35.440], ["M9", 33.200, 37.440], ["M9", 33.200, 71.440], ["M9", 33.200, 73.440], ["M9", 33.200, 75.440], ["M9", 33.200, 77.440], ["M9", 33.200, 79.440], ["M9", 33.200, 81.440], ["M9", 33.200, 83.440], ["M9", 33.200, 85.440], ["M9", 33.200, 87.440], ["M9", 33.200, 121.440], ["M9", 33.200, 123.440], ["M9", 33.200, 125.440], ["M9", 33.200, 127.440], ["M9", 33.200, 129.440], ["M9", 33.200, 131.440], ["M9", 33.200, 133.440], ["M9", 33.200, 135.440], ["M9", 33.200, 137.440], ["M9", 33.200, 171.440], ["M9", 33.200, 173.440], ["M9", 33.200, 175.440], ["M9", 33.200, 177.440], ["M9", 33.200, 179.440], ["M9", 33.200, 181.440], ["M9", 33.200, 183.440], ["M9", 33.200, 185.440], ["M9", 33.200, 187.440], ["M9", 33.200, 221.440], ["M9", 33.200, 223.440], ["M9", 33.200, 225.440], ["M9", 33.200, 227.440], ["M9", 33.200, 229.440], ["M9", 33.200, 231.440], ["M9", 33.200, 233.440], ["M9", 33.200, 235.440], ["M9", 33.200, 237.440], ["M9", 33.200, 271.440], ["M9", 33.200, 273.440], ["M9", 33.200, 275.440], ["M9", 33.200, 277.440], ["M9", 33.200, 279.440], ["M9", 33.200, 281.440], ["M9", 33.200, 283.440], ["M9", 33.200, 285.440], ["M9", 33.200, 287.440], ["M9", 83.200, 21.440], ["M9", 83.200, 23.440], ["M9", 83.200, 25.440], ["M9", 83.200, 27.440], ["M9", 83.200, 29.440], ["M9", 83.200, 31.440], ["M9", 83.200, 33.440], ["M9", 83.200, 35.440], ["M9", 83.200, 37.440], ["M9", 83.200, 71.440], ["M9", 83.200, 73.440], ["M9", 83.200, 75.440], ["M9", 83.200, 77.440], ["M9", 83.200, 79.440], ["M9", 83.200, 81.440], ["M9", 83.200, 83.440], ["M9", 83.200, 85.440], ["M9", 83.200, 87.440], ["M9", 83.200, 121.440], ["M9", 83.200, 123.440], ["M9", 83.200, 125.440], ["M9", 83.200, 127.440], ["M9", 83.200, 129.440], ["M9", 83.200, 131.440], ["M9", 83.200, 133.440], ["M9", 83.200, 135.440], ["M9", 83.200, 137.440], ["M9", 83.200, 171.440], ["M9", 83.200, 173.440], ["M9", 83.200, 175.440], ["M9", 83.200, 177.440], ["M9", 83.200, 179.440], ["M9", 83.200, 181.440], ["M9", 83.200, 183.440], ["M9", 83.200, 185.440], ["M9", 83.200, 187.440], ["M9", 83.200, 221.440], ["M9", 83.200, 223.440], ["M9", 83.200, 225.440], ["M9", 83.200, 227.440], ["M9", 83.200, 229.440], ["M9", 83.200, 231.440], ["M9", 83.200, 233.440], ["M9", 83.200, 235.440], ["M9", 83.200, 237.440], ["M9", 83.200, 271.440], ["M9", 83.200, 273.440], ["M9", 83.200, 275.440], ["M9", 83.200, 277.440], ["M9", 83.200, 279.440], ["M9", 83.200, 281.440], ["M9", 83.200, 283.440], ["M9", 83.200, 285.440], ["M9", 83.200, 287.440], ["M9", 133.200, 21.440], ["M9", 133.200, 23.440], ["M9", 133.200, 25.440], ["M9", 133.200, 27.440], ["M9", 133.200, 29.440], ["M9", 133.200, 31.440], ["M9", 133.200, 33.440], ["M9", 133.200, 35.440], ["M9", 133.200, 37.440], ["M9", 133.200, 71.440], ["M9", 133.200, 73.440], ["M9", 133.200, 75.440], ["M9", 133.200, 77.440], ["M9", 133.200, 79.440], ["M9", 133.200, 81.440], ["M9", 133.200, 83.440], ["M9", 133.200, 85.440], ["M9", 133.200, 87.440], ["M9", 133.200, 121.440], ["M9", 133.200, 123.440], ["M9", 133.200, 125.440], ["M9", 133.200, 127.440], ["M9", 133.200, 129.440], ["M9", 133.200, 131.440], ["M9", 133.200, 133.440], ["M9", 133.200, 135.440], ["M9", 133.200, 137.440], ["M9", 133.200, 171.440], ["M9", 133.200, 173.440], ["M9", 133.200, 175.440], ["M9", 133.200, 177.440], ["M9", 133.200, 179.440], ["M9", 133.200, 181.440], ["M9", 133.200, 183.440], ["M9", 133.200, 185.440], ["M9", 133.200, 187.440], ["M9", 133.200, 221.440], ["M9", 133.200, 223.440], ["M9", 133.200, 225.440], ["M9", 133.200, 227.440], ["M9", 133.200, 229.440], ["M9", 133.200, 231.440], ["M9", 133.200, 233.440], ["M9", 133.200, 235.440], ["M9", 133.200, 237.440], ["M9", 133.200, 271.440], ["M9", 133.200, 273.440], ["M9", 133.200, 275.440], ["M9", 133.200, 277.440], ["M9", 133.200, 279.440], ["M9", 133.200, 281.440], ["M9", 133.200, 283.440], ["M9", 133.200, 285.440], ["M9", 133.200, 287.440], ["M9", 183.200, 21.440], ["M9", 183.200, 23.440], ["M9", 183.200, 25.440], ["M9", 183.200, 27.440], ["M9", 183.200, 29.440], ["M9", 183.200, 31.440], ["M9", 183.200, 33.440], ["M9", 183.200, 35.440], ["M9", 183.200, 37.440], ["M9", 183.200, 71.440], ["M9", 183.200, 73.440], ["M9", 183.200, 75.440], ["M9", 183.200, 77.440], ["M9", 183.200, 79.440], ["M9", 183.200, 81.440], ["M9", 183.200, 83.440], ["M9", 183.200, 85.440], ["M9", 183.200, 87.440], ["M9", 183.200, 121.440], ["M9", 183.200, 123.440], ["M9", 183.200, 125.440], ["M9", 183.200, 127.440], ["M9", 183.200, 129.440], ["M9", 183.200, 131.440], ["M9", 183.200, 133.440], ["M9", 183.200, 135.440], ["M9", 183.200, 137.440], ["M9", 183.200, 171.440], ["M9", 183.200, 173.440], ["M9", 183.200, 175.440], ["M9", 183.200, 177.440], ["M9", 183.200, 179.440], ["M9", 183.200, 181.440], ["M9", 183.200, 183.440], ["M9", 183.200, 185.440], ["M9", 183.200, 187.440], ["M9", 183.200, 221.440], ["M9", 183.200, 223.440], ["M9", 183.200, 225.440], ["M9", 183.200, 227.440], ["M9", 183.200, 229.440], ["M9", 183.200, 231.440], ["M9", 183.200, 233.440], ["M9", 183.200, 235.440], ["M9", 183.200, 237.440], ["M9", 183.200, 271.440], ["M9", 183.200, 273.440], ["M9", 183.200, 275.440], ["M9", 183.200, 277.440], ["M9", 183.200, 279.440], ["M9", 183.200, 281.440], ["M9", 183.200, 283.440], ["M9", 183.200, 285.440], ["M9", 183.200, 287.440], ["M9", 233.200, 21.440], ["M9", 233.200, 23.440], ["M9", 233.200, 25.440], ["M9", 233.200, 27.440], ["M9", 233.200, 29.440], ["M9", 233.200, 31.440], ["M9", 233.200, 33.440], ["M9", 233.200, 35.440], ["M9", 233.200, 37.440], ["M9", 233.200, 71.440], ["M9", 233.200, 73.440], ["M9", 233.200, 75.440], ["M9", 233.200, 77.440], ["M9", 233.200, 79.440], ["M9", 233.200, 81.440], ["M9", 233.200, 83.440], ["M9", 233.200, 85.440], ["M9", 233.200, 87.440], ["M9", 233.200, 121.440], ["M9", 233.200, 123.440], ["M9", 233.200, 125.440], ["M9", 233.200, 127.440], ["M9", 233.200, 129.440], ["M9", 233.200, 131.440], ["M9", 233.200, 133.440], ["M9", 233.200, 135.440], ["M9", 233.200, 137.440], ["M9", 233.200, 171.440], ["M9", 233.200, 173.440], ["M9", 233.200, 175.440], ["M9", 233.200, 177.440], ["M9", 233.200, 179.440], ["M9", 233.200, 181.440], ["M9", 233.200, 183.440], ["M9", 233.200, 185.440], ["M9", 233.200, 187.440], ["M9", 233.200, 221.440], ["M9", 233.200, 223.440], ["M9", 233.200, 225.440], ["M9", 233.200, 227.440], ["M9", 233.200, 229.440], ["M9", 233.200, 231.440], ["M9", 233.200, 233.440], ["M9", 233.200, 235.440], ["M9", 233.200, 237.440], ["M9", 233.200, 271.440], ["M9", 233.200, 273.440], ["M9", 233.200, 275.440], ["M9", 233.200, 277.440], ["M9", 233.200, 279.440], ["M9", 233.200, 281.440], ["M9", 233.200, 283.440], ["M9", 233.200, 285.440], ["M9", 233.200, 287.440], ["M9", 283.200, 21.440], ["M9", 283.200, 23.440], ["M9", 283.200, 25.440], ["M9", 283.200, 27.440], ["M9", 283.200, 29.440], ["M9", 283.200, 31.440], ["M9", 283.200, 33.440], ["M9", 283.200, 35.440], ["M9", 283.200, 37.440], ["M9", 283.200, 71.440], ["M9", 283.200, 73.440], ["M9", 283.200, 75.440], ["M9", 283.200, 77.440], ["M9", 283.200, 79.440], ["M9", 283.200, 81.440], ["M9", 283.200, 83.440], ["M9", 283.200, 85.440], ["M9", 283.200, 87.440], ["M9", 283.200, 121.440], ["M9", 283.200, 123.440], ["M9", 283.200, 125.440], ["M9", 283.200, 127.440], ["M9", 283.200, 129.440], ["M9", 283.200, 131.440], ["M9", 283.200, 133.440], ["M9", 283.200, 135.440], ["M9", 283.200, 137.440], ["M9", 283.200, 171.440], ["M9", 283.200, 173.440], ["M9", 283.200, 175.440], ["M9", 283.200, 177.440], ["M9", 283.200, 179.440], ["M9", 283.200, 181.440], ["M9", 283.200, 183.440], ["M9", 283.200, 185.440], ["M9", 283.200, 187.440], ["M9", 283.200, 221.440], ["M9", 283.200, 223.440], ["M9", 283.200, 225.440], ["M9", 283.200, 227.440], ["M9", 283.200, 229.440], ["M9", 283.200, 231.440], ["M9", 283.200, 233.440], ["M9", 283.200, 235.440], ["M9", 283.200, 237.440], ["M9", 283.200, 271.440], ["M9", 283.200, 273.440], ["M9", 283.200, 275.440], ["M9", 283.200, 277.440], ["M9", 283.200, 279.440], ["M9", 283.200, 281.440], ["M9", 283.200, 283.440], ["M9", 283.200, 285.440], ["M9", 283.200, 287.440], ["M9", 333.200, 21.440], ["M9", 333.200, 23.440], ["M9", 333.200, 25.440], ["M9", 333.200, 27.440], ["M9", 333.200, 29.440], ["M9", 333.200, 31.440], ["M9", 333.200, 33.440], ["M9", 333.200, 35.440], ["M9", 333.200, 37.440], ["M9", 333.200, 71.440], ["M9", 333.200, 73.440], ["M9", 333.200, 75.440], ["M9", 333.200, 77.440], ["M9", 333.200, 79.440], ["M9", 333.200, 81.440], ["M9", 333.200, 83.440], ["M9", 333.200, 85.440], ["M9", 333.200, 87.440], ["M9", 333.200, 121.440], ["M9", 333.200, 123.440], ["M9", 333.200, 125.440], ["M9", 333.200, 127.440], ["M9", 333.200, 129.440], ["M9", 333.200, 131.440], ["M9", 333.200, 133.440], ["M9", 333.200, 135.440], ["M9", 333.200, 137.440], ["M9", 333.200, 171.440], ["M9", 333.200, 173.440], ["M9", 333.200, 175.440], ["M9", 333.200, 177.440], ["M9", 333.200, 179.440], ["M9", 333.200, 181.440], ["M9", 333.200, 183.440], ["M9", 333.200, 185.440], ["M9", 333.200, 187.440], ["M9", 333.200, 221.440], ["M9", 333.200, 223.440], ["M9", 333.200, 225.440], ["M9", 333.200, 227.440], ["M9", 333.200, 229.440], ["M9", 333.200, 231.440], ["M9", 333.200, 233.440], ["M9", 333.200, 235.440], ["M9", 333.200, 237.440], ["M9", 333.200, 271.440], ["M9", 333.200, 273.440], ["M9", 333.200, 275.440], ["M9", 333.200, 277.440], ["M9", 333.200, 279.440], ["M9", 333.200, 281.440], ["M9", 333.200, 283.440], ["M9", 333.200, 285.440], ["M9", 333.200, 287.440], ["M9", 383.200, 21.440], ["M9", 383.200, 23.440], ["M9", 383.200, 25.440], ["M9", 383.200, 27.440], ["M9", 383.200, 29.440], ["M9", 383.200, 31.440], ["M9", 383.200, 33.440], ["M9", 383.200, 35.440], ["M9", 383.200, 37.440], ["M9", 383.200, 71.440], ["M9", 383.200, 73.440], ["M9", 383.200, 75.440], ["M9", 383.200, 77.440], ["M9", 383.200, 79.440], ["M9", 383.200, 81.440], ["M9", 383.200, 83.440], ["M9", 383.200, 85.440], ["M9", 383.200, 87.440], ["M9", 383.200, 121.440], ["M9", 383.200, 123.440], ["M9", 383.200, 125.440], ["M9", 383.200, 127.440], ["M9", 383.200, 129.440], ["M9", 383.200, 131.440], ["M9", 383.200, 133.440], ["M9", 383.200, 135.440], ["M9", 383.200, 137.440], ["M9", 383.200, 171.440], ["M9", 383.200, 173.440], ["M9", 383.200, 175.440], ["M9", 383.200, 177.440], ["M9", 383.200, 179.440], ["M9", 383.200, 181.440], ["M9", 383.200, 183.440], ["M9", 383.200, 185.440], ["M9", 383.200, 187.440], ["M9", 383.200, 221.440], ["M9", 383.200, 223.440], ["M9", 383.200, 225.440], ["M9", 383.200, 227.440], ["M9", 383.200, 229.440], ["M9", 383.200, 231.440], ["M9", 383.200, 233.440], ["M9", 383.200, 235.440], ["M9", 383.200, 237.440], ["M9", 383.200, 271.440], ["M9", 383.200, 273.440], ["M9", 383.200, 275.440], ["M9", 383.200, 277.440], ["M9", 383.200, 279.440], ["M9", 383.200, 281.440], ["M9", 383.200, 283.440], ["M9", 383.200, 285.440], ["M9", 383.200, 287.440], ["M9", 433.200, 21.440], ["M9", 433.200, 23.440], ["M9", 433.200, 25.440], ["M9", 433.200, 27.440], ["M9", 433.200, 29.440], ["M9", 433.200, 31.440], ["M9", 433.200, 33.440], ["M9", 433.200, 35.440], ["M9", 433.200, 37.440], ["M9", 433.200, 71.440], ["M9", 433.200, 73.440], ["M9", 433.200, 75.440], ["M9", 433.200, 77.440], ["M9", 433.200, 79.440], ["M9", 433.200, 81.440], ["M9", 433.200, 83.440], ["M9", 433.200, 85.440], ["M9", 433.200, 87.440], ["M9", 433.200, 121.440], ["M9", 433.200, 123.440], ["M9", 433.200, 125.440], ["M9", 433.200, 127.440], ["M9", 433.200, 129.440], ["M9", 433.200, 131.440], ["M9", 433.200, 133.440], ["M9", 433.200, 135.440], ["M9", 433.200, 137.440], ["M9", 433.200, 171.440], ["M9", 433.200, 173.440], ["M9", 433.200, 175.440], ["M9", 433.200, 177.440], ["M9", 433.200, 179.440], ["M9", 433.200, 181.440], ["M9", 433.200, 183.440], ["M9", 433.200, 185.440], ["M9", 433.200, 187.440], ["M9", 433.200, 221.440], ["M9", 433.200, 223.440], ["M9", 433.200, 225.440], ["M9", 433.200, 227.440], ["M9", 433.200, 229.440], ["M9", 433.200, 231.440], ["M9", 433.200, 233.440], ["M9", 433.200, 235.440], ["M9", 433.200, 237.440], ["M9", 433.200, 271.440], ["M9", 433.200, 273.440], ["M9", 433.200, 275.440], ["M9", 433.200, 277.440], ["M9", 433.200, 279.440], ["M9", 433.200, 281.440], ["M9", 433.200, 283.440], ["M9", 433.200, 285.440], ["M9", 433.200, 287.440], ["M9", 483.200, 21.440], ["M9", 483.200, 23.440], ["M9", 483.200, 25.440], ["M9", 483.200, 27.440], ["M9", 483.200, 29.440], ["M9", 483.200, 31.440], ["M9", 483.200, 33.440], ["M9", 483.200, 35.440], ["M9", 483.200, 37.440], ["M9", 483.200, 71.440], ["M9", 483.200, 73.440], ["M9", 483.200, 75.440], ["M9", 483.200, 77.440], ["M9", 483.200, 79.440], ["M9", 483.200, 81.440], ["M9", 483.200, 83.440], ["M9", 483.200, 85.440], ["M9", 483.200, 87.440], ["M9", 483.200, 121.440], ["M9", 483.200, 123.440], ["M9", 483.200, 125.440], ["M9", 483.200, 127.440], ["M9", 483.200, 129.440], ["M9", 483.200, 131.440], ["M9", 483.200, 133.440], ["M9", 483.200, 135.440], ["M9", 483.200, 137.440], ["M9", 483.200, 171.440], ["M9", 483.200, 173.440], ["M9", 483.200, 175.440], ["M9", 483.200, 177.440], ["M9", 483.200, 179.440], ["M9", 483.200, 181.440], ["M9", 483.200, 183.440], ["M9", 483.200, 185.440], ["M9", 483.200, 187.440], ["M9", 483.200, 221.440], ["M9", 483.200, 223.440], ["M9", 483.200, 225.440], ["M9", 483.200, 227.440], ["M9", 483.200, 229.440], ["M9", 483.200, 231.440], ["M9", 483.200, 233.440], ["M9", 483.200, 235.440], ["M9", 483.200, 237.440], ["M9", 483.200, 271.440], ["M9", 483.200, 273.440], ["M9", 483.200, 275.440], ["M9", 483.200, 277.440], ["M9", 483.200, 279.440], ["M9", 483.200, 281.440], ["M9", 483.200, 283.440], ["M9", 483.200, 285.440], ["M9", 483.200, 287.440], ["M9", 533.200, 21.440], ["M9", 533.200, 23.440], ["M9", 533.200, 25.440], ["M9", 533.200, 27.440], ["M9", 533.200, 29.440], ["M9", 533.200, 31.440], ["M9", 533.200, 33.440], ["M9", 533.200, 35.440], ["M9", 533.200, 37.440], ["M9", 533.200, 71.440], ["M9", 533.200, 73.440], ["M9", 533.200, 75.440], ["M9", 533.200, 77.440], ["M9", 533.200, 79.440], ["M9", 533.200, 81.440], ["M9", 533.200, 83.440], ["M9", 533.200, 85.440], ["M9", 533.200, 87.440], ["M9", 533.200, 121.440], ["M9", 533.200, 123.440], ["M9", 533.200, 125.440], ["M9", 533.200, 127.440], ["M9", 533.200, 129.440], ["M9", 533.200, 131.440], ["M9", 533.200, 133.440], ["M9", 533.200, 135.440], ["M9", 533.200, 137.440], ["M9", 533.200, 171.440], ["M9", 533.200, 173.440], ["M9", 533.200, 175.440], ["M9", 533.200, 177.440], ["M9", 533.200, 179.440], ["M9", 533.200, 181.440], ["M9", 533.200, 183.440], ["M9", 533.200, 185.440], ["M9", 533.200, 187.440], ["M9", 533.200, 221.440], ["M9", 533.200, 223.440], ["M9", 533.200, 225.440], ["M9", 533.200, 227.440], ["M9", 533.200, 229.440], ["M9", 533.200, 231.440], ["M9", 533.200, 233.440], ["M9", 533.200, 235.440], ["M9", 533.200, 237.440], ["M9", 533.200, 271.440], ["M9", 533.200, 273.440], ["M9", 533.200, 275.440], ["M9", 533.200, 277.440], ["M9", 533.200, 279.440], ["M9", 533.200, 281.440], ["M9", 533.200, 283.440], ["M9", 533.200, 285.440], ["M9", 533.200, 287.440], ["M9", 583.200, 21.440], ["M9", 583.200, 23.440], ["M9", 583.200, 25.440], ["M9", 583.200, 27.440], ["M9", 583.200, 29.440], ["M9", 583.200, 31.440], ["M9", 583.200, 33.440], ["M9", 583.200, 35.440], ["M9", 583.200, 37.440], ["M9", 583.200, 71.440], ["M9", 583.200, 73.440], ["M9", 583.200, 75.440], ["M9", 583.200, 77.440], ["M9", 583.200, 79.440], ["M9", 583.200, 81.440], ["M9", 583.200, 83.440], ["M9", 583.200, 85.440], ["M9", 583.200, 87.440], ["M9", 583.200, 121.440], ["M9", 583.200, 123.440], ["M9", 583.200, 125.440], ["M9", 583.200, 127.440], ["M9", 583.200, 129.440], ["M9", 583.200, 131.440], ["M9", 583.200, 133.440], ["M9", 583.200, 135.440], ["M9", 583.200, 137.440], ["M9", 583.200, 171.440], ["M9", 583.200, 173.440], ["M9", 583.200, 175.440], ["M9", 583.200, 177.440], ["M9", 583.200, 179.440], ["M9", 583.200, 181.440], ["M9", 583.200, 183.440], ["M9", 583.200, 185.440], ["M9", 583.200, 187.440], ["M9", 583.200, 221.440], ["M9", 583.200, 223.440], ["M9", 583.200, 225.440], ["M9", 583.200, 227.440], ["M9", 583.200, 229.440], ["M9", 583.200, 231.440], ["M9", 583.200, 233.440], ["M9", 583.200, 235.440], ["M9", 583.200, 237.440], ["M9", 583.200, 271.440], ["M9", 583.200, 273.440], ["M9", 583.200, 275.440], ["M9", 583.200, 277.440], ["M9", 583.200, 279.440], ["M9", 583.200, 281.440], ["M9", 583.200, 283.440], ["M9", 583.200, 285.440], ["M9", 583.200, 287.440]]
+sources.VSS = [["M9", 55.000, 21.440], ["M9", 55.000, 23.440], ["M9", 55.000, 25.440], ["M9", 55.000, 27.440], ["M9", 55.000, 29.440], ["M9", 55.000, 31.440], ["M9", 55.000, 33.440], ["M9", 55.000, 35.440], ["M9", 55.000, 37.440], ["M9", 55.000, 71.440], ["M9", 55.000, 73.440], ["M9", 55.000, 75.440], ["M9", 55.000, 77.440], ["M9", 55.000, 79.440], ["M9", 55.000, 81.440], ["M9", 55.000, 83.440], ["M9", 55.000, 85.440], ["M9", 55.000, 87.440], ["M9", 55.000, 121.440], ["M9", 55.000, 123.440], ["M9", 55.000, 125.440], ["M9", 55.000, 127.440], ["M9", 55.000, 129.440], ["M9", 55.000, 131.440], ["M9", 55.000, 133.440], ["M9", 55.000, 135.440], ["M9", 55.000, 137.440], ["M9", 55.000, 171.440], ["M9", 55.000, 173.440], ["M9", 55.000, 175.440], ["M9", 55.000, 177.440], ["M9", 55.000, 179.440], ["M9", 55.000, 181.440], ["M9", 55.000, 183.440], ["M9", 55.000, 185.440], ["M9", 55.000, 187.440], ["M9", 55.000, 221.440], ["M9", 55.000, 223.440], ["M9", 55.000, 225.440], ["M9", 55.000, 227.440], ["M9", 55.000, 229.440], ["M9", 55.000, 231.440], ["M9", 55.000, 233.440], ["M9", 55.000, 235.440], ["M9", 55.000, 237.440], ["M9", 55.000, 271.440], ["M9", 55.000, 273.440], ["M9", 55.000, 275.440], ["M9", 55.000, 277.440], ["M9", 55.000, 279.440], ["M9", 55.000, 281.440], ["M9", 55.000, 283.440], ["M9", 55.000, 285.440], ["M9", 55.000, 287.440], ["M9", 105.000, 21.440], ["M9", 105.000, 23.440], ["M9", 105.000, 25.440], ["M9", 105.000, 27.440], ["M9", 105.000, 29.440], ["M9", 105.000, 31.440], ["M9", 105.000, 33.440], ["M9", 105.000, 35.440], ["M9", 105.000, 37.440], ["M9", 105.000, 71.440], ["M9", 105.000, 73.440], ["M9", 105.000, 75.440], ["M9", 105.000, 77.440], ["M9", 105.000, 79.440], ["M9", 105.000, 81.440], ["M9", 105.000, 83.440], ["M9", 105.000, 85.440], ["M9", 105.000, 87.440], ["M9", 105.000, 121.440], ["M9", 105.000, 123.440], ["M9", 105.000, 125.440], ["M9", 105.000, 127.440], ["M9", 105.000, 129.440], ["M9", 105.000, 131.440], ["M9", 105.000, 133.440], ["M9", 105.000, 135.440], ["M9", 105.000, 137.440], ["M9", 105.000, 171.440], ["M9", 105.000, 173.440], ["M9", 105.000, 175.440], ["M9", 105.000, 177.440], ["M9", 105.000, 179.440], ["M9", 105.000, 181.440], ["M9", 105.000, 183.440], ["M9", 105.000, 185.440], ["M9", 105.000, 187.440], ["M9", 105.000, 221.440], ["M9", 105.000, 223.440], ["M9", 105.000, 225.440], ["M9", 105.000, 227.440], ["M9", 105.000, 229.440], ["M9", 105.000, 231.440], ["M9", 105.000, 233.440], ["M9", 105.000, 235.440], ["M9", 105.000, 237.440], ["M9", 105.000, 271.440], ["M9", 105.000, 273.440], ["M9", 105.000, 275.440], ["M9", 105.000, 277.440], ["M9", 105.000, 279.440], ["M9", 105.000, 281.440], ["M9", 105.000, 283.440], ["M9", 105.000, 285.440], ["M9", 105.000, 287.440], ["M9", 155.000, 21.440], ["M9", 155.000, 23.440], ["M9", 155.000, 25.440], ["M9", 155.000, 27.440], ["M9", 155.000, 29.440], ["M9", 155.000, 31.440], ["M9", 155.000, 33.440], ["M9", 155.000, 35.440], ["M9", 155.000, 37.440], ["M9", 155.000, 71.440], ["M9", 155.000, 73.440], ["M9", 155.000, 75.440], ["M9", 155.000, 77.440], ["M9", 155.000, 79.440], ["M9", 155.000, 81.440], ["M9", 155.000, 83.440], ["M9", 155.000, 85.440], ["M9", 155.000, 87.440], ["M9", 155.000, 121.440], ["M9", 155.000, 123.440], ["M9", 155.000, 125.440], ["M9", 155.000, 127.440], ["M9", 155.000, 129.440], ["M9", 155.000, 131.440], ["M9", 155.000, 133.440], ["M9", 155.000, 135.440], ["M9", 155.000, 137.440], ["M9", 155.000, 171.440], ["M9", 155.000, 173.440], ["M9", 155.000, 175.440], ["M9", 155.000, 177.440], ["M9", 155.000, 179.440], ["M9", 155.000, 181.440], ["M9", 155.000, 183.440], ["M9", 155.000, 185.440], ["M9", 155.000, 187.440], ["M9", 155.000, 221.440], ["M9", 155.000, 223.440], ["M9", 155.000, 225.440], ["M9", 155.000, 227.440], ["M9", 155.000, 229.440], ["M9", 155.000, 231.440], ["M9", 155.000, 233.440], ["M9", 155.000, 235.440], ["M9", 155.000, 237.440], ["M9", 155.000, 271.440], ["M9", 155.000, 273.440], ["M9", 155.000, 275.440], ["M9", 155.000, 277.440], ["M9", 155.000, 279.440], ["M9", 155.000, 281.440], ["M9", 155.000, 283.440], ["M9", 155.000, 285.440], ["M9", 155.000, 287.440], ["M9", 205.000, 21.440], ["M9", 205.000, 23.440], ["M9", 205.000, 25.440], ["M9", 205.000, 27.440], ["M9", 205.000, 29.440], ["M9", 205.000, 31.440], ["M9", 205.000, 33.440], ["M9", 205.000, 35.440], ["M9", 205.000, 37.440], ["M9", 205.000, 71.440], ["M9", 205.000, 73.440], ["M9", 205.000, 75.440], ["M9", 205.000, 77.440], ["M9", 205.000, 79.440], ["M9", 205.000, 81.440], ["M9", 205.000, 83.440], ["M9", 205.000, 85.440], ["M9", 205.000, 87.440], ["M9", 205.000, 121.440], ["M9", 205.000, 123.440], ["M9", 205.000, 125.440], ["M9", 205.000, 127.440], ["M9", 205.000, 129.440], ["M9", 205.000, 131.440], ["M9", 205.000, 133.440], ["M9", 205.000, 135.440], ["M9", 205.000, 137.440], ["M9", 205.000, 171.440], ["M9", 205.000, 173.440], ["M9", 205.000, 175.440], ["M9", 205.000, 177.440], ["M9", 205.000, 179.440], ["M9", 205.000, 181.440], ["M9", 205.000, 183.440], ["M9", 205.000, 185.440], ["M9", 205.000, 187.440], ["M9", 205.000, 221.440], ["M9", 205.000, 223.440], ["M9", 205.000, 225.440], ["M9", 205.000, 227.440], ["M9", 205.000, 229.440], ["M9", 205.000, 231.440], ["M9", 205.000, 233.440], ["M9", 205.000, 235.440], ["M9", 205.000, 237.440], ["M9", 205.000, 271.440], ["M9", 205.000, 273.440], ["M9", 205.000, 275.440], ["M9", 205.000, 277.440], ["M9", 205.000, 279.440], ["M9", 205.000, 281.440], ["M9", 205.000, 283.440], ["M9", 205.000, 285.440], ["M9", 205.000, 287.440], ["M9", 255.000, 21.440], ["M9", 255.000, 23.440], ["M9", 255.000, 25.440], ["M9", 255.000, 27.440], ["M9", 255.000, 29.440], ["M9", 255.000, 31.440], ["M9", 255.000, 33.440], ["M9", 255.000, 35.440], ["M9", 255.000, 37.440], ["M9", 255.000, 71.440], ["M9", 255.000, 73.440], ["M9", 255.000, 75.440], ["M9", 255.000, 77.440], ["M9", 255.000, 79.440], ["M9", 255.000, 81.440], ["M9", 255.000, 83.440], ["M9", 255.000, 85.440], ["M9", 255.000, 87.440], ["M9", 255.000, 121.440], ["M9", 255.000, 123.440], ["M9", 255.000, 125.440], ["M9", 255.000, 127.440], ["M9", 255.000, 129.440], ["M9", 255.000, 131.440], ["M9", 255.000, 133.440], ["M9", 255.000, 135.440], ["M9", 255.000, 137.440], ["M9", 255.000, 171.440], ["M9", 255.000, 173.440], ["M9", 255.000, 175.440], ["M9", 255.000, 177.440], ["M9", 255.000, 179.440], ["M9", 255.000, 181.440], ["M9", 255.000, 183.440], ["M9", 255.000, 185.440], ["M9", 255.000, 187.440], ["M9", 255.000, 221.440], ["M9", 255.000, 223.440], ["M9", 255.000, 225.440], ["M9", 255.000, 227.440], ["M9", 255.000, 229.440], ["M9", 255.000, 231.440], ["M9", 255.000, 233.440], ["M9", 255.000, 235.440], ["M9", 255.000, 237.440], ["M9", 255.000, 271.440], ["M9", 255.000, 273.440], ["M9", 255.000, 275.440], ["M9", 255.000, 277.440], ["M9", 255.000, 279.440], ["M9", 255.000, 281.440], ["M9", 255.000, 283.440], ["M9", 255.000, 285.440], ["M9", 255.000, 287.440], ["M9", 305.000, 21.440], ["M9", 305.000, 23.440], ["M9", 305.000, 25.440], ["M9", 305.000, 27.440], ["M9", 305.000, 29.440], ["M9", 305.000, 31.440], ["M9", 305.000, 33.440], ["M9", 305.000, 35.440], ["M9", 305.000, 37.440], ["M9", 305.000, 71.440], ["M9", 305.000, 73.440], ["M9", 305.000, 75.440], ["M9", 305.000, 77.440], ["M9", 305.000, 79.440], ["M9", 305.000, 81.440], ["M9", 305.000, 83.440], ["M9", 305.000, 85.440], ["M9", 305.000, 87.440], ["M9", 305.000, 121.440], ["M9", 305.000, 123.440], ["M9", 305.000, 125.440], ["M9", 305.000, 127.440], ["M9", 305.000, 129.440], ["M9", 305.000, 131.440], ["M9", 305.000, 133.440], ["M9", 305.000, 135.440], ["M9", 305.000, 137.440], ["M9", 305.000, 171.440], ["M9", 305.000, 173.440], ["M9", 305.000, 175.440], ["M9", 305.000, 177.440], ["M9", 305.000, 179.440], ["M9", 305.000, 181.440], ["M9", 305.000, 183.440], ["M9", 305.000, 185.440], ["M9", 305.000, 187.440], ["M9", 305.000, 221.440], ["M9", 305.000, 223.440], ["M9", 305.000, 225.440], ["M9", 305.000, 227.440], ["M9", 305.000, 229.440], ["M9", 305.000, 231.440], ["M9", 305.000, 233.440], ["M9", 305.000, 235.440], ["M9", 305.000, 237.440], ["M9", 305.000, 271.440], ["M9", 305.000, 273.440], ["M9", 305.000, 275.440], ["M9", 305.000, 277.440], ["M9", 305.000, 279.440], ["M9", 305.000, 281.440], ["M9", 305.000, 283.440], ["M9", 305.000, 285.440], ["M9", 305.000, 287.440], ["M9", 355.000, 21.440], ["M9", 355.000, 23.440], ["M9", 355.000, 25.440], ["M9", 355.000, 27.440], ["M9", 355.000, 29.440], ["M9", 355.000, 31.440], ["M9", 355.000, 33.440], ["M9", 355.000, 35.440], ["M9", 355.000, 37.440], ["M9", 355.000, 71.440], ["M9", 355.000, 73.440], ["M9", 355.000, 75.440], ["M9", 355.000, 77.440], ["M9", 355.000, 79.440], ["M9", 355.000, 81.440], ["M9", 355.000, 83.440], ["M9", 355.000, 85.440], ["M9", 355.000, 87.440], ["M9", 355.000, 121.440], ["M9", 355.000, 123.440], ["M9", 355.000, 125.440], ["M9", 355.000, 127.440], ["M9", 355.000, 129.440], ["M9", 355.000, 131.440], ["M9", 355.000, 133.440], ["M9", 355.000, 135.440], ["M9", 355.000, 137.440], ["M9", 355.000, 171.440], ["M9", 355.000, 173.440], ["M9", 355.000, 175.440], ["M9", 355.000, 177.440], ["M9", 355.000, 179.440], ["M9", 355.000, 181.440], ["M9", 355.000, 183.440], ["M9", 355.000, 185.440], ["M9", 355.000, 187.440], ["M9", 355.000, 221.440], ["M9", 355.000, 223.440], ["M9", 355.000, 225.440], ["M9", 355.000, 227.440], ["M9", 355.000, 229.440], ["M9", 355.000, 231.440], ["M9", 355.000, 233.440], ["M9", 355.000, 235.440], ["M9", 355.000, 237.440], ["M9", 355.000, 271.440], ["M9", 355.000, 273.440], ["M9", 355.000, 275.440], ["M9", 355.000, 277.440], ["M9", 355.000, 279.440], ["M9", 355.000, 281.440], ["M9", 355.000, 283.440], ["M9", 355.000, 285.440], ["M9", 355.000, 287.440], ["M9", 405.000, 21.440], ["M9", 405.000, 23.440], ["M9", 405.000, 25.440], ["M9", 405.000, 27.440], ["M9", 405.000, 29.440], ["M9", 405.000, 31.440], ["M9", 405.000, 33.440], ["M9", 405.000, 35.440], ["M9", 405.000, 37.440], ["M9", 405.000, 71.440], ["M9", 405.000, 73.440], ["M9", 405.000, 75.440], ["M9", 405.000, 77.440], ["M9", 405.000, 79.440], ["M9", 405.000, 81.440], ["M9", 405.000, 83.440], ["M9", 405.000, 85.440], ["M9", 405.000, 87.440], ["M9", 405.000, 121.440], ["M9", 405.000, 123.440], ["M9", 405.000, 125.440], ["M9", 405.000, 127.440], ["M9", 405.000, 129.440], ["M9", 405.000, 131.440], ["M9", 405.000, 133.440], ["M9", 405.000, 135.440], ["M9", 405.000, 137.440], ["M9", 405.000, 171.440], ["M9", 405.000, 173.440], ["M9", 405.000, 175.440], ["M9", 405.000, 177.440], ["M9", 405.000, 179.440], ["M9", 405.000, 181.440], ["M9", 405.000, 183.440], ["M9", 405.000, 185.440], ["M9", 405.000, 187.440], ["M9", 405.000, 221.440], ["M9", 405.000, 223.440], ["M9", 405.000, 225.440], ["M9", 405.000, 227.440], ["M9", 405.000, 229.440], ["M9", 405.000, 231.440], ["M9", 405.000, 233.440], ["M9", 405.000, 235.440], ["M9", 405.000, 237.440], ["M9", 405.000, 271.440], ["M9", 405.000, 273.440], ["M9", 405.000, 275.440], ["M9", 405.000, 277.440], ["M9", 405.000, 279.440], ["M9", 405.000, 281.440], ["M9", 405.000, 283.440], ["M9", 405.000, 285.440], ["M9", 405.000, 287.440], ["M9", 455.000, 21.440], ["M9", 455.000, 23.440], ["M9", 455.000, 25.440], ["M9", 455.000, 27.440], ["M9", 455.000, 29.440], ["M9", 455.000, 31.440], ["M9", 455.000, 33.440], ["M9", 455.000, 35.440], ["M9", 455.000, 37.440], ["M9", 455.000, 71.440], ["M9", 455.000, 73.440], ["M9", 455.000, 75.440], ["M9", 455.000, 77.440], ["M9", 455.000, 79.440], ["M9", 455.000, 81.440], ["M9", 455.000, 83.440], ["M9", 455.000, 85.440], ["M9", 455.000, 87.440], ["M9", 455.000, 121.440], ["M9", 455.000, 123.440], ["M9", 455.000, 125.440], ["M9", 455.000, 127.440], ["M9", 455.000, 129.440], ["M9", 455.000, 131.440], ["M9", 455.000, 133.440], ["M9", 455.000, 135.440], ["M9", 455.000, 137.440], ["M9", 455.000, 171.440], ["M9", 455.000, 173.440], ["M9", 455.000, 175.440], ["M9", 455.000, 177.440], ["M9", 455.000, 179.440], ["M9", 455.000, 181.440], ["M9", 455.000, 183.440], ["M9", 455.000, 185.440], ["M9", 455.000, 187.440], ["M9", 455.000, 221.440], ["M9", 455.000, 223.440], ["M9", 455.000, 225.440], ["M9", 455.000, 227.440], ["M9", 455.000, 229.440], ["M9", 455.000, 231.440], ["M9", 455.000, 233.440], ["M9", 455.000, 235.440], ["M9", 455.000, 237.440], ["M9", 455.000, 271.440], ["M9", 455.000, 273.440], ["M9", 455.000, 275.440], ["M9", 455.000, 277.440], ["M9", 455.000, 279.440], ["M9", 455.000, 281.440], ["M9", 455.000, 283.440], ["M9", 455.000, 285.440], ["M9", 455.000, 287.440], ["M9", 505.000, 21.440], ["M9", 505.000, 23.440], ["M9", 505.000, 25.440], ["M9", 505.000, 27.440], ["M9", 505.000, 29.440], ["M9", 505.000, 31.440], ["M9", 505.000, 33.440], ["M9", 505.000, 35.440], ["M9", 505.000, 37.440], ["M9", 505.000, 71.440], ["M9", 505.000, 73.440], ["M9", 505.000, 75.440], ["M9", 505.000, 77.440], ["M9", 505.000, 79.440], ["M9", 505.000, 81.440], ["M9", 505.000, 83.440], ["M9", 505.000, 85.440], ["M9", 505.000, 87.440], ["M9", 505.000, 121.440], ["M9", 505.000, 123.440], ["M9", 505.000, 125.440], ["M9", 505.000, 127.440], ["M9", 505.000, 129.440], ["M9", 505.000, 131.440], ["M9", 505.000, 133.440], ["M9", 505.000, 135.440], ["M9", 505.000, 137.440], ["M9", 505.000, 171.440], ["M9", 505.000, 173.440], ["M9", 505.000, 175.440], ["M9", 505.000, 177.440], ["M9", 505.000, 179.440], ["M9", 505.000, 181.440], ["M9", 505.000, 183.440], ["M9", 505.000, 185.440], ["M9", 505.000, 187.440], ["M9", 505.000, 221.440], ["M9", 505.000, 223.440], ["M9", 505.000, 225.440], ["M9", 505.000, 227.440], ["M9", 505.000, 229.440], ["M9", 505.000, 231.440], ["M9", 505.000, 233.440], ["M9", 505.000, 235.440], ["M9", 505.000, 237.440], ["M9", 505.000, 271.440], ["M9", 505.000, 273.440], ["M9", 505.000, 275.440], ["M9", 505.000, 277.440], ["M9", 505.000, 279.440], ["M9", 505.000, 281.440], ["M9", 505.000, 283.440], ["M9", 505.000, 285.440], ["M9", 505.000, 287.440], ["M9", 555.000, 21.440], ["M9", 555.000, 23.440], ["M9", 555.000, 25.440], ["M9", 555.000, 27.440], ["M9", 555.000, 29.440], ["M9", 555.000, 31.440], ["M9", 555.000, 33.440], ["M9", 555.000, 35.440], ["M9", 555.000, 37.440], ["M9", 555.000, 71.440], ["M9", 555.000, 73.440], ["M9", 555.000, 75.440], ["M9", 555.000, 77.440], ["M9", 555.000, 79.440], ["M9", 555.000, 81.440], ["M9", 555.000, 83.440], ["M9", 555.000, 85.440], ["M9", 555.000, 87.440], ["M9", 555.000, 121.440], ["M9", 555.000, 123.440], ["M9", 555.000, 125.440], ["M9", 555.000, 127.440], ["M9", 555.000, 129.440], ["M9", 555.000, 131.440], ["M9", 555.000, 133.440], ["M9", 555.000, 135.440], ["M9", 555.000, 137.440], ["M9", 555.000, 171.440], ["M9", 555.000, 173.440], ["M9", 555.000, 175.440], ["M9", 555.000, 177.440], ["M9", 555.000, 179.440], ["M9", 555.000, 181.440], ["M9", 555.000, 183.440], ["M9", 555.000, 185.440], ["M9", 555.000, 187.440], ["M9", 555.000, 221.440], ["M9", 555.000, 223.440], ["M9", 555.000, 225.440], ["M9", 555.000, 227.440], ["M9", 555.000, 229.440], ["M9", 555.000, 231.440], ["M9", 555.000, 233.440], ["M9", 555.000, 235.440], ["M9", 555.000, 237.440], ["M9", 555.000, 271.440], ["M9", 555.000, 273.440], ["M9", 555.000, 275.440], ["M9", 555.000, 277.440], ["M9", 555.000, 279.440], ["M9", 555.000, 281.440], ["M9", 555.000, 283.440], ["M9", 555.000, 285.440], ["M9", 555.000, 287.440], ["M9", 605.000, 21.440], ["M9", 605.000, 23.440], ["M9", 605.000, 25.440], ["M9", 605.000, 27.440], ["M9", 605.000, 29.440], ["M9", 605.000, 31.440], ["M9", 605.000, 33.440], ["M9", 605.000, 35.440], ["M9", 605.000, 37.440], ["M9", 605.000, 71.440], ["M9", 605.000, 73.440], ["M9", 605.000, 75.440], ["M9", 605.000, 77.440], ["M9", 605.000, 79.440], ["M9", 605.000, 81.440], ["M9", 605.000, 83.440], ["M9", 605.000, 85.440], ["M9", 605.000, 87.440], ["M9", 605.000, 121.440], ["M9", 605.000, 123.440], ["M9", 605.000, 125.440], ["M9", 605.000, 127.440], ["M9", 605.000, 129.440], ["M9", 605.000, 131.440], ["M9", 605.000, 133.440], ["M9", 605.000, 135.440], ["M9", 605.000, 137.440], ["M9", 605.000, 171.440], ["M9", 605.000, 173.440], ["M9", 605.000, 175.440], ["M9", 605.000, 177.440], ["M9", 605.000, 179.440], ["M9", 605.000, 181.440], ["M9", 605.000, 183.440], ["M9", 605.000, 185.440], ["M9", 605.000, 187.440], ["M9", 605.000, 221.440], ["M9", 605.000, 223.440], ["M9", 605.000, 225.440], ["M9", 605.000, 227.440], ["M9", 605.000, 229.440], ["M9", 605.000, 231.440], ["M9", 605.000, 233.440], ["M9", 605.000, 235.440], ["M9", 605.000, 237.440], ["M9", 605.000, 271.440], ["M9", 605.000, 273.440], ["M9", 605.000, 275.440], ["M9", 605.000, 277.440], ["M9", 605.000, 279.440], ["M9", 605.000, 281.440], ["M9", 605.000, 283.440], ["M9", 605.000, 285.440], ["M9", 605.000, 287.440]]
+# bumps: end
 
 [files]
 synth = "build/spindle_top/synth/spindle_top.v"

@@ -39,7 +39,7 @@ proc strap_under {x first pitch width} {
   return $centre
 }
 
-set columns [expr {int(floor(($width - $bump_pitch / 2) / $bump_pitch))}]
+set columns [expr {int(floor($width / $bump_pitch))}]
 set rows [expr {int(floor($height / $bump_pitch))}]
 set west [expr {($width - ($columns - 1) * $bump_pitch - $bump_pitch / 2) / 2}]
 set south [expr {($height - ($rows - 1) * $bump_pitch) / 2}]

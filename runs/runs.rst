@@ -193,3 +193,13 @@ fill.
      - 0
      - 8,571
      - `top route <top_route.rst>`_
+   * - flat timing, lane route 8 and top route 5
+     - both
+     - routed, flat
+     - -39.9
+     - -40
+     - +9.9
+     -
+     -
+     -
+     - `flat timing <flat_timing.rst>`_

@@ -117,6 +117,11 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "both resets are asserted asynchronously and released through reset_sync in their own domain"
 
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_apb_sync.sync_rst_n", "u_reset.u_core_sync.sync_rst_n"]
+reason = "each side's synchronized reset drops its own handshake signal at once (request is requested and apb_rst_n, acknowledge_out is acknowledge and core_active), so it reaches the far side's first synchronizer stage and nothing else there"
+
 # Structure the design intends
 [[allow]]
 what = "latch"

@@ -188,7 +188,7 @@ FINAL_FILES = flow/$(1)/config.mk flow/final_outputs.tcl $(FINAL_EXTRA.$(1))
 
 # The top's own hooks around the clock tree, global route and final report
 CTS_EXTRA.spindle_top = flow/spindle_top/cts_prepare.tcl
-GRT_EXTRA.spindle_top = flow/spindle_top/grt_prepare.tcl
+GRT_EXTRA.spindle_top = flow/spindle_top/grt_prepare.tcl flow/spindle_top/lane_clocks.tcl
 FINAL_EXTRA.spindle_top = flow/spindle_top/final_prepare.tcl
 
 define backend_rules

@@ -98,6 +98,10 @@ export CASE_PORTS = scan_en test_mode
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/spindle_top/grt_prepare.tcl
+# After the clock wires are buffered, lane clock pins are brought within
+# 10 ps of the latest one.
+export LANE_CLOCK_TOLERANCE = 10
+export LANE_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_finish.tcl
 
 # final report

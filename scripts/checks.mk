@@ -213,11 +213,14 @@ checks-faults: $(CELL_MODELS)
 # Where a build step fails, nothing is judged, so that no stale layout is.
 SIGNOFF_BUILD := final-spindle_lane views-spindle_lane final-spindle_top
 SIGNOFF_RUNS := $(addprefix signoff-run-,$(LEVELS))
+# The top's DRC windows and the other checks run this many at once; add
+# --record to write the figures to runs/signoff.csv.
+SIGNOFF_OPTIONS ?= -j 8
 
 .PHONY: $(SIGNOFF_RUNS)
 $(SIGNOFF_RUNS): signoff-run-%: | build
 	@mkdir -p $(CHECKS_OUT)
-	@status=0; signoff run signoff/$*.toml > $(CHECKS_OUT)/signoff_$*.log 2>&1 || status=$$?; \
+	@status=0; signoff run signoff/$*.toml $(SIGNOFF_OPTIONS) > $(CHECKS_OUT)/signoff_$*.log 2>&1 || status=$$?; \
 	grep -h "^FAIL\|^SIGNOFF" $(CHECKS_OUT)/signoff_$*.log || tail -20 $(CHECKS_OUT)/signoff_$*.log; \
 	test $$status -eq 0 && test "$$(tail -n 1 $(CHECKS_OUT)/signoff_$*.log | cut -d' ' -f1-2)" = "SIGNOFF PASS"
 

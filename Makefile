@@ -24,7 +24,7 @@ help:
 	@echo "make synth-LEVEL floorplan-LEVEL place-LEVEL equivalence-LEVEL picture-LEVEL"
 	@echo "     (LEVEL is one of $(LEVELS)), trial-synth, tool-versions"
 	@echo "make cts-spindle_lane grt-spindle_lane route-spindle_lane final-spindle_lane"
-	@echo "     views-spindle_lane picture-final-spindle_lane"
+	@echo "     views-spindle_lane picture-final-LEVEL"
 
 # A clean checkout builds into a fresh build/. A work tree may link build/
 # to a cache of its own instead, which later stages reuse by content.
@@ -250,7 +250,7 @@ corner_libs = $(foreach vt,$(VT),$(foreach group,$(CELL_GROUPS),$(firstword $(so
   $(foreach macro,$(MACROS.spindle_lane),$(LIB_DIR)/$(macro).lib)
 LANE_VIEWS := $(BUILD)/spindle_lane/views
 
-.PHONY: views-spindle_lane picture-final-spindle_lane
+.PHONY: views-spindle_lane $(addprefix picture-final-,$(LEVELS))
 views-spindle_lane: $(LANE_VIEWS)/spindle_lane.lef
 
 $(LANE_VIEWS)/inputs.sha: $(BUILD)/spindle_lane/final/spindle_lane.gds FORCE
@@ -267,15 +267,18 @@ $(LANE_VIEWS)/spindle_lane.lef: $(LANE_VIEWS)/inputs.sha
 	test -s $@
 $(foreach corner,slow typical fast,$(LANE_VIEWS)/spindle_lane_$(corner).lib) $(LANE_VIEWS)/spindle_lane.gds: $(LANE_VIEWS)/spindle_lane.lef
 
-# Picture of the routed lane
-picture-final-spindle_lane: $(BUILD)/spindle_lane/final/spindle_lane.png
+# Picture of each routed level
+define final_picture_rules
+picture-final-$(1): $(BUILD)/$(1)/final/$(1).png
 
-$(BUILD)/spindle_lane/final/spindle_lane.png: $(BUILD)/spindle_lane/final/spindle_lane.gds flow/final_picture.tcl
-	LEVEL=spindle_lane LEVEL_DIR=$(abspath $(BUILD))/spindle_lane PLATFORM_DIR=$(PLATFORM_DIR) \
-	  EXTRA_LEFS="$(PICTURE_LEFS.spindle_lane)" QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/final_picture.tcl > $(BUILD)/spindle_lane/final/picture.log 2>&1 \
-	  || { tail -20 $(BUILD)/spindle_lane/final/picture.log; exit 1; }
-	test -s $@
+$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).gds flow/final_picture.tcl
+	LEVEL=$(1) LEVEL_DIR=$(abspath $(BUILD))/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  EXTRA_LEFS="$$(PICTURE_LEFS.$(1))" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/final_picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/final/picture.log; exit 1; }
+	test -s $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call final_picture_rules,$(level))))
 
 # Trial synthesis at each accepted pyramid depth, from a run-time copy of
 # the package with the constant changed.

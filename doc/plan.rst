@@ -530,6 +530,18 @@ netlists and measured 468 or 469 flops a lane chain, 2,430 to 2,434 a top
 chain with its four lanes, and 67 on the ``pclk`` chain. A load of the
 longest chain takes about 25 us at 100 MHz.
 
+In mode func the chain paths carry no data, so the func constraints take
+their setup check off (``set_false_path -setup``) where they run between
+the lanes and the top, and from the lockup latches to ``scan_out``. Hold
+stays timed. The reason is structural. ``scan_en`` is held at 0 in that
+mode, and a scan flop with its enable low stores its D input. Sign-off's
+equivalence check proves it on the routed layouts: with ``scan_en`` and
+``test_mode`` at 0, every register of the routed lane and of the routed top
+has the same next state as in the synthesized netlist, which has no chain,
+and the check passed at both levels in the whole sign-off of top route 7.
+The tester reads ``scan_out`` only in mode shift, as the interface's table
+of top ports gives it.
+
 Floorplan
 ---------
 
@@ -863,5 +875,9 @@ Hold buffers under 10% of cell area, SLVT under 32% of      own script at each
 cells                                                       level
 Cell counts at 3, 4 and 5 levels                            trial synthesis
 ==========================================================  ======================
+
+The constraints set one transition limit of 100 ps for data and clock pins
+alike and no separate limit on clock paths, so sign-off's electrical check
+covers the clock-tree pins and no own clock slew script is needed.
 
 Results are recorded in runs/ as each run is made.

@@ -24,8 +24,39 @@ shift SS        +298.6 ps   +26.7 ps    met          met
 shift FF        +601.4 ps   +9.9 ps     met          met
 ==============  ==========  ==========  ===========  ==========
 
-The top's tree lands ``u_lane1``'s clock pin about 70 ps ahead of the other
-lanes and of the top's mean arrival, and the top alone, timed by the lane's
-Liberty, cannot see that the lane's ``in_tready`` flop then launches early
-against a port budget that counts from the top's mean. The fix is in the
-top's clock tree (balance ``u_lane1`` with the others), not in the budgets.
+The top's tree landed ``u_lane1``'s clock pin about 55 ps ahead of the
+other lanes. At FF the lane's ``in_tready`` flop then launched early against
+the output's hold budget, hold repair put ten buffers on the way to
+``exp1_tready``, and those missed setup at SS. The top alone, timed by the
+lane's Liberty, could not see the early launch. The fix is in the top's
+clock tree, not in the budgets.
+
+Top route 7
+-----------
+
+Top route 7 balances the lane clock pins after the clock wire buffers
+(``top_route.rst``). Flat timing then ran twice, once on the flow's final
+netlists and SPEF and once within ``make signoff`` on sign-off's own
+netlists and parasitics of lane route 8 and top route 7. Every mode and
+corner passes in both. Sign-off's files give:
+
+==============  ==========  ==========  ===============================
+Mode, corner    Setup WNS   Hold WNS    Worst path into or out of a lane
+==============  ==========  ==========  ===============================
+func SS         0 ps        +26.9 ps    setup +108.1 ps, hold +40.2 ps
+func FF         +135.3 ps   +9.0 ps     setup +302.1 ps, hold +9.0 ps
+shift SS        +335.7 ps   +26.9 ps
+shift FF        +615.8 ps   +9.0 ps
+==============  ==========  ==========  ===============================
+
+=========================================  ==============  ==============
+func mode                                  top route 5     top route 7
+=========================================  ==============  ==============
+setup, SS                                  -39.9 ps        0 ps (the
+                                                           lockup latches)
+worst setup into or out of a lane, SS      -39.9 ps        +108.1 ps
+hold, FF                                   +9.9 ps         +9.0 ps
+=========================================  ==============  ==============
+
+The worst hold at FF is +9.0 ps, from ``exp1_tlast`` into ``u_lane1``, 2.6
+ps under what the top reads alone with the lane's timing views (+11.6 ps).

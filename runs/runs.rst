@@ -203,3 +203,33 @@ fill.
      -
      -
      - `flat timing <flat_timing.rst>`_
+   * - top route 6
+     - spindle_top
+     - final, GDS
+     - 0.0
+     - 0
+     - +11.3
+     - 39 edges, free
+     - 0
+     - 8,571
+     - `top route <top_route.rst>`_
+   * - top route 7
+     - spindle_top
+     - SIGNOFF PASS
+     - 0.0
+     - 0
+     - +11.6
+     - 14 edges, free
+     - 0
+     - 8,555
+     - `top sign-off <top_signoff.rst>`_
+   * - flat timing, lane route 8 and top route 7
+     - both
+     - routed, flat
+     - 0.0
+     - 0
+     - +9.0
+     -
+     -
+     -
+     - `flat timing <flat_timing.rst>`_

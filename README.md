@@ -20,23 +20,24 @@ in `runs/runs.rst`.
 
 ## Targets and results
 
-Stepping A. The lane's figures are from its whole sign-off (lane route 8,
-commit e261fec); the top's from top route 5 (commit 375b13e), whose whole
-sign-off was stopped in DRC; the bench figures from its workload run.
+Stepping A. The lane's figures are from its whole sign-off on lane route 8,
+the top's from the whole sign-off of top route 7, both within one
+`make signoff` run at commit 7656ff5 (`runs/top_signoff.rst`), and the
+bench figures from its workload run there.
 
 | Target | Specification | Lane | Top |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | 943 ps met | +18.2 ps | met in sign-off (42 items); flat across both levels -39.9 ps |
-| Hold at SS and FF, 5 ps uncertainty | met | +12.2 ps | +11.7 ps; flat +9.9 ps |
-| Maximum transition, every net | 100 ps | no violation | no violation (worst 85 ps) |
-| Hold buffers | under 10% of cell area | 2.4% | 1.0% |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 943 ps met | +18.2 ps | met (0 ps at the lockup latches); flat across both levels met, +108.1 ps into and out of the lanes |
+| Hold at SS and FF, 5 ps uncertainty | met | +12.2 ps | +11.6 ps; flat +9.0 ps |
+| Maximum transition, every net | 100 ps | no violation | no violation (worst 83 ps) |
+| Hold buffers | under 10% of cell area | 2.4% | 0.8% |
 | SLVT share | at most 32% of cells | 0% | 0% |
 | Static IR drop | 0.5% lane, 2.5% top | 0.42% | 2.09% VDD, 2.30% VSS (estimate) |
 | Routing layers | lane M1-M6, top to M7 | M1-M6 | M1-M7, M8 and M9 power |
-| DRC, LVS | clean | clean | LVS clean, DRC not finished |
-| Input throughput (accept_permille) | at least 835 | 994 | |
-| Latency (latency_rows) | at most 34 | 31 | |
-| Cells | about 26,000 a lane, 15,000 top | 22,970 synthesized, 34,620 routed | 42,309 synthesized (plan corrected to about 42,000), 60,603 routed |
+| DRC, LVS | clean | clean | clean |
+| Input throughput (accept_permille) | at least 835 | 994 | 994 |
+| Latency (latency_rows) | at most 34 | 31 | 31 |
+| Cells | about 26,000 a lane, 15,000 top | 22,970 synthesized, 34,620 routed | 42,208 synthesized (plan corrected to about 42,000), 60,551 routed |
 | Lane utilization | 54% of core less macros | 51.8% routed | |
 | Outline | 2:1 | 119.232 x 190.08 um | 617.76 x 308.88 um |
 | Macros | 39 | 8 a lane | 7, 39 in all |
@@ -46,28 +47,28 @@ sign-off was stopped in DRC; the bench figures from its workload run.
 RTL freeze: commit e1eb8c8. Later RTL changes need a reason from a report,
 a review or a failing test.
 
-Closed: `spindle_lane` stepping A is signed off (SIGNOFF PASS, 27 checks,
-`runs/lane_signoff.rst`). The specification, reference model, RTL of both
-levels and the self-checking testbench are in place; the bench's twelve
-runs pass in both simulators and in sign-off's bench, gatesim, mutants
-(top 26 of 30 and 16 of 20 in control logic, lane 27 and 19) and coverage
-(top 99.9% of lines, lane 100%) checks. Both levels are routed to GDS by
-`make`.
+Closed: stepping A of both levels is signed off. `spindle_lane` gives
+SIGNOFF PASS with 27 checks and `spindle_top` with 29 (`runs/lane_signoff.rst`,
+`runs/top_signoff.rst`). The specification, reference model, RTL of both
+levels and the self-checking testbench are in place. The bench's twelve
+runs pass in both simulators and in sign-off's bench, gatesim, mutants (top
+26 of 30 and 16 of 20 in control logic, lane 27 and 19) and coverage (top
+99.9% of lines, lane 100%) checks. Both levels are routed to GDS by `make`,
+and a fresh clone rebuilt both to the same layouts in five minutes. Of our
+own checks, scan shift through every chain, the four-state reset runs and
+flat timing across both levels pass on the signed-off layouts.
 
-Open, each with its row in `signoff/pending`:
+Open, with its row in `signoff/pending`:
 
-- `spindle_top` is not signed off. Its whole run was stopped in DRC, where
-  4,305 markers lie on the power grid's M7 to M8 via arrays; gatesim, goals
-  and record have not reported on the routed top; two reset crossings of the
-  APB handshake are unlisted.
-- Flat timing across both levels misses setup by 39.9 ps at SS on
-  `u_lane1`'s `in_tready` path to `exp1_tready`, whose lane is clocked about
-  70 ps early.
-- The top is about 2.8 times its planned size (`runs/trial_synthesis.rst`),
-  and the whole chip routes at about 199,000 cells against the 119,000 of
-  the statement of work.
-- Stepping B (75 ps transition, 10 ps hold uncertainty, by ECO) is not
-  started.
+- The top misses its own cell target. It routes at 60,551 cells, 2.02 times
+  the planned 30,000 where 1.5 is allowed, because layout adds 18,122
+  buffers to the 42,208 synthesized cells. The whole chip routes at about
+  199,000 cells, where the statement of work estimates about 119,000.
+
+Also open: stepping B (75 ps transition, 10 ps hold uncertainty, by ECO) is
+not started. DRC runs on the fifth of the top's windows that sign-off
+samples, and every figure on an SRAM path is an estimate, since the SRAM
+views are typical only.
 
 ## Building and testing
 
@@ -83,7 +84,9 @@ sign-off's early run at both levels. `make final-spindle_lane`,
 levels, `make bench` runs the testbench, `make checks` runs our own checks
 (scan shift, four-state reset, targets, flat timing) and `make signoff`
 rebuilds everything and runs the whole sign-off of both levels and those
-checks.
+checks. Each sign-off run takes `SIGNOFF_OPTIONS` (default `-j 8`); on eight
+cores the lane's takes about 18 minutes and the top's about 48, most of it
+in DRC.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off and is not part of this repository, and the tools listed in

@@ -16,6 +16,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 -include tools/tools.mk
 -include tools/bench.mk
+-include tools/handoff.mk
 -include scripts/ci.mk
 -include tools/checks.mk
 -include scripts/checks.mk
@@ -279,6 +280,34 @@ $(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).gds flow/final_picture.tc
 	test -s $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call final_picture_rules,$(level))))
+
+# Hand-off views for chip integration: the top's merged GDS, abstract LEF
+# and Liberty at each corner (one session a corner, constraints without
+# their driving cells), the routed netlists and parasitics of both levels,
+# the lane's views and the constraints of both modes
+HANDOFF := $(BUILD)/handoff
+HANDOFF_COPIES := $(BUILD)/spindle_top/final/spindle_top.gds \
+  $(BUILD)/spindle_top/final/spindle_top.v $(BUILD)/spindle_top/final/spindle_top.spef \
+  $(BUILD)/spindle_lane/final/spindle_lane.v $(BUILD)/spindle_lane/final/spindle_lane.spef \
+  $(LANE_VIEWS)/spindle_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/spindle_lane_$(corner).lib) \
+  $(CONSTRAINTS_DIR)/spindle_top.func.sdc $(CONSTRAINTS_DIR)/spindle_top.shift.sdc
+
+.PHONY: handoff
+handoff: $(HANDOFF)/spindle_top.lef
+	cp $(HANDOFF_COPIES) $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_COPIES)) spindle_top.lef spindle_top_*.lib > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF)"
+
+$(HANDOFF)/spindle_top.lef: $(BUILD)/spindle_top/final/spindle_top.gds $(LANE_VIEWS)/spindle_lane.lef \
+  flow/spindle_top/views.tcl $(SDC.spindle_top)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	grep -v set_driving_cell $(SDC.spindle_top) > $(HANDOFF)/views.sdc
+	$(call run_stage,handoff-slow,$(HANDOFF)/views_slow.log,$(call top_view_session,slow,SS))
+	$(call run_stage,handoff-typical,$(HANDOFF)/views_typical.log,$(call top_view_session,typical,TT))
+	$(call run_stage,handoff-fast,$(HANDOFF)/views_fast.log,$(call top_view_session,fast,FF))
+	for corner in slow typical fast; do test -s $(HANDOFF)/spindle_top_$$corner.lib; done
+	test -s $@
 
 # Trial synthesis at each accepted pyramid depth, from a run-time copy of
 # the package with the constant changed.

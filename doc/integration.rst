@@ -105,19 +105,27 @@ each 256x256.
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed top, with the four lanes
-inside it as hardened blocks.
+``make handoff`` writes these views of the routed top, with the four lanes
+inside it as hardened blocks, to ``build/handoff`` with a ``SHA256SUMS``
+file.
 
 =========  ==================================================================
 View       Contents
 =========  ==================================================================
-GDS        the merged layout of the top and its lanes
-LEF        abstract of ``spindle_top`` with its pins and obstructions
-Liberty    timing view of ``spindle_top`` for the slow and fast corners
-Netlist    the routed Verilog netlist, lanes as instances
+GDS        the merged layout of the top and its lanes (``spindle_top.gds``)
+LEF        abstract of ``spindle_top`` with its pins and obstructions, and
+           the lane's abstract
+Liberty    timing views of ``spindle_top`` and of the lane at SS, TT and FF,
+           each written in a session with that corner alone, from the
+           functional constraints without their driving cells
+Netlist    the routed Verilog netlists of the top, lanes as instances, and
+           of the lane
 SPEF       extracted parasitics of the top and of the lane
 SDC        constraints for the functional and scan shift modes
 =========  ==================================================================
+
+The top's Liberty leaves out the path exceptions that name internal pins,
+so it is slightly pessimistic on the scan paths of the functional mode.
 
 The SRAMs are the kit's fakeram7 macros. They have a typical Liberty view
 only (218 ps from clock to output, 50 ps of setup and hold), which we use at

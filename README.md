@@ -81,7 +81,8 @@ levels, the lane's flow through global placement with our own placement and
 floorplan checks, equivalence of the lane's netlists with the RTL, and
 sign-off's early run at both levels. `make final-spindle_lane`,
 `make views-spindle_lane` and `make final-spindle_top` build the routed
-levels, `make bench` runs the testbench, `make checks` runs our own checks
+levels, `make handoff` writes the views for chip integration
+(`doc/integration.rst`), `make bench` runs the testbench, `make checks` runs our own checks
 (scan shift, four-state reset, targets, flat timing) and `make signoff`
 rebuilds everything and runs the whole sign-off of both levels and those
 checks. Each sign-off run takes `SIGNOFF_OPTIONS` (default `-j 8`); on eight

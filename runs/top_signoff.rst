@@ -68,9 +68,9 @@ The miss is the top's size::
 It stays on the pending list. Sign-off's own size check, which counts the
 synthesized netlist (42,208 cells against 45,000), passes. The layout adds
 18,343 cells, and buffers account for 18,122 of them (18,512 in the final
-netlist against 390 in the synthesized one). 824 of those are hold buffers,
-and the rest buffer the ports and repair slew, load and timing across the
-618 um die.
+netlist against 390 in the synthesized one). By their names, 14,936 are the
+rebuffers that timing-driven placement puts on long wires across the 618 um
+die, 2,068 repair slew, 824 repair hold and 213 buffer the ports.
 
 Not checked: DRC ran on 385 of the die's 1,922 windows, and 179,731 markers
 in the rules that stock blocks also break were not judged. The SRAMs are

@@ -233,3 +233,23 @@ fill.
      -
      -
      - `flat timing <flat_timing.rst>`_
+   * - top route 7, no timing-driven placement (not kept)
+     - spindle_top
+     - final, GDS
+     - -0.7
+     - not kept
+     - +5.6
+     - not kept
+     - not kept
+     - not kept
+     - `top size <top_size.rst>`_
+   * - top route 7, slew margin 0 (not kept)
+     - spindle_top
+     - final, GDS
+     - -121.6
+     - not kept
+     - -1.1
+     - not kept
+     - 0
+     - not kept
+     - `top size <top_size.rst>`_

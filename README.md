@@ -62,7 +62,10 @@ Open, with its row in `signoff/pending`:
 
 - The top misses its own cell target. It routes at 60,551 cells, 2.02 times
   the planned 30,000 where 1.5 is allowed, because layout adds 18,122
-  buffers to the 42,208 synthesized cells. The whole chip routes at about
+  buffers to the 42,208 synthesized cells, most of them on the long wires
+  between the lanes, the blend and the east column. Neither placement
+  without timing drive nor repair without the slew margin lowered the count
+  by more than 1% (`runs/top_size.rst`). The whole chip routes at about
   199,000 cells, where the statement of work estimates about 119,000.
 
 Also open: stepping B (75 ps transition, 10 ps hold uncertainty, by ECO) is

@@ -11,7 +11,13 @@ foreach lef $::env(EXTRA_LEFS) {
 }
 read_def $::env(LEVEL_DIR)/final/$level.def
 
-save_image -resolution 0.25 \
+# about 1,000 pixels along the longer side
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set side [expr {double(max([$die dx], [$die dy])) / [$block getDbUnitsPerMicron]}]
+set resolution [format %.2f [expr {$side / 1000.0}]]
+
+save_image -resolution $resolution \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   $::env(LEVEL_DIR)/final/$level.png

@@ -2,7 +2,8 @@ Top sign-off
 ============
 
 Top route 7 (commit 5afaf17) is the first top layout whose whole sign-off
-ran to the end. ``make signoff SIGNOFF_OPTIONS="-j 8 --record"`` found both
+ran to the end. ``make signoff SIGNOFF_OPTIONS="-j 8 --record"``, started at
+commit 987376c, found both
 levels built, ran the whole sign-off of the lane and then of the top, and
 then our own checks on the final layouts. Both levels passed::
 

@@ -22,7 +22,7 @@ in `runs/runs.rst`.
 
 Stepping A. The lane's figures are from its whole sign-off on lane route 8,
 the top's from the whole sign-off of top route 7, both within one
-`make signoff` run at commit 7656ff5 (`runs/top_signoff.rst`), and the
+`make signoff` run at commit 987376c (`runs/top_signoff.rst`), and the
 bench figures from its workload run there.
 
 | Target | Specification | Lane | Top |

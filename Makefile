@@ -94,14 +94,9 @@ FLOORPLAN_FILES = flow/$(1)/config.mk flow/$(1)/macros.tcl flow/$(1)/pins.tcl fl
   flow/taps.tcl flow/scan_swap.tcl flow/floorplan_outputs.tcl
 PLACE_FILES = flow/$(1)/config.mk flow/scan_stitch.tcl flow/place_outputs.tcl
 
-# The top places each lane as a macro from the lane's views, its abstract
-# read through a copy whose obstructions end at the outline.
-TOP_LANE_LEF = $(BUILD)/spindle_top/lane/spindle_lane.lef
+# The top places each lane as a macro from the lane's views.
+TOP_LANE_LEF = $(BUILD)/spindle_lane/views/spindle_lane.lef
 FLOORPLAN_EXTRA.spindle_top = $(TOP_LANE_LEF) $(BUILD)/spindle_lane/views/spindle_lane_slow.lib
-
-$(TOP_LANE_LEF): $(BUILD)/spindle_lane/views/spindle_lane.lef flow/spindle_top/lane_abstract.tcl
-	mkdir -p $(@D)
-	tclsh flow/spindle_top/lane_abstract.tcl $< $@
 
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) equivalence-$(1) picture-$(1)

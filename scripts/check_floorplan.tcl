@@ -163,7 +163,8 @@ report cells_placed [expr {$unplaced == 0}] "$unplaced of [llength $cells] cells
 
 # Utilization of the core less its macros. The tree, timing repair and hold
 # buffers still add cells after placement, so a placed lane must sit some
-# points under the routed target of 54%.
+# points under the routed target of 54%, which the routed lane meets within
+# a point.
 set routed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -185,12 +186,62 @@ if {$level eq "spindle_lane"} {
     lassign [box $inst] x1 y1 x2 y2
     set free_area [expr {$free_area - [um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}]
   }
-  set band [expr {$routed ? {51 57} : {44 52}}]
+  set band [expr {$routed ? {53 55} : {44 52}}]
   set utilization [expr {100.0 * $cell_area / $free_area}]
   lassign $band low high
   report utilization [expr {$utilization >= $low && $utilization <= $high}] \
     [format "%.1f%% of %.0f um2 (%s band %d to %d%%)" $utilization $free_area \
        [expr {$routed ? "routed" : "placed"}] $low $high]
+}
+
+# Outline of the lane, which the top places: every supply shape and every
+# instance within the die, and every rectangle of its abstract within its size
+if {$level eq "spindle_lane"} {
+  set wrong {}
+  lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] die_x1 die_y1 die_x2 die_y2
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape xMin] < $die_x1 || [$shape yMin] < $die_y1 || [$shape xMax] > $die_x2 || [$shape yMax] > $die_y2} {
+          lappend wrong [format "%s shape (%.3f %.3f) (%.3f %.3f)" [$net getName] \
+            [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    lassign [box $inst] x1 y1 x2 y2
+    if {$x1 < $die_x1 || $y1 < $die_y1 || $x2 > $die_x2 || $y2 > $die_y2} {
+      lappend wrong "[$inst getName] outside the die"
+    }
+  }
+  set outline_detail "supply shapes and instances within [format "%.3f x %.3f" [um [$die dx]] [um [$die dy]]] um"
+  # A placed lane has no abstract yet; a routed one must have it.
+  if {!$routed && ![info exists ::env(ABSTRACT_LEF)]} {
+    append outline_detail ", no abstract before routing"
+  } elseif {![info exists ::env(ABSTRACT_LEF)] || [catch {open $::env(ABSTRACT_LEF)} handle]} {
+    lappend wrong "no abstract to read"
+  } else {
+    set lef [read $handle]
+    close $handle
+    if {![regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;} $lef -> width height]} {
+      lappend wrong "$::env(ABSTRACT_LEF) has no SIZE"
+    } else {
+      set rects 0
+      foreach {match x1 y1 x2 y2} [regexp -all -inline {RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;} $lef] {
+        incr rects
+        if {$x1 < 0 || $y1 < 0 || $x2 > $width || $y2 > $height} {
+          lappend wrong "abstract rectangle $x1 $y1 $x2 $y2 outside $width x $height"
+        }
+      }
+      if {$rects == 0} {
+        lappend wrong "$::env(ABSTRACT_LEF) has no rectangles"
+      }
+      append outline_detail ", $rects abstract rectangles within it"
+    }
+  }
+  report outline_shapes [expr {[llength $wrong] == 0}] \
+    [expr {[llength $wrong] ? "[llength $wrong] outside, such as [join [lrange $wrong 0 2] "; "]" : $outline_detail}]
 }
 
 # Macros: placed, unrotated, facing the channel, inside the core, apart

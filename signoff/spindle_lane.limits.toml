@@ -27,3 +27,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram7_64x256 = 3.0 }
+
+# Outline: 54% utilization of the core less its macros, from the routed
+# lane's cell area at RTL freeze (117.072 x 190.08 um), with two grid steps
+[[goal]]
+figure = "die_area_um2"
+max = 22340

@@ -69,3 +69,10 @@ min = 835
 [[goal]]
 figure = "bench_latency_rows"
 max = 34
+
+# Outline: 2:1, four lanes at 54% utilization, four 8 um channels, the
+# east column of macros and the die edges (609.2 x 304.6 um), with the
+# lanes' two grid steps
+[[goal]]
+figure = "die_area_um2"
+max = 186600

@@ -17,12 +17,10 @@ model = ["model/fakeram7_64x256.sv"]
 name = "fakeram7_256x256"
 model = ["model/fakeram7_256x256.sv"]
 
-# The hardened lane, placed four times, from the lane's own build and run.
-# Its abstract is the copy that the top was laid out with, whose
-# obstructions end at the lane's outline (flow/spindle_top/lane_abstract.tcl).
+# The hardened lane, placed four times, from the lane's own build and run
 [[macro]]
 name = "spindle_lane"
-lef = "build/spindle_top/lane/spindle_lane.lef"
+lef = "build/spindle_lane/views/spindle_lane.lef"
 gds = "build/spindle_lane/views/spindle_lane.gds"
 lib = { slow = "build/spindle_lane/views/spindle_lane_slow.lib", typical = "build/spindle_lane/views/spindle_lane_typical.lib", fast = "build/spindle_lane/views/spindle_lane_fast.lib" }
 report = "build/signoff/spindle_lane/report.json"

@@ -21,14 +21,16 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 # floorplan
 # Two columns of four macros, 33.25 um wide and flush with the east and
 # west edges, around the logic channel; four macros and three 0.96 um gaps
-# fill the 190.08 um height exactly. The width gives the placed cells
-# (4,900 um2 with scan) 48% of the core less its macros, which leaves 12%
-# for the tree and repair below the routed 54%. It is a multiple of both the
-# site (0.054) and the M5 pitch (0.048), so the top puts the lane on track.
-export LANE_WIDTH = 119.232
+# fill the 190.08 um height exactly. The width puts the routed cells at 54%
+# of the outline less its macros. It is a multiple of both the site (0.054)
+# and the M5 pitch (0.048), so the top puts the lane on track.
+export LANE_WIDTH = 117.072
 export LANE_HEIGHT = 190.08
 export DIE_AREA = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
-export CORE_AREA = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
+# The rows stop one row short of the north and south edges. A row on the
+# edge puts its rail there, and the M5 straps then reach 23 nm past the
+# outline to enclose their vias to it.
+export CORE_AREA = 0 0.27 $(LANE_WIDTH) 189.81
 export FOOTPRINT_TCL = $(FLOW_DIR)/spindle_lane/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/spindle_lane/macros.tcl

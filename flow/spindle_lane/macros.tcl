@@ -49,13 +49,17 @@ foreach entry $macros {
   set row [expr {$index / 2}]
   set y [expr {$row == $rows - 1 ? $die_height - $macro_height : $row * $pitch}]
   set y [expr {$track * round($y / $track)}]
-  # West column mirrored, so both pin faces look into the channel.
-  if {$index % 2 == 0} {
-    place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation MY
-  } else {
-    place_macro -macro_name [$inst getName] -location [list $east_x $y] -orientation R0
-  }
+  # West column mirrored, so both pin faces look into the channel. The
+  # macros reach the north and south edges, past the rows, so they are
+  # placed in the database directly: place_macro keeps to the core.
+  set x [expr {$index % 2 == 0 ? 0 : $east_x}]
+  $inst setOrient [expr {$index % 2 == 0 ? "MY" : "R0"}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
+  set placed [$inst getBBox]
+  if {[$placed xMin] != round($x * $dbu) || [$placed yMin] != round($y * $dbu)} {
+    utl::error FLW 903 "[$inst getName] placed at ([$placed xMin], [$placed yMin])"
+  }
   puts [format "macro %-40s row %d %s" [$inst getName] $row [expr {$index % 2 ? "east" : "west"}]]
   incr index
 }

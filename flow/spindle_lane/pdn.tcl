@@ -9,9 +9,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name lane -voltage_domains CORE -pins M6
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -followpins
+# The M5 straps run to the north and south edges, so that the pins there
+# sit beside a strap rather than facing its end.
 foreach layer {M5 M6} {
   lassign $::env(STRAPS_$layer) offset width spacing pitch
-  add_pdn_stripe -grid lane -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  set reach [expr {$layer eq "M5" ? "-extend_to_boundary" : ""}]
+  add_pdn_stripe -grid lane -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$reach
 }
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}

@@ -37,13 +37,15 @@ proc pin_list {names} {
 }
 
 # Free M5 tracks (offset 0.012, pitch 0.048) between left and right, clear
-# of the M5 strap pairs by one track.
+# of the M5 strap pairs by one track. The grid's offset is the centre of
+# the first strap of a pair.
 proc free_tracks {left right} {
   lassign $::env(STRAPS_M5) offset width spacing pitch
   set pair [expr {2 * $width + $spacing}]
+  set start [expr {$offset - $width / 2}]
   set tracks {}
   for {set x [expr {0.012 + 0.048 * ceil(($left - 0.012) / 0.048)}]} {$x <= $right} {set x [expr {$x + 0.048}]} {
-    set phase [expr {fmod($x - $offset + $pitch, $pitch)}]
+    set phase [expr {fmod($x - $start + $pitch, $pitch)}]
     if {$phase > $pair + 0.048 && $phase < $pitch - 0.048} {
       lappend tracks $x
     }

@@ -12,7 +12,7 @@ export SYNTH_NETLIST_FILES = $(LEVEL_DIR)/synth/spindle_top.v
 export LANE_VIEWS = $(LEVEL_DIR)/../spindle_lane/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
   $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
-  $(LEVEL_DIR)/lane/spindle_lane.lef
+  $(LANE_VIEWS)/spindle_lane.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
   $(LANE_VIEWS)/spindle_lane_slow.lib
@@ -30,8 +30,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/spindle_
 # tracks (0.048, 0.064 with offsets) share. Lanes stand in a row from
 # y = 12.096 with 8.064 um channels; the east column holds the top's seven
 # macros around a 30 um channel.
-export TOP_WIDTH = 617.76
-export TOP_HEIGHT = 308.88
+export TOP_WIDTH = 609.12
+export TOP_HEIGHT = 304.56
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export LANE_Y = 12.096

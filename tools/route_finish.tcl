@@ -1,0 +1,21 @@
+# After detailed routing: clock balance, then routed timing repair
+source $::env(FLOW_DIR)/clock_balance.tcl
+
+# laypnr's routed repair works on extracted parasitics, routes what it
+# changed and extracts again, and takes back a round that does worse.
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $::all_args
+
+# figures after the repair, on a fresh extraction
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::spef
+foreach scene {slow fast} {
+  read_spef -corner $scene $::spef
+}
+set report [open $::env(LEVEL_DIR)/route/repair.txt w]
+foreach scene {slow fast} {
+  puts $report [format "%s setup wns %.1f tns %.1f hold wns %.1f" $scene \
+    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+    [sta::worst_slack -min -scene $scene]]
+}
+close $report

@@ -179,12 +179,12 @@ ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 FINAL_STEPS := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 CTS_FILES = flow/$(1)/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/test_nets.tcl $(CTS_EXTRA.$(1))
 GRT_FILES = flow/$(1)/config.mk flow/grt_finish.tcl flow/test_nets.tcl $(GRT_EXTRA.$(1))
-ROUTE_FILES = flow/$(1)/config.mk
+ROUTE_FILES = flow/$(1)/config.mk flow/clock_balance.tcl tools/route_finish.tcl
 FINAL_FILES = flow/$(1)/config.mk flow/final_outputs.tcl $(FINAL_EXTRA.$(1))
 
 # The top's own hooks around the clock tree, global route and final report
 CTS_EXTRA.spindle_top = flow/spindle_top/cts_prepare.tcl
-GRT_EXTRA.spindle_top = flow/spindle_top/grt_prepare.tcl flow/spindle_top/lane_clocks.tcl
+GRT_EXTRA.spindle_top = flow/spindle_top/grt_prepare.tcl
 FINAL_EXTRA.spindle_top = flow/spindle_top/final_prepare.tcl
 
 define backend_rules

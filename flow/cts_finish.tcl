@@ -71,7 +71,10 @@ proc tree_taps {port} {
 # not shared, because a few wires more on one leaf net slow its flops and
 # the macros on it alike.
 set mean [register_mean_arrival]
-set aim [expr {$mean - $::env(MACRO_CLOCK_EARLY)}]
+# A level whose macro clocks are balanced after routing hangs them earlier
+# by MACRO_CLOCK_RESERVE, since that balance can only delay them.
+set reserve [expr {[info exists ::env(MACRO_CLOCK_RESERVE)] ? $::env(MACRO_CLOCK_RESERVE) : 0}]
+set aim [expr {$mean - $::env(MACRO_CLOCK_EARLY) - $reserve}]
 set free {}
 foreach entry [tree_taps $::env(MACRO_CLOCK_PORT)] {
   lassign $entry iterm inverted

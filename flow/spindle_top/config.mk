@@ -93,16 +93,32 @@ export CTS_MAX_SLEW = 60
 export MACRO_CLOCK_PORT = clk
 export MACRO_CLOCK_PIN = clk
 export MACRO_CLOCK_EARLY = 60
+# They are hung 60 ps earlier still, and brought to their aim after routing.
+export MACRO_CLOCK_RESERVE = 60
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export CASE_PORTS = scan_en test_mode
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/spindle_top/grt_prepare.tcl
-# After the clock wires are buffered, lane clock pins are brought within
-# 10 ps of the latest one.
-export LANE_CLOCK_TOLERANCE = 10
-export LANE_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_finish.tcl
+
+# detailed route
+# On extracted parasitics, SRAM clock pins are brought to their aim and
+# lane flops to the top's flops, each by the pad of buffers, of those
+# listed, that lands it nearest, until within the tolerance (ps). UP feeds
+# the pad from a stage earlier in the tree, for a pin that is late.
+export CLOCK_PAD_TOLERANCE = 5
+export CLOCK_PADS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx3_ASAP7_75t_R \
+  BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R+BUFx4_ASAP7_75t_R \
+  BUFx4_ASAP7_75t_R+BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R+BUFx6f_ASAP7_75t_R \
+  UP+BUFx4_ASAP7_75t_R UP+BUFx6f_ASAP7_75t_R UP+BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R \
+  UP+BUFx6f_ASAP7_75t_R+BUFx4_ASAP7_75t_R
+
+# Then the paths that the balance moved are repaired on extracted
+# parasitics, with 5 ps of setup margin and 10 ps of hold margin.
+export ROUTED_SETUP_MARGIN = 5
+export ROUTED_HOLD_MARGIN = 10
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/../tools/route_finish.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/spindle_top/final_prepare.tcl

@@ -31,5 +31,4 @@ foreach port [get_ports -quiet * -filter "direction == input"] {
 # limit. Buffering every clock wire over 80 um took 24 buffers and left none
 # over 64 ps, where 40 um took 95 and made the tree 340 ps later.
 repair_clock_nets -max_wire_length 80
-source $::env(FLOW_DIR)/spindle_top/lane_clocks.tcl
 detailed_placement

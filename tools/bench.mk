@@ -63,3 +63,35 @@ $(BENCH_OUT)/poppy/files.f: $(BENCH_SOURCES) tools/bench.mk | build
 
 bench-poppy: $(BENCH_OUT)/poppy/files.f
 	$(call bench_runs,$(BENCH_OUT)/poppy,$(POPPY) sim -f $< --top spindle_tb --seed $(BENCH_SEED) --threads 1 --build-threads $(BENCH_THREADS))
+
+# Design assertions on broken RTL: each copy that tests/cases/assertion_faults.py
+# writes has one fault, and the bench run named for it must fail on that
+# fault's assertion. The runs are in Poppy, whose report names the scope.
+BENCH_FAULTS_OUT = $(BENCH_OUT)/faults
+PYTHON ?= python3
+
+.PHONY: bench-faults
+
+bench-faults: $(BENCH_OUT)/poppy/files.f
+	@mkdir -p $(BENCH_FAULTS_OUT)
+	$(PYTHON) tests/cases/assertion_faults.py $(RTL_DIR) $(BENCH_FAULTS_OUT)/rtl
+	@failed=0; \
+	while read -r fault test scope; do \
+	  log=$(BENCH_FAULTS_OUT)/$$fault.log; \
+	  scope=spindle_tb.dut.$$scope; \
+	  sed "s#^$(abspath $(RTL_DIR))/#$(abspath $(BENCH_FAULTS_OUT))/rtl/$$fault/#" $< > $(BENCH_FAULTS_OUT)/$$fault.f; \
+	  status=0; \
+	  $(POPPY) sim -f $(BENCH_FAULTS_OUT)/$$fault.f --top spindle_tb --seed $(BENCH_SEED) --threads 1 \
+	    --build-threads $(BENCH_THREADS) +test=$$test +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$log 2>&1 || status=$$?; \
+	  fired=$$(awk -v scope=$$scope '$$1 == "Time:" && $$NF == scope' $$log | wc -l); \
+	  first=$$(awk -v scope=$$scope '$$1 == "Time:" && $$NF == scope {print $$2; exit}' $$log); \
+	  others=$$(awk -v scope=$$scope '$$1 == "Time:" && $$NF != scope {print $$NF}' $$log | sort -u | tr '\n' ' '); \
+	  if [ $$status -ne 0 ] && [ $$fired -gt 0 ]; then \
+	    printf 'PASS  %-26s %-12s %s fails %d times, first at %s ps%s\n' $$fault $$test $$scope $$fired $$first \
+	      "$${others:+; also $$others}"; \
+	  else \
+	    printf 'FAIL  %-26s %-12s exit %d, %s never fails: %s\n' $$fault $$test $$status $$scope $$log; \
+	    failed=1; \
+	  fi; \
+	done < <($(PYTHON) tests/cases/assertion_faults.py --list); \
+	exit $$failed

@@ -268,9 +268,27 @@ module top_collapse
     );
   end
 
+  // Assertions start once rst_n has been low at two edges in a row, since
+  // the random-start runs begin with the reset tree at random too. Nothing
+  // else reads these flags, so synthesis drops them.
+  logic reset_low = 1'b0;
+  logic reset_done = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   if (LINE_MACROS == 1) begin : g_no_second
     assign macro_read_data[2] = '0;
+
+    no_second_macro: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done) !coarse_request[2]);
   end
+
+  band_phases: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
+    !(band_granted[0] && coarse_request[1]));
 
   // coarse levels
   logic [COUNT_WIDTH-1:0] level1_rows_done;

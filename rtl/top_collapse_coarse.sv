@@ -101,6 +101,19 @@ module top_collapse_coarse
   logic [1:0] start_release [JOB_LEVELS];
   logic [JOB_LEVELS-1:0] advance;
 
+  // Assertions start once rst_n has been low at two edges in a row, since
+  // the random-start runs begin with the reset tree at random too. Nothing
+  // else reads these flags, so synthesis drops them.
+  logic reset_low = 1'b0;
+  logic reset_done = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   for (genvar job = 0; job < JOB_LEVELS; job++) begin : g_level
     localparam int LEVEL = job + 1;
     localparam int OWN_WORDS = row_words(LEVEL);
@@ -188,6 +201,8 @@ module top_collapse_coarse
       end
     end
 
+    source_rows_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
+      available <= COUNT_WIDTH'(store_rows(LEVEL + 1)));
   end
 
   // finest level first
@@ -555,5 +570,8 @@ module top_collapse_coarse
   end
 
   assign level1_rows_done = rows_done[0];
+
+  write_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
+    r_write |-> phase == 3'd2);
 
 endmodule

@@ -395,4 +395,20 @@ module top_collapse_fine
   assign out_last = out_valid && out_entry[3*OUTPUT_CHANNEL_WIDTH+1];
   assign out_end = out_valid && out_entry[3*OUTPUT_CHANNEL_WIDTH+2];
 
+  // Assertions start once rst_n has been low at two edges in a row, since
+  // the random-start runs begin with the reset tree at random too. Nothing
+  // else reads these flags, so synthesis drops them.
+  logic reset_low = 1'b0;
+  logic reset_done = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  source_rows_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
+    source_available <= COUNT_WIDTH'(store_rows(1)));
+
 endmodule

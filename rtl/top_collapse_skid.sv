@@ -42,4 +42,20 @@ module top_collapse_skid #(
     end
   end
 
+  // Assertions start once rst_n has been low at two edges in a row, since
+  // the random-start runs begin with the reset tree at random too. Nothing
+  // else reads these flags, so synthesis drops them.
+  logic reset_low = 1'b0;
+  logic reset_done = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
+    !(push && !pop && count == (POINTER_WIDTH + 1)'(DEPTH)));
+
 endmodule

@@ -176,4 +176,22 @@ module top_store
     .read_data(level1_read_data)
   );
 
+  // Assertions start once rst_n has been low at two edges in a row, since
+  // the random-start runs begin with the reset tree at random too. Nothing
+  // else reads these flags, so synthesis drops them.
+  logic reset_low = 1'b0;
+  logic reset_done = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  fine_read_phase: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
+    fine_read |-> next_phase == 3'd2);
+  one_level1_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
+    !(level1_fine_read && level1_collapse_request) && !(level1_granted && (level1_fine_read || level1_collapse_request)));
+
 endmodule

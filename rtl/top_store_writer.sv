@@ -158,4 +158,21 @@ module top_store_writer
     end
   end
 
+  // Assertions start once rst_n has been low at two edges in a row, since
+  // the random-start runs begin with the reset tree at random too. Nothing
+  // else reads these flags, so synthesis drops them.
+  logic reset_low = 1'b0;
+  logic reset_done = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (reset_low && !rst_n) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  // the waiting word keeps its unbanked pixels until it is written
+  no_overwrite: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_done)
+    !(pixel_valid && kept && place >= PLACE_WIDTH'(BANKED) && pending));
+
 endmodule

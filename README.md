@@ -85,7 +85,9 @@ floorplan checks, equivalence of the lane's netlists with the RTL, and
 sign-off's early run at both levels. `make final-spindle_lane`,
 `make views-spindle_lane` and `make final-spindle_top` build the routed
 levels, `make handoff` writes the views for chip integration
-(`doc/integration.rst`), `make bench` runs the testbench, `make checks` runs our own checks
+(`doc/integration.rst`), `make bench` runs the testbench, `make bench-faults`
+runs it on copies of the RTL with one fault each, which must each trip their
+design assertion, `make checks` runs our own checks
 (scan shift, four-state reset, targets, flat timing) and `make signoff`
 rebuilds everything and runs the whole sign-off of both levels and those
 checks. Each sign-off run takes `SIGNOFF_OPTIONS` (default `-j 8`); on eight

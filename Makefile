@@ -279,23 +279,17 @@ $(foreach level,$(LEVELS),$(eval $(call final_picture_rules,$(level))))
 # Hand-off views for chip integration: the top's merged GDS, abstract LEF
 # and Liberty at each corner (one session a corner, constraints without
 # their driving cells), the routed netlists and parasitics of both levels,
-# the lane's views and the constraints of both modes
+# the lane's views, and stand-alone constraints of both modes for each level
 HANDOFF := $(BUILD)/handoff
 HANDOFF_COPIES := $(BUILD)/spindle_top/final/spindle_top.gds \
   $(BUILD)/spindle_top/final/spindle_top.v $(BUILD)/spindle_top/final/spindle_top.spef \
   $(BUILD)/spindle_lane/final/spindle_lane.v $(BUILD)/spindle_lane/final/spindle_lane.spef \
-  $(LANE_VIEWS)/spindle_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/spindle_lane_$(corner).lib) \
-  $(CONSTRAINTS_DIR)/spindle_top.func.sdc $(CONSTRAINTS_DIR)/spindle_top.shift.sdc
-
-.PHONY: handoff
-handoff: $(HANDOFF)/spindle_top.lef
-	cp $(HANDOFF_COPIES) $(HANDOFF)/
-	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_COPIES)) spindle_top.lef spindle_top_*.lib > SHA256SUMS
-	@echo "hand-off views in $(HANDOFF)"
+  $(LANE_VIEWS)/spindle_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/spindle_lane_$(corner).lib)
+HANDOFF_TOP_VIEWS := $(HANDOFF)/spindle_top.lef $(foreach corner,slow typical fast,$(HANDOFF)/spindle_top_$(corner).lib)
 
 $(HANDOFF)/spindle_top.lef: $(BUILD)/spindle_top/final/spindle_top.gds $(LANE_VIEWS)/spindle_lane.lef \
   flow/spindle_top/views.tcl $(SDC.spindle_top)
-	rm -rf $(HANDOFF)
+	rm -f $(HANDOFF_TOP_VIEWS) $(HANDOFF)/views*
 	mkdir -p $(HANDOFF)
 	grep -v set_driving_cell $(SDC.spindle_top) > $(HANDOFF)/views.sdc
 	$(call run_stage,handoff-slow,$(HANDOFF)/views_slow.log,$(call top_view_session,slow,SS))
@@ -303,6 +297,50 @@ $(HANDOFF)/spindle_top.lef: $(BUILD)/spindle_top/final/spindle_top.gds $(LANE_VI
 	$(call run_stage,handoff-fast,$(HANDOFF)/views_fast.log,$(call top_view_session,fast,FF))
 	for corner in slow typical fast; do test -s $(HANDOFF)/spindle_top_$$corner.lib; done
 	test -s $@
+
+# Stand-alone constraints for the hand-off. Each mode of each routed level is
+# written from its database at the slow corner, with every port budget as a
+# number, and then read back on the netlist alone, both by the router's timer
+# and by OpenSTA, the plain timer that a chip session is closest to.
+MODES := func shift
+STA ?= sta
+HANDOFF_SDC_THREADS := 2
+handoff_check_vars = CHECK_DESIGN=$(1) CHECK_NETLIST=$(abspath $(2)) CHECK_SDC=$(abspath $(3)) CHECK_LIBS="$(abspath $(4))"
+sta_check_session = $(handoff_check_vars) $(STA) -no_init -threads $(HANDOFF_SDC_THREADS) -exit flow/handoff_check.tcl
+
+# handoff_sdc_level BUILD_NAME,DESIGN,LIBS
+define handoff_sdc_level
+HANDOFF_SDC += $(foreach mode,$(MODES),$(HANDOFF)/$(1).$(mode).sdc)
+HANDOFF_SDC_CHECKS += $(foreach mode,$(MODES),$(BUILD)/$(1)/handoff/$(mode).read)
+
+$(foreach mode,$(MODES),$(HANDOFF)/$(1).$(mode).sdc): $(HANDOFF)/$(1).%.sdc: $(BUILD)/$(1)/final/$(1).gds \
+  $(CONSTRAINTS_DIR)/$(1).%.sdc flow/handoff_sdc.tcl $(filter $(BUILD)/%,$(3))
+	mkdir -p $$(@D) $(BUILD)/$(1)/handoff
+	$$(call run_stage,handoff-sdc-$(1)-$$*,$(BUILD)/$(1)/handoff/$$*.log,$$(call handoff_sdc_session,$(1),$(CONSTRAINTS_DIR)/$(1).$$*.sdc,$$@,$(3)))
+	test -s $$@
+
+$(BUILD)/$(1)/handoff/%.read: $(HANDOFF)/$(1).%.sdc $(BUILD)/$(1)/final/$(1).v flow/handoff_check.tcl
+	rm -f $$@
+	$$(call run_stage,handoff-read-$(1)-$$*,$(BUILD)/$(1)/handoff/$$*.read.log,$$(call handoff_check_session,$(2),$(BUILD)/$(1)/final/$(1).v,$$<,$(3)))
+	$$(call run_stage,handoff-read-sta-$(1)-$$*,$(BUILD)/$(1)/handoff/$$*.read_sta.log,$$(call sta_check_session,$(2),$(BUILD)/$(1)/final/$(1).v,$$<,$(3)))
+	tail -1 $(BUILD)/$(1)/handoff/$$*.read.log > $$@
+endef
+
+# handoff_sdc_rules LANE,TOP: both levels of one stepping, each from
+# build/LEVEL/final and constraints/LEVEL.MODE.sdc. The top reads the lane
+# by its slow view. Each stepping's call must come ahead of the handoff
+# rule, which takes the read checks as prerequisites.
+define handoff_sdc_rules
+$(call handoff_sdc_level,$(1),spindle_lane,$(call corner_libs,SS))
+$(call handoff_sdc_level,$(2),spindle_top,$(call corner_libs,SS) $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/$(1)/views/spindle_lane_slow.lib)
+endef
+$(eval $(call handoff_sdc_rules,spindle_lane,spindle_top))
+
+.PHONY: handoff
+handoff: $(HANDOFF)/spindle_top.lef $(HANDOFF_SDC_CHECKS)
+	cp $(HANDOFF_COPIES) $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_COPIES) $(HANDOFF_TOP_VIEWS) $(HANDOFF_SDC)) > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF)"
 
 # Trial synthesis at each accepted pyramid depth, from a run-time copy of
 # the package with the constant changed.

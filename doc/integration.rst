@@ -11,9 +11,8 @@ specification, and the floorplan in the plan, section Floorplan.
 Outline and pins
 ----------------
 
-The first outline is 572 x 286 um. The final one is set at RTL freeze from
-the lanes' synthesized area and can grow to about 584 x 292 um (the plan,
-section Floorplan). The engine routes signals on M1 to M7, and M8 and M9 over it
+The outline is 609.12 x 304.56 um, set from the lanes' routed cell area at
+54% utilization (the plan, section Floorplan). The engine routes signals on M1 to M7, and M8 and M9 over it
 carry its power mesh, so no chip signal can cross it.
 
 =======  ==================================================================
@@ -121,11 +120,84 @@ Liberty    timing views of ``spindle_top`` and of the lane at SS, TT and FF,
 Netlist    the routed Verilog netlists of the top, lanes as instances, and
            of the lane
 SPEF       extracted parasitics of the top and of the lane
-SDC        constraints for the functional and scan shift modes
+SDC        stand-alone constraints of the top and of the lane in the
+           functional and scan shift modes (``spindle_top.func.sdc``,
+           ``spindle_lane.shift.sdc`` and so on)
 =========  ==================================================================
 
 The top's Liberty leaves out the path exceptions that name internal pins,
 so it is slightly pessimistic on the scan paths of the functional mode.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+Our own constraints count each port budget from the mean arrival of the
+clock at the level's registers. The sign-off installation's budget script
+(``at_mean_arrival``) finds that arrival in the built tree and names the
+register nearest it as the delay's reference pin. A chip session has neither
+the script nor our tree, so the hand-off gets constraints that stand alone. Each mode of each level is
+read in a session on its routed database, with the slow corner's libraries
+and the level's parasitics, and written out as plain SDC commands on named
+ports and pins, with every port delay as a number. A max input delay adds the
+late arrival at the reference register and a min input delay the early one,
+and an output delay subtracts the arrival that its check captures with. For
+example, ``clk`` reaches the lane's reference register 246 ps early and
+291 ps late, so the 640 ps outside budget of ``in_tdata`` becomes a max input
+delay of 931 ps and its min budget of 0 a min input delay of 246 ps. The
+header of each file names the reference registers and their arrivals.
+
+==========================  =================================================
+Kept                        Reason
+==========================  =================================================
+clocks, uncertainty         ``clk`` and ``pclk`` with 30 ps of setup and
+                            5 ps of hold uncertainty, propagated, because the
+                            port delays already hold the tree's arrival
+case analysis               ``scan_en`` and ``test_mode`` select the mode
+derates                     5% on cells and nets, and 10% on the SRAMs, which
+                            have a typical view only
+max transition              100 ps on the whole design
+port delays                 every budget, as above
+exceptions                  the top's crossings between ``clk`` and
+                            ``pclk``, its asynchronous resets and its scan
+                            paths of the functional mode, whose reasons are
+                            given in the top's own constraints
+driving cells and loads     the drivers and loads of the budgets. They act
+                            only where the level is timed on its own, since
+                            a chip session drives and loads the pins with its
+                            own cells and nets.
+==========================  =================================================
+
+The files state ``set_units -time ps -capacitance fF``, so that a session
+whose libraries use other units warns instead of misreading the numbers. The
+comments, variables and loops of our constraints are not carried over.
+
+Every file is read back on the level's netlist and Liberty alone, in the
+router's timer and in OpenSTA, and ``make handoff`` stops on any warning or
+error from reading it, on a port other than a clock without a delay, and on
+a register without a clock. The check does not count unconstrained
+endpoints, because in the shift mode OpenSTA reports endpoints that the case
+analysis leaves without a path (the scan flops' D pins among them) with our
+own constraints as well.
+
+Two limits apply to the numbers. First, a number cannot share clock path with
+the block's registers as a reference pin does, so the credit for that common
+path is lost. At the slow corner the inputs time exactly as in our own
+sessions, and the outputs come out up to 7 ps (lane) and 30 ps (top) tighter
+in setup and 11 ps and 33 ps tighter in hold. Second, the arrivals are those
+of the slow corner. At the fast corner the trees are faster, as the table
+shows, so a hold check at FF with these files is optimistic at the ports by
+the difference, 110 to 135 ps in the lane and 250 to 290 ps in the top. Hold
+at the ports must therefore be checked at FF with the min delays lowered by
+that difference. Our own sign-off times hold at FF with that corner's
+arrivals.
+
+=============  =======  ==================  ==================
+Level          Clock    SS, early / late    FF, early / late
+=============  =======  ==================  ==================
+spindle_lane   clk      246 / 291 ps        134 / 157 ps
+spindle_top    clk      548 / 626 ps        301 / 340 ps
+spindle_top    pclk     142 / 165 ps        81 / 93 ps
+=============  =======  ==================  ==================
 
 The SRAMs are the kit's fakeram7 macros. They have a typical Liberty view
 only (218 ps from clock to output, 50 ps of setup and hold), which we use at

@@ -6,10 +6,10 @@ top_view_session = LEVEL_DIR=$(abspath $(BUILD))/spindle_top HANDOFF_DIR=$(abspa
   VIEW_LIBS="$(call corner_libs,$(2)) $(LIB_DIR)/fakeram7_256x256.lib $(abspath $(LANE_VIEWS))/spindle_lane_$(1).lib" \
   $(OPENROAD_EXE) -no_init -threads $(BACKEND_THREADS) -exit flow/spindle_top/views.tcl
 
-# handoff_sdc_session LEVEL,SDC,OUT,LIBS writes a level's stand-alone
-# constraints from its routed database
-handoff_sdc_session = LEVEL=$(1) LEVEL_DIR=$(abspath $(BUILD))/$(1) LEVEL_SDC=$(abspath $(2)) HANDOFF_SDC=$(abspath $(3)) \
-  SDC_LIBS="$(abspath $(4))" $(OPENROAD_EXE) -no_init -threads $(HANDOFF_SDC_THREADS) -exit flow/handoff_sdc.tcl
+# handoff_sdc_session BUILD_NAME,DESIGN,SDC,OUT,LIBS,CORNER writes a level's
+# stand-alone constraints of one corner from its routed database
+handoff_sdc_session = LEVEL=$(2) LEVEL_DIR=$(abspath $(BUILD))/$(1) LEVEL_SDC=$(abspath $(3)) HANDOFF_SDC=$(abspath $(4)) \
+  SDC_LIBS="$(abspath $(5))" HANDOFF_CORNER=$(6) $(OPENROAD_EXE) -no_init -threads $(HANDOFF_SDC_THREADS) -exit flow/handoff_sdc.tcl
 
 # handoff_check_session DESIGN,NETLIST,SDC,LIBS reads them back on the netlist
 handoff_check_session = $(handoff_check_vars) $(OPENROAD_EXE) -no_init -threads $(HANDOFF_SDC_THREADS) -exit flow/handoff_check.tcl

@@ -299,40 +299,45 @@ $(HANDOFF)/spindle_top.lef: $(BUILD)/spindle_top/final/spindle_top.gds $(LANE_VI
 	test -s $@
 
 # Stand-alone constraints for the hand-off. Each mode of each routed level is
-# written from its database at the slow corner, with every port budget as a
-# number, and then read back on the netlist alone, both by the router's timer
-# and by OpenSTA, the plain timer that a chip session is closest to.
+# written from its database at the slow and at the fast corner, with every
+# port budget as a number, since the clock arrives some 300 ps earlier at FF,
+# and then read back on the netlist alone, both by the router's timer and
+# by OpenSTA, the plain timer that a chip session is closest to.
 MODES := func shift
+HANDOFF_CORNERS := slow fast
 STA ?= sta
 HANDOFF_SDC_THREADS := 2
 handoff_check_vars = CHECK_DESIGN=$(1) CHECK_NETLIST=$(abspath $(2)) CHECK_SDC=$(abspath $(3)) CHECK_LIBS="$(abspath $(4))"
 sta_check_session = $(handoff_check_vars) $(STA) -no_init -threads $(HANDOFF_SDC_THREADS) -exit flow/handoff_check.tcl
 
-# handoff_sdc_level BUILD_NAME,DESIGN,LIBS
-define handoff_sdc_level
-HANDOFF_SDC += $(foreach mode,$(MODES),$(HANDOFF)/$(1).$(mode).sdc)
-HANDOFF_SDC_CHECKS += $(foreach mode,$(MODES),$(BUILD)/$(1)/handoff/$(mode).read)
+# handoff_sdc_file BUILD_NAME,DESIGN,MODE,CORNER,LIBS
+define handoff_sdc_file
+HANDOFF_SDC += $(HANDOFF)/$(1).$(3).$(4).sdc
+HANDOFF_SDC_CHECKS += $(BUILD)/$(1)/handoff/$(3).$(4).read
 
-$(foreach mode,$(MODES),$(HANDOFF)/$(1).$(mode).sdc): $(HANDOFF)/$(1).%.sdc: $(BUILD)/$(1)/final/$(1).gds \
-  $(CONSTRAINTS_DIR)/$(1).%.sdc flow/handoff_sdc.tcl $(filter $(BUILD)/%,$(3))
+$(HANDOFF)/$(1).$(3).$(4).sdc: $(BUILD)/$(1)/final/$(2).gds $(CONSTRAINTS_DIR)/$(1).$(3).sdc flow/handoff_sdc.tcl \
+  $(filter $(BUILD)/%,$(5))
 	mkdir -p $$(@D) $(BUILD)/$(1)/handoff
-	$$(call run_stage,handoff-sdc-$(1)-$$*,$(BUILD)/$(1)/handoff/$$*.log,$$(call handoff_sdc_session,$(1),$(CONSTRAINTS_DIR)/$(1).$$*.sdc,$$@,$(3)))
+	$$(call run_stage,handoff-sdc-$(1)-$(3)-$(4),$(BUILD)/$(1)/handoff/$(3).$(4).log,$$(call handoff_sdc_session,$(1),$(2),$(CONSTRAINTS_DIR)/$(1).$(3).sdc,$$@,$(5),$(4)))
 	test -s $$@
 
-$(BUILD)/$(1)/handoff/%.read: $(HANDOFF)/$(1).%.sdc $(BUILD)/$(1)/final/$(1).v flow/handoff_check.tcl
+$(BUILD)/$(1)/handoff/$(3).$(4).read: $(HANDOFF)/$(1).$(3).$(4).sdc $(BUILD)/$(1)/final/$(2).v flow/handoff_check.tcl
 	rm -f $$@
-	$$(call run_stage,handoff-read-$(1)-$$*,$(BUILD)/$(1)/handoff/$$*.read.log,$$(call handoff_check_session,$(2),$(BUILD)/$(1)/final/$(1).v,$$<,$(3)))
-	$$(call run_stage,handoff-read-sta-$(1)-$$*,$(BUILD)/$(1)/handoff/$$*.read_sta.log,$$(call sta_check_session,$(2),$(BUILD)/$(1)/final/$(1).v,$$<,$(3)))
-	tail -1 $(BUILD)/$(1)/handoff/$$*.read.log > $$@
+	$$(call run_stage,handoff-read-$(1)-$(3)-$(4),$(BUILD)/$(1)/handoff/$(3).$(4).read.log,$$(call handoff_check_session,$(2),$(BUILD)/$(1)/final/$(2).v,$$<,$(5)))
+	$$(call run_stage,handoff-read-sta-$(1)-$(3)-$(4),$(BUILD)/$(1)/handoff/$(3).$(4).read_sta.log,$$(call sta_check_session,$(2),$(BUILD)/$(1)/final/$(2).v,$$<,$(5)))
+	tail -1 $(BUILD)/$(1)/handoff/$(3).$(4).read.log > $$@
 endef
 
-# handoff_sdc_rules LANE,TOP: both levels of one stepping, each from
-# build/LEVEL/final and constraints/LEVEL.MODE.sdc. The top reads the lane
-# by its slow view. Each stepping's call must come ahead of the handoff
-# rule, which takes the read checks as prerequisites.
+# handoff_sdc_rules LANE,TOP: both levels of one stepping, each from its
+# build folder's final/ and constraints/FOLDER.MODE.sdc. The top reads the lane
+# by its view of the corner. Each stepping's call must come ahead of the
+# handoff rule, which takes the read checks as prerequisites.
+HANDOFF_LIBERTY.slow := SS
+HANDOFF_LIBERTY.fast := FF
 define handoff_sdc_rules
-$(call handoff_sdc_level,$(1),spindle_lane,$(call corner_libs,SS))
-$(call handoff_sdc_level,$(2),spindle_top,$(call corner_libs,SS) $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/$(1)/views/spindle_lane_slow.lib)
+$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),
+$(call handoff_sdc_file,$(1),spindle_lane,$(mode),$(corner),$(call corner_libs,$(HANDOFF_LIBERTY.$(corner))))
+$(call handoff_sdc_file,$(2),spindle_top,$(mode),$(corner),$(call corner_libs,$(HANDOFF_LIBERTY.$(corner))) $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/$(1)/views/spindle_lane_$(corner).lib)))
 endef
 $(eval $(call handoff_sdc_rules,spindle_lane,spindle_top))
 

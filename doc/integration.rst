@@ -121,8 +121,9 @@ Netlist    the routed Verilog netlists of the top, lanes as instances, and
            of the lane
 SPEF       extracted parasitics of the top and of the lane
 SDC        stand-alone constraints of the top and of the lane in the
-           functional and scan shift modes (``spindle_top.func.sdc``,
-           ``spindle_lane.shift.sdc`` and so on)
+           functional and scan shift modes, one file for SS and one for FF
+           (``spindle_top.func.slow.sdc``, ``spindle_lane.shift.fast.sdc``
+           and so on)
 =========  ==================================================================
 
 The top's Liberty leaves out the path exceptions that name internal pins,
@@ -135,16 +136,19 @@ Our own constraints count each port budget from the mean arrival of the
 clock at the level's registers. The sign-off installation's budget script
 (``at_mean_arrival``) finds that arrival in the built tree and names the
 register nearest it as the delay's reference pin. A chip session has neither
-the script nor our tree, so the hand-off gets constraints that stand alone. Each mode of each level is
-read in a session on its routed database, with the slow corner's libraries
-and the level's parasitics, and written out as plain SDC commands on named
-ports and pins, with every port delay as a number. A max input delay adds the
+the script nor our tree, so the hand-off gets constraints that stand alone.
+Each mode of each level is read in a session on its routed database, with
+the libraries of one corner and the level's parasitics, and written out as
+plain SDC commands on named ports and pins, with every port delay as a
+number. The tree is about 45% faster at FF, so each mode has a file for SS
+and one for FF, and a chip session reads the file of the corner it times. A max input delay adds the
 late arrival at the reference register and a min input delay the early one,
 and an output delay subtracts the arrival that its check captures with. For
-example, ``clk`` reaches the lane's reference register 246 ps early and
-291 ps late, so the 640 ps outside budget of ``in_tdata`` becomes a max input
-delay of 931 ps and its min budget of 0 a min input delay of 246 ps. The
-header of each file names the reference registers and their arrivals.
+example, at SS ``clk`` reached the lane's reference register 246 ps early
+and 291 ps late in lane route 8, so the 640 ps outside budget of ``in_tdata``
+became a max input delay of 931 ps and its min budget of 0 a min input delay
+of 246 ps. The header of each file names the reference registers and their
+arrivals.
 
 ==========================  =================================================
 Kept                        Reason
@@ -179,17 +183,12 @@ endpoints, because in the shift mode OpenSTA reports endpoints that the case
 analysis leaves without a path (the scan flops' D pins among them) with our
 own constraints as well.
 
-Two limits apply to the numbers. First, a number cannot share clock path with
-the block's registers as a reference pin does, so the credit for that common
-path is lost. At the slow corner the inputs time exactly as in our own
-sessions, and the outputs come out up to 7 ps (lane) and 30 ps (top) tighter
-in setup and 11 ps and 33 ps tighter in hold. Second, the arrivals are those
-of the slow corner. At the fast corner the trees are faster, as the table
-shows, so a hold check at FF with these files is optimistic at the ports by
-the difference, 110 to 135 ps in the lane and 250 to 290 ps in the top. Hold
-at the ports must therefore be checked at FF with the min delays lowered by
-that difference. Our own sign-off times hold at FF with that corner's
-arrivals.
+A number cannot share clock path with the block's registers as a reference
+pin does, so the credit for that common path is lost. On lane route 8 and
+top route 7 at SS, the inputs timed exactly as in our own sessions, and the
+outputs came out up to 7 ps (lane) and 30 ps (top) tighter in setup and
+11 ps and 33 ps tighter in hold. These arrivals moved by as much as 140 ps
+between SS and FF, which is why each corner has its own file:
 
 =============  =======  ==================  ==================
 Level          Clock    SS, early / late    FF, early / late

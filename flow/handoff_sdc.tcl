@@ -1,5 +1,6 @@
 # Stand-alone constraints of a routed level for chip integration
 set level $::env(LEVEL)
+set corner $::env(HANDOFF_CORNER)
 set handoff_sdc $::env(HANDOFF_SDC)
 foreach lib $::env(SDC_LIBS) {
   read_liberty $lib
@@ -35,7 +36,7 @@ proc reference_arrival {clock pin} {
 # and a min input delay the early one, and an output delay subtracts the one
 # that its check captures with. The credit for the clock path that the pin
 # shares with the block's own registers is lost, so the numbers are never
-# more optimistic than the level's sign-off at this corner.
+# more optimistic than the level's sign-off at their corner.
 set body {}
 set references {}
 foreach line $lines {
@@ -81,7 +82,7 @@ gets $file title
 close $file
 set file [open $handoff_sdc w]
 puts $file $title
-puts $file "# Stand-alone, from the routed $level. Port delays include the slow corner's"
+puts $file "# Stand-alone, from the routed $level. Port delays include the $corner corner's"
 puts $file "# arrival of the clock at the register nearest its mean arrival, early for"
 puts $file "# -min inputs and -max outputs, late for the others."
 dict for {clock pins} $references {

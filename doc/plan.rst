@@ -576,10 +576,21 @@ fixed at RTL freeze from the synthesized area ``A`` after the scan swap, as
 ``(1.12 x A / 0.54 + 12,449) / 190`` um.
 
 The synthesized lane places at 5,025 um2 of cells after the scan swap,
-repair and taps (placement run of the lane), so the first placed outline is
+repair and taps (placement run of the lane), so the first placed outline was
 119.232 x 190.08 um, on the kit's 0.216 um and 1.08 um grids, with a
-52.7 um channel. Its cells fill 48% to 50% of the core less the macros at
-placement, which leaves room for the tree and routing repair to reach 54%.
+52.7 um channel. Routed, it held 5,295 um2 of cells, which is 51.8% of the
+outline less the macros. The final width is set from that routed cell area
+``C`` as ``(C / 0.54 + 12,449) / 190.08`` um, which is 116.6 um, rounded up
+to 117.072 um, the next width that is a multiple of both the site (0.054 um)
+and the M5 pitch (0.048 um). That outline is 22,253 um2, and its routed
+cells (5,288 um2, lane route 9) fill 54.5% of the 9,804 um2 left beside the
+macros. The channel between the macro columns is 48.6 um wide.
+
+The lane's rows stop one row (0.27 um) short of its north and south edges,
+and its M5 straps run from edge to edge. A row on the edge would put a rail
+there, whose vias the straps would have to enclose 23 nm beyond the
+outline. Nothing of the lane's layout or abstract then lies outside
+117.072 x 190.08 um, so the top places the lane by its own abstract.
 
 Top
 ~~~
@@ -588,12 +599,13 @@ The top is a 2:1 rectangle. Its width is four lanes, four channels of 8 um
 (three between the lanes and one before the east column), the 97 um east
 column and about 15 um left for the die edges. With 107 um lanes that is
 ``4 x 107 + 4 x 8 + 97 + 15 = 572`` um, so the first outline was
-572 x 286 um. With the placed lane of 119.232 um it is
-``12.048 + 4 x 119.232 + 4 x 8.064 + 96.528 + 0.048 = 617.76`` um, so the
-outline is 617.76 x 308.88 um. The lanes stand in a row at ``y = 12.1`` um
+572 x 286 um. With the final lane of 117.072 um it is
+``12.048 + 4 x 117.072 + 4 x 8.064 + 96.528 + 0.048 = 609.12`` um, so the
+outline is 609.12 x 304.56 um (185,513 um2), on the 2.16 um grid that the
+rows and the M4 and M6 tracks share. The lanes stand in a row at ``y = 12.1`` um
 above the south strip of port buffers, ``u_lane0`` to ``u_lane3`` from west
 to east, each above its exposure pins, with 8.064 um channels. The 2:1 ratio
-leaves a north strip about 107 um high. The specification allows plain
+leaves a north strip about 102 um high. The specification allows plain
 channels of up to 10 um between lanes.
 
 The east column holds all seven top macros, unrotated, in two columns around
@@ -601,7 +613,7 @@ a 30 um channel, which makes ``2 x 33.25 + 30 = 96.5`` um. Three 256x256 stand
 on the east side (``3 x 84 = 252`` um), and two 256x256 stand above the two
 64x256 on the west side (``2 x 84 + 2 x 46.8 = 261.6`` um). The west column is
 mirrored, so that its pins face the channel too. Both columns fit in the
-274 um above the south strip. The normalizers sit at the north end of the
+270 um above the south strip. The normalizers sit at the north end of the
 channel, the store and collapse logic along it, and the output FIFO with the
 fused pins at its south end. The blended stream runs from the north end back
 to the south edge past the macros and must be registered along the column.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Vt mix, hold buffers, macros and cell count of a placed or routed level."""
+"""Vt mix, hold buffers and macros of a placed or routed level, and its cell count."""
 import argparse
 import fnmatch
 import re
@@ -8,6 +8,17 @@ import tomllib
 
 VT_OF_SUFFIX = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
+
+# Cells that layout adds, by the names that each step gives them
+ADDED_CLASSES = [
+    (r"(clkbuf|clkload|macro_clock_buffer|lane_clock_buffer|clock_pad)_", "clock tree"),
+    (r"rebuffer\d", "timing rebuffers"),
+    (r"(load_slew|max_length|max_cap|wire|split)\d", "slew and wire buffers"),
+    (r"hold\d", "hold buffers"),
+    (r"(input|output)\d|port_buffer_", "port buffers"),
+    (r"scan_lockup_", "scan lockup latches"),
+    (r"remap\d", "restructured gates"),
+]
 
 
 class Checks:
@@ -22,6 +33,9 @@ class Checks:
             self.passed += 1
         else:
             self.failed += 1
+
+    def figure(self, name, detail):
+        print(f"FIGURE {name}: {detail}")
 
     def finish(self):
         print(f"targets {self.level}: {self.passed} passed, {self.failed} failed")
@@ -106,6 +120,9 @@ def main():
     parser.add_argument("--slvt-max-percent", type=float, required=True)
     parser.add_argument("--hold-max-percent", type=float, required=True)
     parser.add_argument("--hold-pattern", default="hold*")
+    parser.add_argument("--synth-netlist", help="the synthesized netlist, for the cells that layout adds")
+    parser.add_argument("--estimate", type=int, help="size estimate of the level's own cells")
+    parser.add_argument("--chip-estimate", type=int, help="size estimate of the chip, blocks included")
     arguments = parser.parse_args()
     checks = Checks(arguments.level)
 
@@ -194,17 +211,30 @@ def main():
                       f"{own_macros} here and {block_copies} x {block_macros} in {block_master}, {all_macros} in all"
                       f" (planned {arguments.all_macros})")
 
-    # Cell count against the specification's planned size for the level,
-    # with the allowance that sign-off gives a synthesized netlist
-    planned = limits.get("cells")
-    ratio = limits.get("limits", {}).get("size_ratio", 1.5)
-    if planned is None:
-        checks.report("cells", False, f"no planned size (cells) in {arguments.limits}")
-    else:
-        detail = f"{len(cells)} cells, {len(cells) / planned:.2f} x the planned {planned} (at most {ratio:g} x)"
-        if arguments.block:
-            detail += f", {len(cells) + block_copies * block_cells} with the {block_copies} copies of {block_master}"
-        checks.report("cells", len(cells) <= ratio * planned, detail)
+    # Cell counts are figures, not targets: what layout adds, by class
+    checks.figure("cells", f"{len(cells)} cells" + (f", estimate {arguments.estimate}" if arguments.estimate else ""))
+    if arguments.synth_netlist:
+        try:
+            synthesized = read_netlist_instances(arguments.synth_netlist, arguments.level)
+        except (OSError, ValueError) as error:
+            checks.report("read", False, str(error))
+            checks.finish()
+        synthesized_cells = {name for name in synthesized if name not in blocks}
+        added = [name for name in cells if name not in synthesized_cells]
+        removed = len(synthesized_cells - set(cells))
+        classes = {}
+        for name in added:
+            kind = "tie cells" if cells[name].startswith("TIE") else \
+                next((label for pattern, label in ADDED_CLASSES if re.match(pattern, name)), "other")
+            classes[kind] = classes.get(kind, 0) + 1
+        checks.figure("cells_synthesized", f"{len(synthesized_cells)}, of which {removed} are gone after layout")
+        checks.figure("cells_added", f"{len(added)}: " + ", ".join(
+            f"{classes[label]} {label}" for _, label in ADDED_CLASSES + [(None, "tie cells"), (None, "other")]
+            if label in classes))
+    if arguments.block:
+        chip = len(cells) + block_copies * block_cells
+        checks.figure("chip_cells", f"{chip} with the {block_copies} copies of {block_master} ({block_cells} each)"
+                      + (f", estimate {arguments.chip_estimate}" if arguments.chip_estimate else ""))
 
     checks.finish()
 

@@ -21,7 +21,7 @@ endef
 # verdict LOG prints the item lines, and fails on a FAIL line, a non-zero
 # exit, or a log with no exit or no item at all
 define verdict
-	@grep -h "^PASS\|^FAIL" $(1) || true
+	@grep -h "^PASS\|^FAIL\|^FIGURE" $(1) || true
 	@if grep -q "^FAIL" $(1) || grep -qx "exit [1-9][0-9]*" $(1) || ! grep -qx "exit 0" $(1) || ! grep -q "^PASS" $(1); then \
 	  grep -q "^FAIL" $(1) || tail -20 $(1); \
 	  echo "failed: $(1)"; \
@@ -72,21 +72,25 @@ $(addprefix reset-x-,$(RESET_RUNS)): reset-x-%: $(CELL_MODELS)
 	$(call verdict,$(CHECKS_OUT)/reset_x/$*.log)
 
 # Targets of each level that sign-off does not measure: the specification's
-# SLVT share and hold buffer area, and the macros and cell counts of the
-# plan, sections Lane line stores and Band stores in the top
+# SLVT share and hold buffer area, and the macros of the plan, sections
+# Lane line stores and Band stores in the top. Cell counts, what layout adds
+# by class and the chip's total are reported as figures.
 TARGET_LEFS.spindle_lane = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 TARGET_LEFS.spindle_top = $(TARGET_LEFS.spindle_lane) $(BUILD)/spindle_lane/views/spindle_lane.lef
-TARGET_OPTIONS.spindle_lane = --macros fakeram7_64x256=8
+# Size estimates of the statement of work, section Function, which the
+# report gives beside the counts: they are figures, not targets.
+TARGET_OPTIONS.spindle_lane = --macros fakeram7_64x256=8 --estimate 26000
 TARGET_OPTIONS.spindle_top = --macros fakeram7_256x256=5 fakeram7_64x256=2 spindle_lane=4 \
-  --block spindle_lane=$(call check_layout,spindle_lane) --all-macros 39
+  --block spindle_lane=$(call check_layout,spindle_lane) --all-macros 39 --estimate 15000 --chip-estimate 119000
 SLVT_MAX_PERCENT := 32
 HOLD_MAX_PERCENT := 10
 HOLD_PATTERN ?= hold*
 
 target_command = $(PYTHON) scripts/check_targets.py --level $(1) --def $(2) --netlist $(3) \
   $(foreach lef,$(TARGET_LEFS.$(1)),--lef $(lef)) --limits signoff/$(1).limits.toml $(TARGET_OPTIONS.$(1)) \
-  --slvt-max-percent $(SLVT_MAX_PERCENT) --hold-max-percent $(HOLD_MAX_PERCENT) --hold-pattern '$(HOLD_PATTERN)'
+  --slvt-max-percent $(SLVT_MAX_PERCENT) --hold-max-percent $(HOLD_MAX_PERCENT) --hold-pattern '$(HOLD_PATTERN)' \
+  --synth-netlist $(BUILD)/$(1)/synth/$(1).v
 
 .PHONY: $(addprefix targets-,$(LEVELS))
 $(addprefix targets-,$(LEVELS)): targets-%:
@@ -147,9 +151,84 @@ flat-timing-placed: | build
 	$(call estimate,spindle_top)
 	$(call flat_sessions,$(CHECKS_OUT)/flat_timing_placed,placed_netlist,placed_spef,0)
 
+# Worst setup and hold slack of each endpoint class on sign-off's netlist
+# and parasitics, one session a mode and corner, beside sign-off's own
+# figures. Sign-off's setup slack of the top ends at the lockup latches,
+# which borrow time and hide the worst path of every other class. OpenSTA
+# runs it, since it counts the port budgets from the mean clock arrival as
+# sign-off does, where the router's timer falls back on a reference pin.
+CLASSES_OUT = $(CHECKS_OUT)/setup_classes
+lane_view = $(LANE_VIEWS)/spindle_lane_$(if $(filter FF,$(1)),fast,slow).lib
+level_view = $(if $(filter spindle_top,$(1)),$(call lane_view,$(2)))
+CLASS_CELLS.spindle_lane = $(MACROS.spindle_lane)
+CLASS_CELLS.spindle_top = $(MACROS.spindle_top) spindle_lane
+class_runs = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+# class_sessions LEVEL
+define class_sessions
+	@rm -rf $(CLASSES_OUT)/$(1) $(CLASSES_OUT)/$(1).txt
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),
+	$(call logged,$(CLASSES_OUT)/$(1)/$(mode)_$(corner).log,LEVEL=$(1) MODE=$(mode) CORNER=$(corner) \
+	  TABLE=$(CLASSES_OUT)/$(1)/$(mode)_$(corner).txt SIGNOFF_REPORT=$(SIGNOFF_OUT)/$(1)/report.json \
+	  LIBS="$(call flat_libs,$(corner))" LANE_VIEW=$(call level_view,$(1),$(corner)) MACRO_CELLS="$(CLASS_CELLS.$(1))" \
+	  NETLIST=$(call signoff_netlist,$(1)) SPEF=$(call signoff_spef,$(1),$(corner)) SDC=constraints/$(1).$(mode).sdc \
+	  $(STA) -no_init -threads $(THREADS) -exit scripts/setup_classes.tcl)))
+	@for run in $(class_runs); do \
+	  if test -s $(CLASSES_OUT)/$(1)/$$run.txt; then cat $(CLASSES_OUT)/$(1)/$$run.txt; else echo "$$run: no table, see $$run.log"; fi; echo; \
+	done > $(CLASSES_OUT)/$(1).txt
+	@cat $(foreach run,$(class_runs),$(CLASSES_OUT)/$(1)/$(run).log) > $(CLASSES_OUT)/$(1)/all.log
+	$(call verdict,$(CLASSES_OUT)/$(1)/all.log)
+endef
+
+.PHONY: $(addprefix setup-classes-,$(LEVELS))
+$(addprefix setup-classes-,$(LEVELS)): setup-classes-%:
+	$(call class_sessions,$*)
+
+# Clock arrival on the routed level with the flow's SPEF, one session a
+# corner: the flops' mean, each SRAM clock pin against its lead on the
+# flops, and at the top each lane's flops through the lane's view
+CLOCKS_OUT = $(CHECKS_OUT)/clock_pins
+CLOCK_CORNERS := SS FF
+SRAM_CLOCK_AIM.SS := 60
+SRAM_CLOCK_AIM.FF := 33
+SRAM_CLOCK_WINDOW := 20
+LANE_CLOCK_WINDOW := 10
+clock_libs = $(call corner_libs,$(2)) $(foreach macro,$(filter-out $(MACROS.spindle_lane),$(MACROS.$(1))),$(LIB_DIR)/$(macro).lib)
+
+# clock_session LEVEL,CORNER,TABLE,LIBS
+clock_session = LEVEL=$(1) CORNER=$(2) TABLE=$(3) LIBS="$(4)" LANE_VIEW=$(call level_view,$(1),$(2)) \
+  SRAM_CELLS="$(MACROS.$(1))" ODB=$(BUILD)/$(1)/final/$(1).odb SPEF=$(BUILD)/$(1)/final/$(1).spef \
+  SDC=constraints/$(1).func.sdc MACRO_AIM=$(SRAM_CLOCK_AIM.$(2)) MACRO_WINDOW=$(SRAM_CLOCK_WINDOW) \
+  LANE_WINDOW=$(LANE_CLOCK_WINDOW) $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit scripts/check_clocks.tcl
+
+# clock_sessions LEVEL
+define clock_sessions
+	@rm -f $(CLOCKS_OUT)/$(1)_*.txt $(CLOCKS_OUT)/$(1)_*.log
+	$(foreach corner,$(CLOCK_CORNERS),
+	$(call logged,$(CLOCKS_OUT)/$(1)_$(corner).log,$(call clock_session,$(1),$(corner),$(CLOCKS_OUT)/$(1)_$(corner).txt,$(call clock_libs,$(1),$(corner)))))
+	@cat $(foreach corner,$(CLOCK_CORNERS),$(CLOCKS_OUT)/$(1)_$(corner).log) > $(CLOCKS_OUT)/$(1)_all.log
+	$(call verdict,$(CLOCKS_OUT)/$(1)_all.log)
+endef
+
+.PHONY: $(addprefix clock-pins-,$(LEVELS))
+$(addprefix clock-pins-,$(LEVELS)): clock-pins-%:
+	$(call clock_sessions,$*)
+
+# Floorplan, pins and scan chains of each level, on the layouts of
+# CHECK_STAGE; a routed lane must bring its abstract, which the top reads
+FLOORPLAN_OPTIONS.spindle_lane = ABSTRACT_LEF=$(LANE_VIEWS)/spindle_lane.lef
+FLOORPLAN_OPTIONS.spindle_top = EXTRA_LEFS=$(LANE_VIEWS)/spindle_lane.lef
+
+.PHONY: $(addprefix floorplan-check-,$(LEVELS))
+$(addprefix floorplan-check-,$(LEVELS)): floorplan-check-%:
+	$(call logged,$(CHECKS_OUT)/floorplan/$*.log,LEVEL=$* PLACED_DEF=$(call check_layout,$*) \
+	  $(FLOORPLAN_OPTIONS.$*) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl)
+	$(call verdict,$(CHECKS_OUT)/floorplan/$*.log)
+
 # Every own check on the layouts of CHECK_STAGE
 OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) $(addprefix reset-x-,$(RESET_RUNS)) \
-  $(addprefix targets-,$(LEVELS)) flat-timing
+  $(addprefix targets-,$(LEVELS)) flat-timing $(addprefix setup-classes-,$(LEVELS)) \
+  $(addprefix clock-pins-,$(LEVELS)) $(addprefix floorplan-check-,$(LEVELS))
 
 # run_steps FAILED_FILE,STEPS,MAKE_ARGUMENTS runs every step even after a
 # failure, lists each failure with its row in signoff/pending, if it has
@@ -168,7 +247,7 @@ failed=0; \
 	test $$failed -eq 0
 endef
 
-.PHONY: checks checks-faults signoff
+.PHONY: checks checks-faults signoff $(REPORT_FAULTS)
 checks: | build
 	@mkdir -p $(CHECKS_OUT) && rm -f $(CHECKS_OUT)/checks.failed
 	@$(call run_steps,$(CHECKS_OUT)/checks.failed,$(OWN_CHECKS),CHECK_STAGE=$(CHECK_STAGE)) \
@@ -188,9 +267,10 @@ endef
 # Each own check on a broken copy of the placed lane, its parasitics or
 # the RTL
 FAULTS_OUT = $(CHECKS_OUT)/faults
+REPORT_FAULTS := faults-setup-classes faults-clock-pins
 FAULT_RTL = $(patsubst $(RTL_DIR)/%,$(FAULTS_OUT)/rtl/%,$(RTL.spindle_top))
 
-checks-faults: $(CELL_MODELS)
+checks-faults: $(CELL_MODELS) $(REPORT_FAULTS)
 	@mkdir -p $(FAULTS_OUT)
 	$(PYTHON) tests/cases/scan_chain_cut.py $(BUILD)/spindle_lane/place/spindle_lane.v $(FAULTS_OUT)/spindle_lane.v
 	$(call expect_failure,$(FAULTS_OUT)/scan_shift.log,$(call simulate,scan_shift_tb,,$(CELL_MODELS),model/fakeram7_64x256.sv $(FAULTS_OUT)/spindle_lane.v scripts/scan_shift_tb.sv,+flops=$(call count_flops,$(BUILD)/spindle_lane/place/spindle_lane.v)),"^FAIL scan_chain" "^FAIL scan_flops")
@@ -206,6 +286,20 @@ checks-faults: $(CELL_MODELS)
 	  TOP_NETLIST=$(call placed_netlist,spindle_top) LANE_NETLIST=$(call placed_netlist,spindle_lane) \
 	  TOP_SPEF=$(call placed_spef,spindle_top) LANE_SPEF=$(FAULTS_OUT)/spindle_lane.spef \
 	  $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl,"^FAIL parasitics")
+
+# The lane's endpoint classes with a clock period that its layout can't
+# meet, and its clock pins timed at SS on the fast Liberty, where no SRAM
+# clock leads the flops by the slow corner's aim
+faults-setup-classes:
+	@mkdir -p $(FAULTS_OUT)
+	sed 's/^set clk_period 943$$/set clk_period 600/' constraints/spindle_lane.func.sdc > $(FAULTS_OUT)/spindle_lane.short.sdc
+	$(call expect_failure,$(FAULTS_OUT)/setup_classes.log,LEVEL=spindle_lane MODE=func CORNER=SS TABLE=$(FAULTS_OUT)/setup_classes.txt \
+	  SIGNOFF_REPORT=$(SIGNOFF_OUT)/spindle_lane/report.json LIBS="$(call flat_libs,SS)" MACRO_CELLS="$(CLASS_CELLS.spindle_lane)" \
+	  NETLIST=$(call signoff_netlist,spindle_lane) SPEF=$(call signoff_spef,spindle_lane,SS) SDC=$(FAULTS_OUT)/spindle_lane.short.sdc \
+	  $(STA) -no_init -threads $(THREADS) -exit scripts/setup_classes.tcl,"^FAIL setup_flop" "^FAIL setup_macro")
+
+faults-clock-pins:
+	$(call expect_failure,$(FAULTS_OUT)/clock_pins.log,$(call clock_session,spindle_lane,SS,$(FAULTS_OUT)/clock_pins.txt,$(call corner_libs,FF)),"^FAIL sram_clock")
 
 # Sign-off: every level from its sources to GDS, the sign-off command at
 # each level, lane first, then the own checks on the final layouts. It

@@ -138,6 +138,36 @@ foreach {name delay} {boundary_setup max boundary_hold min} {
     [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
 }
 
+# Clock balance as the chip sees it: the mean late rising arrival at the
+# top's flops and at each lane's flops on clk
+if {$::clock_tree_built} {
+  set sums [dict create top 0.0]
+  set counts [dict create top 0]
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(ICG|fakeram)} [get_property $cell ref_name]]} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -digits 3 $pin}
+    if {![regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text -> arrival]} {
+      continue
+    }
+    set group top
+    regexp {^(u_lane\d)/} [get_full_name $cell] -> group
+    dict incr counts $group
+    dict set sums $group [expr {([dict exists $sums $group] ? [dict get $sums $group] : 0.0) + $arrival}]
+  }
+  set top_mean [expr {[dict get $sums top] / max([dict get $counts top], 1)}]
+  puts [format "FIGURE clock_arrival $label: top flops %.1f ps (%d)" $top_mean [dict get $counts top]]
+  foreach group [lsort [dict keys $sums]] {
+    if {$group ne "top"} {
+      set mean [expr {[dict get $sums $group] / [dict get $counts $group]}]
+      puts [format "FIGURE clock_arrival $label: %s flops %.1f ps, %+.1f ps from the top's (%d)" \
+        $group $mean [expr {$mean - $top_mean}] [dict get $counts $group]]
+    }
+  }
+}
+
 report_checks -path_delay max -group_path_count 20 -digits 1 > $report_dir/setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/hold.rpt
 report_checks -path_delay max -through $boundary -group_path_count 20 -digits 1 > $report_dir/boundary_setup.rpt

@@ -392,6 +392,17 @@ inverted output. We correct the planned size of the top to about 42,000
 cells. This is within the 1.5 x 30,000 cells that sign-off allows a
 synthesized netlist, but the top is the first place to recover area.
 
+These counts are estimates, and the statement of work lists them under
+Function, not under its targets. Layout then adds about a third: buffers on
+the full adders' and scan flops' weak outputs, which the 75 ps slew repair
+needs at SS, on ``scan_en`` and on the long buses between the lanes, the
+blend and the east column, and hold buffers on the SRAM inputs (the run
+record on cells that layout adds gives the breakdown). We therefore report
+the routed counts, what layout adds by class and the chip's total against
+119,000 as figures, and hold no bar on them. The bars that stand on cells
+are sign-off's on the synthesized netlists and the specification's on the
+SLVT share and the hold buffers' area.
+
 Rates
 ~~~~~
 

@@ -5,11 +5,10 @@
 # extracted, so each SRAM clock pin is brought to MACRO_CLOCK_EARLY ps
 # ahead of the flops' mean arrival, and each lane's flops (its clock pin
 # plus the insertion delay of the lane's view) to that mean, at the slow
-# corner. The SRAMs were hung MACRO_CLOCK_RESERVE ps earlier for this. A pin
-# that is early tries one pad of buffers in front of it in each round, from
-# CLOCK_PADS, and keeps the one that lands it nearest its aim. A buffer
-# costs 40 to 50 ps at SS, so the sizes differ by little, and a pin may end
-# a few ps either side. Only the pads move, and only the nets that they
+# corner. The SRAMs were hung MACRO_CLOCK_RESERVE ps earlier for this. Each
+# round, a pin that is off tries the next pad of buffers from CLOCK_PADS in
+# front of it, and keeps the one that lands it nearest its aims at SS and at
+# FF. A buffer costs 40 to 50 ps at SS, and the sizes differ by 5 to 25 ps. Only the pads move, and only the nets that they
 # touch are routed again. A late pin is reported and left.
 set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
@@ -129,19 +128,36 @@ foreach inst [$block getInsts] {
   }
 }
 
-# offset of a balanced pin from its aim at the slow corner
-proc error_of {entry mean} {
-  lassign $entry kind name pin offset
-  if {$kind eq "lane"} {
-    set offset [expr {-[lane_insertion slow $pin]}]
+# offsets of a balanced pin from its aims at the slow and the fast corner,
+# given the flops' mean arrival at each
+proc errors_of {entry means} {
+  lassign $entry kind name pin
+  set errors {}
+  foreach scene {slow fast} {
+    if {$kind eq "lane"} {
+      set offset [expr {-[lane_insertion $scene $pin]}]
+    } else {
+      set offset [expr {$scene eq "slow" ? -$::env(MACRO_CLOCK_EARLY) : -$::env(MACRO_CLOCK_EARLY_FAST)}]
+    }
+    lappend errors [expr {[rise_arrival [get_pins $pin] $scene] - [dict get $means $scene] - $offset}]
   }
-  return [expr {[rise_arrival [get_pins $pin] slow] - $mean - $offset}]
+  return $errors
+}
+
+proc flop_means {} {
+  return [dict create slow [flop_mean slow] fast [flop_mean fast]]
+}
+
+# a pin is judged by the larger of its two offsets
+proc score {entry errors} {
+  return [expr {max(abs([lindex $errors 0]), abs([lindex $errors 1]))}]
 }
 
 set report [open $::env(LEVEL_DIR)/route/clock_balance.txt w]
 extract
-set mean [flop_mean slow]
-puts $report [format "flops' mean arrival before balance, slow: %.1f ps" $mean]
+set means [flop_means]
+puts $report [format "flops' mean arrival before balance: %.1f ps at SS, %.1f ps at FF" \
+  [dict get $means slow] [dict get $means fast]]
 
 # where a pin's pad goes: for an SRAM ahead of its own BUFx12f, for a lane
 # just above its clock pin
@@ -156,17 +172,17 @@ proc pad_load {entry} {
 # pads of each pin, and the best pad and error found so far
 set ::pads [dict create]
 set ::lifted [dict create]
+set ::tap_choice [dict create]
 set best [dict create]
 set tried [dict create]
 set shorter_early [dict create]
 foreach entry $balanced {
   set name [lindex $entry 1]
-  set error [error_of $entry $mean]
+  set errors [errors_of $entry $means]
   dict set ::pads $name {}
-  dict set best $name [list {} $error]
+  dict set best $name [list {} {*}$errors]
   dict set tried $name 0
-  dict set shorter_early $name 0
-  puts $report [format "  %-45s %+.1f ps from its aim" $name $error]
+  puts $report [format "  %-45s %+.1f ps from its aim at SS, %+.1f ps at FF" $name {*}$errors]
 }
 
 proc remove_pads {entry} {
@@ -201,6 +217,63 @@ proc remove_pads {entry} {
   return $nets
 }
 
+# Outputs of the free tree's stages with an even number of inversions
+# above them, the pads and macro buffers left out
+proc even_taps {} {
+  set block [ord::get_db_block]
+  set taps {}
+  set queue [list [list [[$block findBTerm $::env(MACRO_CLOCK_PORT)] getNet] 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inversions
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName] kind]} {
+        continue
+      }
+      set inverted [expr {$inversions + ($kind ne "BUF")}]
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      if {$inverted % 2 == 0 && ![regexp {^(macro_clock_buffer|clock_pad)_} [$inst getName]]} {
+        lappend taps $output
+      }
+      lappend queue [list [$output getNet] $inverted]
+    }
+  }
+  return $taps
+}
+
+# TAP: the tap, chosen once a pin, whose extracted arrival plus its wire
+# to the pad (about 0.3 ps a micron at SS) and the pad and buffer that
+# follow (about 70 ps) lands the pin some 20 ps early, ready for pads
+proc tap_for {entry x y} {
+  set name [lindex $entry 1]
+  if {[dict exists $::tap_choice $name]} {
+    return [dict get $::tap_choice $name]
+  }
+  set aim [expr {$::tap_aim($name) - 20.0}]
+  set best ""
+  foreach tap [even_taps] {
+    lassign [[$tap getInst] getLocation] tap_x tap_y
+    set distance [expr {(abs($tap_x / $::dbu - $x) + abs($tap_y / $::dbu - $y))}]
+    if {$distance > 150.0} {
+      continue
+    }
+    set arrival [rise_arrival [get_pins [$tap getName]] slow]
+    set score [expr {abs($arrival + 0.3 * $distance + 70.0 - $aim)}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score [$tap getNet]]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 976 "no tap of the tree within 150 um of $name"
+  }
+  dict set ::tap_choice $name [lindex $best 1]
+  return [lindex $best 1]
+}
+
 proc insert_pads {entry cells} {
   global pads block dbu
   set name [lindex $entry 1]
@@ -210,9 +283,11 @@ proc insert_pads {entry cells} {
   set y [expr {double([$box yMax]) / $dbu + 1.0}]
   set clean [string map {[ _ ] _ . _ \\ {}} $name]
   set own_net [[[$block findInst $owner] findITerm $owner_pin] getNet]
-  set lift [expr {[lindex $cells 0] eq "UP"}]
-  if {$lift} {
+  set lift [lindex $cells 0]
+  if {$lift in {UP TAP}} {
     set cells [lrange $cells 1 end]
+  } else {
+    set lift ""
   }
   foreach cell $cells {
     unset_dont_touch [get_cells $owner]
@@ -229,18 +304,32 @@ proc insert_pads {entry cells} {
     set owner $pad_name
     set owner_pin A
   }
-  # UP: the first pad takes the clock from the net that feeds the pin's
-  # own tree buffer, a stage earlier.
-  if {!$lift} {
+  if {$lift eq ""} {
     return {}
   }
-  set parent_net [[[[$own_net getFirstOutput] getInst] findITerm A] getNet]
+  if {$lift eq "UP"} {
+    # UP: the first pad takes the clock from the net that feeds the pin's
+    # own tree stage, or the one above it where that stage inverts, so
+    # that the clock keeps its sense.
+    set parent_net $own_net
+    set inversions 0
+    while {$parent_net eq $own_net || $inversions % 2} {
+      set driver [[$parent_net getFirstOutput] getInst]
+      if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName] kind]} {
+        utl::error FLW 975 "no tree stage above [$own_net getName]"
+      }
+      incr inversions [expr {$kind ne "BUF"}]
+      set parent_net [[$driver findITerm A] getNet]
+    }
+  } else {
+    set parent_net [tap_for $entry $x $y]
+  }
   set input [[$block findInst $owner] findITerm A]
   unset_dont_touch [get_cells $owner]
   $input disconnect
   $input connect $parent_net
   set_dont_touch [get_cells $owner]
-  dict set ::lifted $name [list $own_net $parent_net]
+  dict set ::lifted $name [list $own_net $parent_net $lift]
   return [list $own_net $parent_net]
 }
 
@@ -266,25 +355,27 @@ for {set round 1} {$round <= [llength $pad_options]} {incr round} {
   set changes {}
   foreach entry $balanced {
     set name [lindex $entry 1]
-    lassign [dict get $best $name] cells error
+    lassign [dict get $best $name] cells error error_fast
     set index [dict get $tried $name]
-    if {abs($error) <= $tolerance} {
+    if {[score $entry [list $error $error_fast]] <= $tolerance} {
       continue
     }
-    # A pin that is late without a pad tries only pads fed a stage earlier,
-    # and one that is early only the others, with more buffers only once a
-    # shorter pad has left it early.
-    set late [expr {$error > 0 && ($cells eq "" || [lindex $cells 0] eq "UP")}]
+    # A pin that is late without a pad tries only pads fed from elsewhere
+    # in the tree (UP, TAP), and one that is early only plain pads, each
+    # kind with more buffers only once a shorter pad of it has left the
+    # pin early.
+    set lifted [expr {$cells eq "" ? $error > 0 : [lindex $cells 0] in {UP TAP}}]
     set option ""
     while {$option eq "" && $index < [llength $pad_options]} {
       set candidate [lindex $pad_options $index]
       incr index
-      set lift [expr {[lindex $candidate 0] eq "UP"}]
+      set lift [expr {[lindex $candidate 0] in {UP TAP}}]
       set length [expr {[llength $candidate] - $lift}]
-      if {$lift == $late && ($length == 1 || [dict get $shorter_early $name])} {
+      if {$lift == $lifted && ($length == 1 || [dict exists $shorter_early $name,$lift])} {
         set option $candidate
       }
     }
+    set ::tap_aim($name) [expr {[rise_arrival [get_pins [lindex $entry 2]] slow] - $error}]
     dict set tried $name $index
     if {$option eq ""} {
       continue
@@ -295,26 +386,24 @@ for {set round 1} {$round <= [llength $pad_options]} {incr round} {
     break
   }
   apply_pads $changes
-  set mean [flop_mean slow]
+  set means [flop_means]
   # A pad that leaves a pin over its slew limit is not kept.
   with_output_to_variable violators {report_check_types -max_slew -violators}
   foreach change $changes {
     lassign $change entry option
     set name [lindex $entry 1]
-    set error [error_of $entry $mean]
-    set over 0
-    foreach pin [concat [list [lindex $entry 2]] [lmap pad_name [dict get $::pads $name] { string cat $pad_name /A }]] {
-      if {[string first $pin $violators] >= 0} {
-        set over 1
-      }
-    }
-    puts $report [format "round %d: %-45s %-24s %+.1f ps%s" $round $name [join $option +] $error \
-      [expr {$over ? ", over its slew limit" : ""}]]
+    set errors [errors_of $entry $means]
+    set error [lindex $errors 0]
+    # the pin that the last pad drives: the lane's clock pin or the SRAM's
+    # own buffer
+    set over [expr {[string first [join [pad_load $entry] /] $violators] >= 0}]
+    puts $report [format "round %d: %-45s %-24s %+.1f ps at SS, %+.1f ps at FF%s" $round $name [join $option +] \
+      {*}$errors [expr {$over ? ", over its slew limit" : ""}]]
     if {!$over && $error < 0} {
-      dict set shorter_early $name 1
+      dict set shorter_early $name,[expr {[lindex $option 0] in {UP TAP}}] 1
     }
-    if {!$over && abs($error) < abs([lindex [dict get $best $name] 1])} {
-      dict set best $name [list $option $error]
+    if {!$over && [score $entry $errors] < [score $entry [lrange [dict get $best $name] 1 2]]} {
+      dict set best $name [list $option {*}$errors]
     }
   }
 }
@@ -326,7 +415,7 @@ foreach entry $balanced {
   set cells [lindex [dict get $best $name] 0]
   set current [lmap pad_name [dict get $::pads $name] { [[$block findInst $pad_name] getMaster] getName }]
   if {[dict exists $::lifted $name]} {
-    set current [linsert $current 0 UP]
+    set current [linsert $current 0 [lindex [dict get $::lifted $name] 2]]
   }
   if {$current ne $cells} {
     lappend changes [list $entry $cells]

@@ -34,8 +34,8 @@ proc register_mean_arrival {} {
   return [expr {$sum / max($count, 1)}]
 }
 
-# Buffers of the free tree, from the clock port down to the first gate or
-# register, with the number of inversions above each.
+# Buffers and inverters of the free tree, from the clock port down to the
+# first gate or register, with the number of inversions above each.
 proc tree_taps {port} {
   set block [ord::get_db_block]
   set taps {}
@@ -49,10 +49,10 @@ proc tree_taps {port} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {![regexp {^(BUF|INV)} $master kind]} {
+      if {![regexp {^(BUF|INV|CKINV)} $master kind]} {
         continue
       }
-      set inverted [expr {$inversions + ($kind eq "INV")}]
+      set inverted [expr {$inversions + ($kind ne "BUF")}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend taps [list $output $inverted]
@@ -118,6 +118,9 @@ foreach entry $::macro_clocks {
     lassign [[$iterm getInst] getLocation] tap_x tap_y
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
     lappend ranked [list [expr {abs($arrival + $buffer_delay - $aim) + 0.2 * $distance}] $iterm]
+  }
+  if {[llength $ranked] == 0} {
+    utl::error FLW 933 "no tap with a clock arrival for $name, of [llength $free] free taps"
   }
   set best ""
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 9] {

@@ -93,6 +93,7 @@ export CTS_MAX_SLEW = 60
 export MACRO_CLOCK_PORT = clk
 export MACRO_CLOCK_PIN = clk
 export MACRO_CLOCK_EARLY = 60
+export MACRO_CLOCK_EARLY_FAST = 33
 # They are hung 60 ps earlier still, and brought to their aim after routing.
 export MACRO_CLOCK_RESERVE = 60
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
@@ -103,16 +104,19 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/spindle_top/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_finish.tcl
 
 # detailed route
-# On extracted parasitics, SRAM clock pins are brought to their aim and
-# lane flops to the top's flops, each by the pad of buffers, of those
-# listed, that lands it nearest, until within the tolerance (ps). UP feeds
-# the pad from a stage earlier in the tree, for a pin that is late.
+# On extracted parasitics, SRAM clock pins are brought to their aims and
+# the lanes' flops to the top's flops, at SS and at FF, each by the pad of
+# buffers, of those listed, that lands it nearest at the worse of the two
+# corners, until within the tolerance (ps). For a pin that is late, TAP feeds the
+# pad from a tap of the tree chosen by its extracted arrival, and UP from
+# the stage above the pin's own.
 export CLOCK_PAD_TOLERANCE = 5
 export CLOCK_PADS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx3_ASAP7_75t_R \
   BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R+BUFx4_ASAP7_75t_R \
   BUFx4_ASAP7_75t_R+BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R+BUFx6f_ASAP7_75t_R \
-  UP+BUFx4_ASAP7_75t_R UP+BUFx6f_ASAP7_75t_R UP+BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R \
-  UP+BUFx6f_ASAP7_75t_R+BUFx4_ASAP7_75t_R
+  BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R+BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R \
+  TAP+BUFx4_ASAP7_75t_R TAP+BUFx5_ASAP7_75t_R TAP+BUFx3_ASAP7_75t_R TAP+BUFx6f_ASAP7_75t_R \
+  TAP+BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R UP+BUFx4_ASAP7_75t_R UP+BUFx6f_ASAP7_75t_R
 
 # Then the paths that the balance moved are repaired on extracted
 # parasitics, with 5 ps of setup margin and 10 ps of hold margin.

@@ -19,6 +19,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 -include tools/handoff.mk
 -include scripts/ci.mk
 -include tools/checks.mk
+-include eco/eco.mk
 -include scripts/checks.mk
 
 help:
@@ -26,6 +27,7 @@ help:
 	@echo "     (LEVEL is one of $(LEVELS)), trial-synth, tool-versions"
 	@echo "make cts-spindle_lane grt-spindle_lane route-spindle_lane final-spindle_lane"
 	@echo "     views-spindle_lane picture-final-LEVEL"
+	@echo "make eco-spindle_lane views-spindle_lane_b eco-spindle_top (stepping B)"
 
 # A clean checkout builds into a fresh build/. A work tree may link build/
 # to a cache of its own instead, which later stages reuse by content.

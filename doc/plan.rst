@@ -835,6 +835,38 @@ func and 3 ns in shift). These budgets are estimates from the plan's
 floorplan and must be checked against the placed top, where the flat
 timing across both levels is what counts.
 
+Stepping B
+----------
+
+Stepping B meets a 75 ps transition limit on every net and 10 ps of hold
+uncertainty, where A has 100 ps and 5 ps, with setup still met at 943 ps. It
+is an ECO on A's routed database at each level, the lane first and then the
+top with the lane's B views, and keeps A's RTL, floorplan, pins, macros,
+power grid and clock-tree topology. B has its own constraints, which differ
+from A's only in those two figures, and its own sign-off configurations.
+
+A was laid out for this. Its layout repairs slew to 75 ps and hold with a
+10 ps margin, so most of B's work is already done, and the ECO mends what
+extraction and the lane's B views show beyond that. One round at each level
+(``eco/eco.tcl``) does, in order:
+
+- slew and load, by resizing and buffering; a clock net that breaks a limit
+  gets a stronger driver of the same kind and keeps its place and sinks,
+- hold, with the kit's delay cells, against 20 ps of uncertainty (B's 10 ps
+  and the 10 ps margin that A kept), with a margin just under zero so that
+  ends that already meet it are not padded,
+- setup that those repairs took,
+- placement of the new and resized cells only, with every other cell
+  locked, and a new route of the nets whose pins changed or moved.
+
+The statement of work allows at most 3% of a level's instances to be added
+or moved. A's lane has about 35,200 standard cells and 8 macros, so B may
+add or move about 1,050 of them; the top has about 64,000 and 11, so about
+1,900. B's first rounds added or moved 9 cells in the lane and 112 at the
+top, under 0.2% at either level, since A's layout left room in both. The
+budget is checked from sign-off's own count of added and moved cells
+(``make eco-budget-LEVEL_b``).
+
 Verification
 ------------
 

@@ -49,8 +49,20 @@ SCAN_FLOPS.spindle_top = $$(( $(call count_flops,$(call check_netlist,spindle_to
   + $$(awk '/^ spindle_lane / {count++} END {print count + 0}' $(call check_netlist,spindle_top)) \
   * $(call count_flops,$(call check_netlist,spindle_lane)) ))
 
-.PHONY: $(addprefix scan-shift-,$(LEVELS))
-$(addprefix scan-shift-,$(LEVELS)): scan-shift-%: $(CELL_MODELS)
+# The B layouts, from the ECO's final netlists and DEFs
+eco_netlist = $(BUILD)/$(1)_b/final/$(1).v
+eco_layout = $(BUILD)/$(1)_b/final/$(1).def
+SCAN_SOURCES.spindle_lane_b = model/fakeram7_64x256.sv $(call eco_netlist,spindle_lane)
+SCAN_SOURCES.spindle_top_b = model/fakeram7_64x256.sv model/fakeram7_256x256.sv \
+  $(call eco_netlist,spindle_lane) $(call eco_netlist,spindle_top)
+SCAN_DEFINES.spindle_top_b = SCAN_TOP
+SCAN_FLOPS.spindle_lane_b = $(call count_flops,$(call eco_netlist,spindle_lane))
+SCAN_FLOPS.spindle_top_b = $$(( $(call count_flops,$(call eco_netlist,spindle_top)) \
+  + $$(awk '/^ spindle_lane / {count++} END {print count + 0}' $(call eco_netlist,spindle_top)) \
+  * $(call count_flops,$(call eco_netlist,spindle_lane)) ))
+
+.PHONY: $(addprefix scan-shift-,$(LEVELS) $(ECO_LEVELS))
+$(addprefix scan-shift-,$(LEVELS) $(ECO_LEVELS)): scan-shift-%: $(CELL_MODELS)
 	@for file in $(filter $(BUILD)/%,$(SCAN_SOURCES.$*)); do $(call need,$$file,scan_shift); done
 	$(call logged,$(CHECKS_OUT)/scan_shift/$*.log,$(call simulate,scan_shift_tb,$(SCAN_DEFINES.$*),$(CELL_MODELS),$(SCAN_SOURCES.$*) scripts/scan_shift_tb.sv,+flops=$(SCAN_FLOPS.$*)))
 	$(call verdict,$(CHECKS_OUT)/scan_shift/$*.log)
@@ -63,7 +75,10 @@ RESET_SOURCES.spindle_lane = $(SCAN_SOURCES.spindle_lane)
 RESET_SOURCES.spindle_top = $(SCAN_SOURCES.spindle_top)
 RESET_DEFINES.rtl-spindle_lane = RESET_LANE
 RESET_DEFINES.spindle_lane = RESET_LANE
-RESET_RUNS := $(addprefix rtl-,$(LEVELS)) $(LEVELS)
+RESET_SOURCES.spindle_lane_b = $(SCAN_SOURCES.spindle_lane_b)
+RESET_SOURCES.spindle_top_b = $(SCAN_SOURCES.spindle_top_b)
+RESET_DEFINES.spindle_lane_b = RESET_LANE
+RESET_RUNS := $(addprefix rtl-,$(LEVELS)) $(LEVELS) $(ECO_LEVELS)
 
 .PHONY: $(addprefix reset-x-,$(RESET_RUNS))
 $(addprefix reset-x-,$(RESET_RUNS)): reset-x-%: $(CELL_MODELS)
@@ -87,15 +102,38 @@ SLVT_MAX_PERCENT := 32
 HOLD_MAX_PERCENT := 10
 HOLD_PATTERN ?= hold*
 
+# target_command LEVEL,DEF,NETLIST[,STEPPING]: STEPPING _b takes B's limits
 target_command = $(PYTHON) scripts/check_targets.py --level $(1) --def $(2) --netlist $(3) \
-  $(foreach lef,$(TARGET_LEFS.$(1)),--lef $(lef)) --limits signoff/$(1).limits.toml $(TARGET_OPTIONS.$(1)) \
+  $(foreach lef,$(TARGET_LEFS.$(1)$(4)),--lef $(lef)) --limits signoff/$(1)$(4).limits.toml $(TARGET_OPTIONS.$(1)$(4)) \
   --slvt-max-percent $(SLVT_MAX_PERCENT) --hold-max-percent $(HOLD_MAX_PERCENT) --hold-pattern '$(HOLD_PATTERN)' \
   --synth-netlist $(BUILD)/$(1)/synth/$(1).v
 
-.PHONY: $(addprefix targets-,$(LEVELS))
+.PHONY: $(addprefix targets-,$(LEVELS) $(ECO_LEVELS))
 $(addprefix targets-,$(LEVELS)): targets-%:
 	$(call logged,$(CHECKS_OUT)/targets/$*.log,$(call target_command,$*,$(call check_layout,$*),$(call check_netlist,$*)))
 	$(call verdict,$(CHECKS_OUT)/targets/$*.log)
+
+# The same on the B layouts. The ECO names its hold cells hold* as well.
+TARGET_LEFS.spindle_lane_b = $(TARGET_LEFS.spindle_lane)
+TARGET_LEFS.spindle_top_b = $(TARGET_LEFS.spindle_lane) $(ECO_LANE_VIEWS)/spindle_lane.lef
+TARGET_OPTIONS.spindle_lane_b = $(TARGET_OPTIONS.spindle_lane)
+TARGET_OPTIONS.spindle_top_b = --macros fakeram7_256x256=5 fakeram7_64x256=2 spindle_lane=4 \
+  --block spindle_lane=$(call eco_layout,spindle_lane) --all-macros 39 --estimate 15000 --chip-estimate 119000
+
+$(addprefix targets-,$(ECO_LEVELS)): targets-%_b:
+	$(call logged,$(CHECKS_OUT)/targets/$*_b.log,$(call target_command,$*,$(call eco_layout,$*),$(call eco_netlist,$*),_b))
+	$(call verdict,$(CHECKS_OUT)/targets/$*_b.log)
+
+# The specification's ECO budget: the cells that B added or moved, by the
+# frozen check of its sign-off run, against A's cells and macros at the level
+ECO_BUDGET_PERCENT := 3
+eco_budget_command = $(PYTHON) scripts/check_eco_budget.py --level $(1) --report $(2) --start-def $(3) \
+  $(foreach lef,$(TARGET_LEFS.$(1)),--lef $(lef)) --max-percent $(ECO_BUDGET_PERCENT)
+
+.PHONY: $(addprefix eco-budget-,$(ECO_LEVELS))
+$(addprefix eco-budget-,$(ECO_LEVELS)): eco-budget-%_b:
+	$(call logged,$(CHECKS_OUT)/eco_budget/$*_b.log,$(call eco_budget_command,$*,$(SIGNOFF_OUT)/$*_b/report.json,$(BUILD)/$*/final/$*.def))
+	$(call verdict,$(CHECKS_OUT)/eco_budget/$*_b.log)
 
 # Flat timing of the whole chip: the top and four lanes from sign-off's
 # final netlists and parasitics, each mode at the slow and the fast corner
@@ -104,16 +142,17 @@ FLAT_CORNERS := SS FF
 flat_libs = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
   $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_256x256.lib
 
-# flat_sessions OUT,NETLIST,SPEF,TREE runs one session a mode and corner.
-# NETLIST and SPEF name functions of the level and corner, and TREE is 1
-# once the clock trees are built.
+# flat_sessions OUT,NETLIST,SPEF,TREE[,STEPPING] runs one session a mode and
+# corner. NETLIST and SPEF name functions of the level and corner, and TREE
+# is 1 once the clock trees are built. STEPPING _b takes B's layouts and
+# constraints.
 define flat_sessions
 	@rm -rf $(1)
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),
 	$(call logged,$(1)/$(mode)_$(corner).log,MODE=$(mode) CORNER=$(corner) REPORT_DIR=$(1)/$(mode)_$(corner) \
-	  LIBS="$(call flat_libs,$(corner))" SDC=constraints/spindle_top.$(mode).sdc CLOCK_TREE_BUILT=$(4) \
-	  TOP_NETLIST=$(call $(2),spindle_top) LANE_NETLIST=$(call $(2),spindle_lane) \
-	  TOP_SPEF=$(call $(3),spindle_top,$(corner)) LANE_SPEF=$(call $(3),spindle_lane,$(corner)) \
+	  LIBS="$(call flat_libs,$(corner))" SDC=constraints/spindle_top$(5).$(mode).sdc CLOCK_TREE_BUILT=$(4) \
+	  TOP_NETLIST=$(call $(2),spindle_top$(5)) LANE_NETLIST=$(call $(2),spindle_lane$(5)) \
+	  TOP_SPEF=$(call $(3),spindle_top$(5),$(corner)) LANE_SPEF=$(call $(3),spindle_lane$(5),$(corner)) \
 	  $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl)))
 	@cat $(1)/*.log > $(1)/all.log
 	$(call verdict,$(1)/all.log)
@@ -122,9 +161,13 @@ endef
 signoff_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
 signoff_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
 
-.PHONY: flat-timing flat-timing-placed
+.PHONY: flat-timing flat-timing-b flat-timing-placed
 flat-timing:
 	$(call flat_sessions,$(CHECKS_OUT)/flat_timing,signoff_netlist,signoff_spef,1)
+
+# The B chip from the sign-off runs of B, with B's uncertainty
+flat-timing-b:
+	$(call flat_sessions,$(CHECKS_OUT)/flat_timing_b,signoff_netlist,signoff_spef,1,_b)
 
 # Before routing: the placed netlists with parasitics estimated from
 # placement, and ideal clocks
@@ -226,9 +269,13 @@ $(addprefix floorplan-check-,$(LEVELS)): floorplan-check-%:
 	$(call verdict,$(CHECKS_OUT)/floorplan/$*.log)
 
 # Every own check on the layouts of CHECK_STAGE
-OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) $(addprefix reset-x-,$(RESET_RUNS)) \
+OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) $(addprefix reset-x-,$(addprefix rtl-,$(LEVELS)) $(LEVELS)) \
   $(addprefix targets-,$(LEVELS)) flat-timing $(addprefix setup-classes-,$(LEVELS)) \
   $(addprefix clock-pins-,$(LEVELS)) $(addprefix floorplan-check-,$(LEVELS))
+
+# and on the B layouts, once B is signed off
+ECO_CHECKS := $(addprefix scan-shift-,$(ECO_LEVELS)) $(addprefix reset-x-,$(ECO_LEVELS)) \
+  $(addprefix targets-,$(ECO_LEVELS)) $(addprefix eco-budget-,$(ECO_LEVELS)) flat-timing-b
 
 # run_steps FAILED_FILE,STEPS,MAKE_ARGUMENTS runs every step even after a
 # failure, lists each failure with its row in signoff/pending, if it has
@@ -247,11 +294,16 @@ failed=0; \
 	test $$failed -eq 0
 endef
 
-.PHONY: checks checks-faults signoff $(REPORT_FAULTS)
+.PHONY: checks checks-b checks-faults checks-faults-b signoff $(REPORT_FAULTS)
 checks: | build
 	@mkdir -p $(CHECKS_OUT) && rm -f $(CHECKS_OUT)/checks.failed
 	@$(call run_steps,$(CHECKS_OUT)/checks.failed,$(OWN_CHECKS),CHECK_STAGE=$(CHECK_STAGE)) \
 	  || { echo "== own checks failed"; cat $(CHECKS_OUT)/checks.failed; exit 1; }
+
+checks-b: | build
+	@mkdir -p $(CHECKS_OUT) && rm -f $(CHECKS_OUT)/checks_b.failed
+	@$(call run_steps,$(CHECKS_OUT)/checks_b.failed,$(ECO_CHECKS),) \
+	  || { echo "== own checks of B failed"; cat $(CHECKS_OUT)/checks_b.failed; exit 1; }
 
 # expect_failure LOG,COMMAND,LINES: the check must fail on its bad input and
 # print every line named
@@ -301,12 +353,23 @@ faults-setup-classes:
 faults-clock-pins:
 	$(call expect_failure,$(FAULTS_OUT)/clock_pins.log,$(call clock_session,spindle_lane,SS,$(FAULTS_OUT)/clock_pins.txt,$(call corner_libs,FF)),"^FAIL sram_clock")
 
-# Sign-off: every level from its sources to GDS, the sign-off command at
-# each level, lane first, then the own checks on the final layouts. It
-# passes only with SIGNOFF PASS at both levels and every own check passed.
-# Where a build step fails, nothing is judged, so that no stale layout is.
-SIGNOFF_BUILD := final-spindle_lane views-spindle_lane final-spindle_top
-SIGNOFF_RUNS := $(addprefix signoff-run-,$(LEVELS))
+# The ECO budget check on a copy of the lane's B report whose frozen figures
+# add more cells than the budget allows
+checks-faults-b:
+	@mkdir -p $(FAULTS_OUT)
+	$(PYTHON) tests/cases/eco_over_budget.py $(SIGNOFF_OUT)/spindle_lane_b/report.json $(BUILD)/spindle_lane/final/spindle_lane.def \
+	  $(ECO_BUDGET_PERCENT) $(FAULTS_OUT)/spindle_lane_b.report.json
+	$(call expect_failure,$(FAULTS_OUT)/eco_budget.log,$(call eco_budget_command,spindle_lane,$(FAULTS_OUT)/spindle_lane_b.report.json,$(BUILD)/spindle_lane/final/spindle_lane.def),"^FAIL changed")
+
+# Sign-off: every level from its sources to GDS, stepping A and then the
+# ECO of stepping B, the sign-off command on each of the four, A's lane,
+# A's top, B's lane and B's top, one at a time, then the own checks on the
+# final layouts. It passes only with SIGNOFF PASS in all four and every own
+# check passed. Where a build step fails, nothing is judged, so that no
+# stale layout is.
+SIGNOFF_BUILD := final-spindle_lane views-spindle_lane final-spindle_top \
+  eco-spindle_lane views-spindle_lane_b eco-spindle_top
+SIGNOFF_RUNS := $(addprefix signoff-run-,$(LEVELS) $(ECO_LEVELS))
 # The top's DRC windows and the other checks run this many at once; add
 # --record to write the figures to runs/signoff.csv.
 SIGNOFF_OPTIONS ?= -j 8
@@ -323,9 +386,9 @@ signoff: | build
 	@status=0; \
 	$(call run_steps,$(CHECKS_OUT)/signoff.failed,$(SIGNOFF_BUILD),) || status=1; \
 	if [ $$status -eq 0 ]; then \
-	  $(call run_steps,$(CHECKS_OUT)/signoff.failed,$(SIGNOFF_RUNS) $(OWN_CHECKS),CHECK_STAGE=final) || status=1; \
+	  $(call run_steps,$(CHECKS_OUT)/signoff.failed,$(SIGNOFF_RUNS) $(OWN_CHECKS) $(ECO_CHECKS),CHECK_STAGE=final) || status=1; \
 	else \
-	  for step in $(SIGNOFF_RUNS) $(OWN_CHECKS); do echo "$$step not run, since the build failed" >> $(CHECKS_OUT)/signoff.failed; done; \
+	  for step in $(SIGNOFF_RUNS) $(OWN_CHECKS) $(ECO_CHECKS); do echo "$$step not run, since the build failed" >> $(CHECKS_OUT)/signoff.failed; done; \
 	fi; \
 	if [ $$status -ne 0 ]; then echo "== not signed off"; cat $(CHECKS_OUT)/signoff.failed; exit 1; fi; \
-	echo "== signed off: SIGNOFF PASS at both levels, and every own check passed"
+	echo "== signed off: SIGNOFF PASS for A and B at both levels, and every own check passed"

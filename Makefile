@@ -278,76 +278,76 @@ $(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).gds flow/final_picture.tc
 endef
 $(foreach level,$(LEVELS),$(eval $(call final_picture_rules,$(level))))
 
-# Hand-off views for chip integration: the top's merged GDS, abstract LEF
-# and Liberty at each corner (one session a corner, constraints without
-# their driving cells), the routed netlists and parasitics of both levels,
-# the lane's views, and stand-alone constraints of both modes for each level
+# Hand-off views for chip integration, for each stepping in a folder of its
+# own (A, B): the top's merged GDS, abstract LEF and Liberty at each corner
+# (one session a corner, constraints without their driving cells), the
+# routed netlists and parasitics of both levels, the lane's views, and
+# stand-alone constraints of both modes for each level at SS and FF
 HANDOFF := $(BUILD)/handoff
-HANDOFF_COPIES := $(BUILD)/spindle_top/final/spindle_top.gds \
-  $(BUILD)/spindle_top/final/spindle_top.v $(BUILD)/spindle_top/final/spindle_top.spef \
-  $(BUILD)/spindle_lane/final/spindle_lane.v $(BUILD)/spindle_lane/final/spindle_lane.spef \
-  $(LANE_VIEWS)/spindle_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/spindle_lane_$(corner).lib)
-HANDOFF_TOP_VIEWS := $(HANDOFF)/spindle_top.lef $(foreach corner,slow typical fast,$(HANDOFF)/spindle_top_$(corner).lib)
-
-$(HANDOFF)/spindle_top.lef: $(BUILD)/spindle_top/final/spindle_top.gds $(LANE_VIEWS)/spindle_lane.lef \
-  flow/spindle_top/views.tcl $(SDC.spindle_top)
-	rm -f $(HANDOFF_TOP_VIEWS) $(HANDOFF)/views*
-	mkdir -p $(HANDOFF)
-	grep -v set_driving_cell $(SDC.spindle_top) > $(HANDOFF)/views.sdc
-	$(call run_stage,handoff-slow,$(HANDOFF)/views_slow.log,$(call top_view_session,slow,SS))
-	$(call run_stage,handoff-typical,$(HANDOFF)/views_typical.log,$(call top_view_session,typical,TT))
-	$(call run_stage,handoff-fast,$(HANDOFF)/views_fast.log,$(call top_view_session,fast,FF))
-	for corner in slow typical fast; do test -s $(HANDOFF)/spindle_top_$$corner.lib; done
-	test -s $@
-
-# Stand-alone constraints for the hand-off. Each mode of each routed level is
-# written from its database at the slow and at the fast corner, with every
-# port budget as a number, since the clock arrives some 300 ps earlier at FF,
-# and then read back on the netlist alone, both by the router's timer and
-# by OpenSTA, the plain timer that a chip session is closest to.
 MODES := func shift
 HANDOFF_CORNERS := slow fast
+HANDOFF_LIBERTY.slow := SS
+HANDOFF_LIBERTY.fast := FF
 STA ?= sta
 HANDOFF_SDC_THREADS := 2
 handoff_check_vars = CHECK_DESIGN=$(1) CHECK_NETLIST=$(abspath $(2)) CHECK_SDC=$(abspath $(3)) CHECK_LIBS="$(abspath $(4))"
 sta_check_session = $(handoff_check_vars) $(STA) -no_init -threads $(HANDOFF_SDC_THREADS) -exit flow/handoff_check.tcl
 
-# handoff_sdc_file BUILD_NAME,DESIGN,MODE,CORNER,LIBS
+# handoff_sdc_file BUILD_NAME,DESIGN,MODE,CORNER,LIBS,STEPPING writes one
+# level's constraints of one mode and corner, from its routed database,
+# and reads them back in both timers. The clock arrives some 300 ps earlier
+# at FF, so each corner has a file of its own.
 define handoff_sdc_file
-HANDOFF_SDC += $(HANDOFF)/$(1).$(3).$(4).sdc
-HANDOFF_SDC_CHECKS += $(BUILD)/$(1)/handoff/$(3).$(4).read
+HANDOFF_SDC.$(6) += $(HANDOFF)/$(6)/$(2).$(3).$(4).sdc
+HANDOFF_CHECKS += $(BUILD)/$(1)/handoff/$(3).$(4).read
 
-$(HANDOFF)/$(1).$(3).$(4).sdc: $(BUILD)/$(1)/final/$(2).gds $(CONSTRAINTS_DIR)/$(1).$(3).sdc flow/handoff_sdc.tcl \
+$(HANDOFF)/$(6)/$(2).$(3).$(4).sdc: $(BUILD)/$(1)/final/$(2).gds $(CONSTRAINTS_DIR)/$(1).$(3).sdc flow/handoff_sdc.tcl \
   $(filter $(BUILD)/%,$(5))
 	mkdir -p $$(@D) $(BUILD)/$(1)/handoff
 	$$(call run_stage,handoff-sdc-$(1)-$(3)-$(4),$(BUILD)/$(1)/handoff/$(3).$(4).log,$$(call handoff_sdc_session,$(1),$(2),$(CONSTRAINTS_DIR)/$(1).$(3).sdc,$$@,$(5),$(4)))
 	test -s $$@
 
-$(BUILD)/$(1)/handoff/$(3).$(4).read: $(HANDOFF)/$(1).$(3).$(4).sdc $(BUILD)/$(1)/final/$(2).v flow/handoff_check.tcl
+$(BUILD)/$(1)/handoff/$(3).$(4).read: $(HANDOFF)/$(6)/$(2).$(3).$(4).sdc $(BUILD)/$(1)/final/$(2).v flow/handoff_check.tcl
 	rm -f $$@
 	$$(call run_stage,handoff-read-$(1)-$(3)-$(4),$(BUILD)/$(1)/handoff/$(3).$(4).read.log,$$(call handoff_check_session,$(2),$(BUILD)/$(1)/final/$(2).v,$$<,$(5)))
 	$$(call run_stage,handoff-read-sta-$(1)-$(3)-$(4),$(BUILD)/$(1)/handoff/$(3).$(4).read_sta.log,$$(call sta_check_session,$(2),$(BUILD)/$(1)/final/$(2).v,$$<,$(5)))
 	tail -1 $(BUILD)/$(1)/handoff/$(3).$(4).read.log > $$@
 endef
 
-# handoff_sdc_rules LANE,TOP: both levels of one stepping, each from its
-# build folder's final/ and constraints/FOLDER.MODE.sdc. The top reads the lane
-# by its view of the corner. Each stepping's call must come ahead of the
-# handoff rule, which takes the read checks as prerequisites.
-HANDOFF_LIBERTY.slow := SS
-HANDOFF_LIBERTY.fast := FF
-define handoff_sdc_rules
+# handoff_stepping STEPPING,LANE_BUILD,TOP_BUILD: the views of one stepping,
+# from the build folders of its lane and top and constraints/FOLDER.MODE.sdc
+define handoff_stepping
+HANDOFF_COPIES.$(1) := $(BUILD)/$(3)/final/spindle_top.gds $(BUILD)/$(3)/final/spindle_top.v \
+  $(BUILD)/$(3)/final/spindle_top.spef $(BUILD)/$(2)/final/spindle_lane.v $(BUILD)/$(2)/final/spindle_lane.spef \
+  $(BUILD)/$(2)/views/spindle_lane.lef $(BUILD)/$(2)/views/spindle_lane.gds \
+  $(foreach corner,slow typical fast,$(BUILD)/$(2)/views/spindle_lane_$(corner).lib)
+HANDOFF_VIEWS.$(1) := $(HANDOFF)/$(1)/spindle_top.lef $(foreach corner,slow typical fast,$(HANDOFF)/$(1)/spindle_top_$(corner).lib)
+HANDOFF_STEPPINGS += $(1)
+
+$(HANDOFF)/$(1)/spindle_top.lef: $(BUILD)/$(3)/final/spindle_top.gds $(BUILD)/$(2)/views/spindle_lane.lef \
+  flow/spindle_top/views.tcl $(CONSTRAINTS_DIR)/$(3).func.sdc
+	rm -f $$(HANDOFF_VIEWS.$(1)) $(HANDOFF)/$(1)/views*
+	mkdir -p $(HANDOFF)/$(1)
+	grep -v set_driving_cell $(CONSTRAINTS_DIR)/$(3).func.sdc > $(HANDOFF)/$(1)/views.sdc
+	$$(call run_stage,handoff-$(1)-slow,$(HANDOFF)/$(1)/views_slow.log,$$(call top_view_session,slow,SS,$(3),$(2),$(HANDOFF)/$(1)))
+	$$(call run_stage,handoff-$(1)-typical,$(HANDOFF)/$(1)/views_typical.log,$$(call top_view_session,typical,TT,$(3),$(2),$(HANDOFF)/$(1)))
+	$$(call run_stage,handoff-$(1)-fast,$(HANDOFF)/$(1)/views_fast.log,$$(call top_view_session,fast,FF,$(3),$(2),$(HANDOFF)/$(1)))
+	for corner in slow typical fast; do test -s $(HANDOFF)/$(1)/spindle_top_$$$$corner.lib; done
+	test -s $$@
+$(foreach corner,slow typical fast,$(HANDOFF)/$(1)/spindle_top_$(corner).lib): $(HANDOFF)/$(1)/spindle_top.lef
+
 $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),
-$(call handoff_sdc_file,$(1),spindle_lane,$(mode),$(corner),$(call corner_libs,$(HANDOFF_LIBERTY.$(corner))))
-$(call handoff_sdc_file,$(2),spindle_top,$(mode),$(corner),$(call corner_libs,$(HANDOFF_LIBERTY.$(corner))) $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/$(1)/views/spindle_lane_$(corner).lib)))
+$(call handoff_sdc_file,$(2),spindle_lane,$(mode),$(corner),$(call corner_libs,$(HANDOFF_LIBERTY.$(corner))),$(1))
+$(call handoff_sdc_file,$(3),spindle_top,$(mode),$(corner),$(call corner_libs,$(HANDOFF_LIBERTY.$(corner))) $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/$(2)/views/spindle_lane_$(corner).lib,$(1))))
 endef
-$(eval $(call handoff_sdc_rules,spindle_lane,spindle_top))
+$(eval $(call handoff_stepping,A,spindle_lane,spindle_top))
+$(eval $(call handoff_stepping,B,spindle_lane_b,spindle_top_b))
 
 .PHONY: handoff
-handoff: $(HANDOFF)/spindle_top.lef $(HANDOFF_SDC_CHECKS)
-	cp $(HANDOFF_COPIES) $(HANDOFF)/
-	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_COPIES) $(HANDOFF_TOP_VIEWS) $(HANDOFF_SDC)) > SHA256SUMS
-	@echo "hand-off views in $(HANDOFF)"
+handoff: $(foreach stepping,$(HANDOFF_STEPPINGS),$(HANDOFF_VIEWS.$(stepping))) $(HANDOFF_CHECKS)
+	$(foreach stepping,$(HANDOFF_STEPPINGS),cp $(HANDOFF_COPIES.$(stepping)) $(HANDOFF)/$(stepping)/ && \
+	  (cd $(HANDOFF)/$(stepping) && sha256sum $(notdir $(HANDOFF_COPIES.$(stepping)) $(HANDOFF_VIEWS.$(stepping)) $(HANDOFF_SDC.$(stepping))) > SHA256SUMS) && ) true
+	@echo "hand-off views of $(HANDOFF_STEPPINGS) in $(HANDOFF)"
 
 # Trial synthesis at each accepted pyramid depth, from a run-time copy of
 # the package with the constant changed.

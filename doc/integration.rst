@@ -104,9 +104,17 @@ each 256x256.
 Hand-off views
 --------------
 
+Both steppings are handed off. Stepping A meets 100 ps of transition and
+5 ps of hold uncertainty, and stepping B, an ECO on A's routed layout at each
+level, meets 75 ps and 10 ps with setup still met at 943 ps. B has the same
+outline, pins, macros, power grid and clock tree as A, so the two are
+interchangeable in the chip's floorplan; B adds and resizes a few cells
+(the plan, section Stepping B), and its timing views differ from A's. Its
+constraints are A's with those two figures changed.
+
 ``make handoff`` writes these views of the routed top, with the four lanes
-inside it as hardened blocks, to ``build/handoff`` with a ``SHA256SUMS``
-file.
+inside it as hardened blocks, to ``build/handoff/A`` and ``build/handoff/B``,
+each with a ``SHA256SUMS`` file.
 
 =========  ==================================================================
 View       Contents

@@ -153,8 +153,77 @@ proc score {entry errors} {
   return [expr {max(abs([lindex $errors 0]), abs([lindex $errors 1]))}]
 }
 
+# Where CLOCK_NET_SLEW is set, clock nets over it get the next stronger
+# driver of the same kind, in place, so that the B stepping's 75 ps limit
+# finds the tree ready and leaves it as it is. It runs before the balance,
+# since a stronger driver moves the flops' mean, and once more after it.
+proc stronger {master} {
+  if {![regexp {^(BUF|CKINVDC|INV)x(\d+)(f?)_(ASAP7_75t_\w+)$} $master -> kind size suffix flavour]} {
+    return ""
+  }
+  set sizes {2 3 4 5 6 8 10 12 16 24}
+  foreach next [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
+    foreach candidate [list ${kind}x${next}${suffix}_$flavour ${kind}x${next}f_$flavour ${kind}x${next}_$flavour] {
+      if {[[ord::get_db] findMaster $candidate] ne "NULL"} {
+        return $candidate
+      }
+    }
+  }
+  return ""
+}
+
+# worst slew at the loads of a net
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins -quiet [$iterm getName]]
+      if {[llength $pin]} {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc fix_clock_slews {report} {
+  if {![info exists ::env(CLOCK_NET_SLEW)]} {
+    return
+  }
+  for {set round 1} {$round <= 6} {incr round} {
+    set resized {}
+    foreach net [[ord::get_db_block] getNets] {
+      set driver [$net getFirstOutput]
+      if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+        continue
+      }
+      set worst [net_slew $net]
+      set inst [$driver getInst]
+      set master [stronger [[$inst getMaster] getName]]
+      if {$worst > $::env(CLOCK_NET_SLEW) && $master ne ""} {
+        puts $report [format "clock net %s at %.1f ps: %s from %s to %s" [$net getName] $worst \
+          [$inst getName] [[$inst getMaster] getName] $master]
+        set touched [expr {![catch {get_property [get_cells [$inst getName]] dont_touch} value] && $value}]
+        unset_dont_touch [get_cells [$inst getName]]
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        if {$touched} {
+          set_dont_touch [get_cells [$inst getName]]
+        }
+        lappend resized [$inst getName]
+      }
+    }
+    if {[llength $resized] == 0} {
+      return
+    }
+    global_route -start_incremental
+    reroute $resized
+    extract
+  }
+}
+
 set report [open $::env(LEVEL_DIR)/route/clock_balance.txt w]
 extract
+fix_clock_slews $report
 set means [flop_means]
 puts $report [format "flops' mean arrival before balance: %.1f ps at SS, %.1f ps at FF" \
   [dict get $means slow] [dict get $means fast]]
@@ -247,7 +316,8 @@ proc even_taps {} {
 
 # TAP: the tap, chosen once a pin, whose extracted arrival plus its wire
 # to the pad (about 0.3 ps a micron at SS) and the pad and buffer that
-# follow (about 70 ps) lands the pin some 20 ps early, ready for pads
+# follow (about 70 ps) lands the pin some 20 ps early. A longer pad on the
+# same tap drives the long wire from its far end.
 proc tap_for {entry x y} {
   set name [lindex $entry 1]
   if {[dict exists $::tap_choice $name]} {
@@ -328,6 +398,11 @@ proc insert_pads {entry cells} {
   unset_dont_touch [get_cells $owner]
   $input disconnect
   $input connect $parent_net
+  # With more than one buffer, the first stands by the tap's driver and
+  # drives the long wire itself.
+  if {[llength $cells] > 1} {
+    [$block findInst $owner] setLocation {*}[[[$parent_net getFirstOutput] getInst] getLocation]
+  }
   set_dont_touch [get_cells $owner]
   dict set ::lifted $name [list $own_net $parent_net $lift]
   return [list $own_net $parent_net]
@@ -351,78 +426,99 @@ proc apply_pads {changes} {
   extract
 }
 
-for {set round 1} {$round <= [llength $pad_options]} {incr round} {
-  set changes {}
-  foreach entry $balanced {
-    set name [lindex $entry 1]
-    lassign [dict get $best $name] cells error error_fast
-    set index [dict get $tried $name]
-    if {[score $entry [list $error $error_fast]] <= $tolerance} {
-      continue
+# The SRAMs first, whose pads may hang on the tree's nets, then the lanes,
+# whose pads sit by their own pins.
+foreach kind {sram lane} {
+  set phase [lsearch -all -inline -index 0 $balanced $kind]
+  set means [flop_means]
+  foreach entry $phase {
+    dict set best [lindex $entry 1] [list {} {*}[errors_of $entry $means]]
+  }
+  for {set round 1} {$round <= [llength $pad_options]} {incr round} {
+    set changes {}
+    foreach entry $phase {
+      set name [lindex $entry 1]
+      lassign [dict get $best $name] cells error error_fast
+      set index [dict get $tried $name]
+      if {[score $entry [list $error $error_fast]] <= $tolerance} {
+        continue
+      }
+      # A pin that is late without a pad tries only pads fed from elsewhere
+      # in the tree (UP, TAP), and one that is early only plain pads, each
+      # kind with more buffers only once a shorter pad of it has left the
+      # pin early; pads fed from elsewhere try their longer forms too, since
+      # their wire may leave the single one over its slew limit.
+      set lifted [expr {$cells eq "" ? $error > 0 : [lindex $cells 0] in {UP TAP}}]
+      set option ""
+      while {$option eq "" && $index < [llength $pad_options]} {
+        set candidate [lindex $pad_options $index]
+        incr index
+        set lift [expr {[lindex $candidate 0] in {UP TAP}}]
+        set length [expr {[llength $candidate] - $lift}]
+        if {$lift == $lifted && ($length == 1 || $lift || [dict exists $shorter_early $name,$lift])} {
+          set option $candidate
+        }
+      }
+      set ::tap_aim($name) [expr {[rise_arrival [get_pins [lindex $entry 2]] slow] - $error}]
+      dict set tried $name $index
+      if {$option eq ""} {
+        continue
+      }
+      lappend changes [list $entry $option]
     }
-    # A pin that is late without a pad tries only pads fed from elsewhere
-    # in the tree (UP, TAP), and one that is early only plain pads, each
-    # kind with more buffers only once a shorter pad of it has left the
-    # pin early.
-    set lifted [expr {$cells eq "" ? $error > 0 : [lindex $cells 0] in {UP TAP}}]
-    set option ""
-    while {$option eq "" && $index < [llength $pad_options]} {
-      set candidate [lindex $pad_options $index]
-      incr index
-      set lift [expr {[lindex $candidate 0] in {UP TAP}}]
-      set length [expr {[llength $candidate] - $lift}]
-      if {$lift == $lifted && ($length == 1 || [dict exists $shorter_early $name,$lift])} {
-        set option $candidate
+    if {[llength $changes] == 0} {
+      break
+    }
+    apply_pads $changes
+    set means [flop_means]
+    # A pad that leaves a pin over its slew limit is not kept.
+    with_output_to_variable violators {report_check_types -max_slew -violators}
+    foreach change $changes {
+      lassign $change entry option
+      set name [lindex $entry 1]
+      set errors [errors_of $entry $means]
+      set error [lindex $errors 0]
+      # the pin that the last pad drives: the lane's clock pin or the SRAM's
+      # own buffer
+      set over [expr {[string first [join [pad_load $entry] /] $violators] >= 0}]
+      # and where CLOCK_NET_SLEW is set, a pad whose nets, the one that feeds
+      # it included, go over it
+      if {[info exists ::env(CLOCK_NET_SLEW)]} {
+        foreach pad_name [dict get $::pads $name] {
+          foreach iterm [[$block findInst $pad_name] getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] && [net_slew [$iterm getNet]] > $::env(CLOCK_NET_SLEW)} {
+              set over 1
+            }
+          }
+        }
+      }
+      puts $report [format "round %d: %-45s %-24s %+.1f ps at SS, %+.1f ps at FF%s" $round $name [join $option +] \
+        {*}$errors [expr {$over ? ", over its slew limit" : ""}]]
+      if {!$over && $error < 0} {
+        dict set shorter_early $name,[expr {[lindex $option 0] in {UP TAP}}] 1
+      }
+      if {!$over && [score $entry $errors] < [score $entry [lrange [dict get $best $name] 1 2]]} {
+        dict set best $name [list $option {*}$errors]
       }
     }
-    set ::tap_aim($name) [expr {[rise_arrival [get_pins [lindex $entry 2]] slow] - $error}]
-    dict set tried $name $index
-    if {$option eq ""} {
-      continue
-    }
-    lappend changes [list $entry $option]
   }
-  if {[llength $changes] == 0} {
-    break
-  }
-  apply_pads $changes
-  set means [flop_means]
-  # A pad that leaves a pin over its slew limit is not kept.
-  with_output_to_variable violators {report_check_types -max_slew -violators}
-  foreach change $changes {
-    lassign $change entry option
-    set name [lindex $entry 1]
-    set errors [errors_of $entry $means]
-    set error [lindex $errors 0]
-    # the pin that the last pad drives: the lane's clock pin or the SRAM's
-    # own buffer
-    set over [expr {[string first [join [pad_load $entry] /] $violators] >= 0}]
-    puts $report [format "round %d: %-45s %-24s %+.1f ps at SS, %+.1f ps at FF%s" $round $name [join $option +] \
-      {*}$errors [expr {$over ? ", over its slew limit" : ""}]]
-    if {!$over && $error < 0} {
-      dict set shorter_early $name,[expr {[lindex $option 0] in {UP TAP}}] 1
-    }
-    if {!$over && [score $entry $errors] < [score $entry [lrange [dict get $best $name] 1 2]]} {
-      dict set best $name [list $option {*}$errors]
-    }
-  }
-}
 
-# every pin on its best pad
-set changes {}
-foreach entry $balanced {
-  set name [lindex $entry 1]
-  set cells [lindex [dict get $best $name] 0]
-  set current [lmap pad_name [dict get $::pads $name] { [[$block findInst $pad_name] getMaster] getName }]
-  if {[dict exists $::lifted $name]} {
-    set current [linsert $current 0 [lindex [dict get $::lifted $name] 2]]
+  # every pin on its best pad
+  set changes {}
+  foreach entry $phase {
+    set name [lindex $entry 1]
+    set cells [lindex [dict get $best $name] 0]
+    set current [lmap pad_name [dict get $::pads $name] { [[$block findInst $pad_name] getMaster] getName }]
+    if {[dict exists $::lifted $name]} {
+      set current [linsert $current 0 [lindex [dict get $::lifted $name] 2]]
+    }
+    if {$current ne $cells} {
+      lappend changes [list $entry $cells]
+    }
   }
-  if {$current ne $cells} {
-    lappend changes [list $entry $cells]
+  if {[llength $changes]} {
+    apply_pads $changes
   }
-}
-if {[llength $changes]} {
-  apply_pads $changes
 }
 foreach entry $balanced {
   set name [lindex $entry 1]
@@ -430,6 +526,7 @@ foreach entry $balanced {
 }
 
 extract
+fix_clock_slews $report
 foreach scene {slow fast} {
   set mean [flop_mean $scene]
   puts $report [format "%s: flops' mean arrival %.1f ps" $scene $mean]

@@ -111,12 +111,15 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_finish.tcl
 # pad from a tap of the tree chosen by its extracted arrival, and UP from
 # the stage above the pin's own.
 export CLOCK_PAD_TOLERANCE = 5
+# Clock nets are then held to 70 ps at SS, under the B stepping's 75.
+export CLOCK_NET_SLEW = 70
 export CLOCK_PADS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx3_ASAP7_75t_R \
   BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R+BUFx4_ASAP7_75t_R \
   BUFx4_ASAP7_75t_R+BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R+BUFx6f_ASAP7_75t_R \
   BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R+BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R \
   TAP+BUFx4_ASAP7_75t_R TAP+BUFx5_ASAP7_75t_R TAP+BUFx3_ASAP7_75t_R TAP+BUFx6f_ASAP7_75t_R \
-  TAP+BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R UP+BUFx4_ASAP7_75t_R UP+BUFx6f_ASAP7_75t_R
+  TAP+BUFx4_ASAP7_75t_R+BUFx12f_ASAP7_75t_R TAP+BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R \
+  UP+BUFx4_ASAP7_75t_R UP+BUFx6f_ASAP7_75t_R
 
 # Then the paths that the balance moved are repaired on extracted
 # parasitics, with 5 ps of setup margin and 10 ps of hold margin.

@@ -75,7 +75,7 @@ figures before
 # Start state of every cell and net, to find what the round changes
 set start_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 proc net_pins {net} {
   set pins {}
@@ -212,15 +212,21 @@ repair_timing -setup -setup_margin 0 -sequence $::env(ECO_SETUP_MOVES) -skip_las
 figures setup
 
 # Legal places for new and resized cells only. The others are locked for
-# the placer and placed again after it.
+# the placer and placed again after it. A cell of unchanged size that a
+# repair moved goes back to its start first, since the clock tree's cells
+# must keep their places.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_cells $name]} {
     continue
   }
-  lassign [dict get $start_cells $name] master x y
-  if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq [list $x $y]} {
+  lassign [dict get $start_cells $name] master x y orient
+  if {[[$inst getMaster] getName] eq $master} {
+    if {[$inst getLocation] ne [list $x $y]} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -153,12 +153,11 @@ start = "build/spindle_top/final/spindle_top.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 # The lanes' B views give their clock pins a lower slew limit than A's, as
-# the lane's own tree leaves less of the 75 ps to the top, and four nets of
-# A's tree break 75 ps. The drivers of those nets, and the buffers that
-# balance the lane clock pins, take a stronger size of the same kind in
+# the lane's own tree leaves less of the 75 ps to the top. The buffers that
+# balance the lane clock pins take a stronger size of the same kind in
 # place; they keep their place, net and sinks, and the tree its topology.
-except = ["clock_pad_u_lane*", "clkbuf_6_3_0_clk", "clkbuf_6_5_0_clk", "wire26121", "wire26123"]
-reason = "the ECO only adds, resizes and swaps cells, with the floorplan, pins, lanes, macros, power grid and clock tree of A. Placement and the netlist are not kept, because new and resized cells are placed and routed in A's free sites. V7 to M9 hold only the power grid, and are kept whole. A clock buffer may take a stronger size of its kind, in place, where its net breaks the 75 ps limit or a lane's clock pin the limit of the lane's B view"
+except = ["clock_pad_u_lane*"]
+reason = "the ECO only adds, resizes and swaps cells, with the floorplan, pins, lanes, macros, power grid and clock tree of A. Placement and the netlist are not kept, because new and resized cells are placed and routed in A's free sites. V7 to M9 hold only the power grid, and are kept whole. A lane clock pin's buffer may take a stronger size of its kind, in place, where the pin breaks the slew limit of the lane's B view"
 
 [files]
 synth = "build/spindle_top/synth/spindle_top.v"

@@ -861,9 +861,9 @@ extraction and the lane's B views show beyond that. One round at each level
 
 The statement of work allows at most 3% of a level's instances to be added
 or moved. A's lane has about 35,200 standard cells and 8 macros, so B may
-add or move about 1,050 of them; the top has about 64,000 and 11, so about
-1,900. B's first rounds added or moved 9 cells in the lane and 112 at the
-top, under 0.2% at either level, since A's layout left room in both. The
+add or move about 1,050 of them; the top has about 63,700 and 11, so about
+1,900. B's rounds added or moved 9 cells in the lane and 203 at the top,
+0.03% and 0.32%, since A's layout left the margins that B needs. The
 budget is checked from sign-off's own count of added and moved cells
 (``make eco-budget-LEVEL_b``).
 

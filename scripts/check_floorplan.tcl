@@ -162,9 +162,9 @@ foreach inst $cells {
 report cells_placed [expr {$unplaced == 0}] "$unplaced of [llength $cells] cells unplaced"
 
 # Utilization of the core less its macros. The tree, timing repair and hold
-# buffers still add cells after placement, so a placed lane must sit some
-# points under the routed target of 54%, which the routed lane meets within
-# a point.
+# buffers still add about 2.7 points after placement (52.1% placed and 54.8%
+# routed on lane route 10), so a placed lane must sit 1 to 4 points under
+# the routed target of 54%, which the routed lane meets within a point.
 set routed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -186,7 +186,7 @@ if {$level eq "spindle_lane"} {
     lassign [box $inst] x1 y1 x2 y2
     set free_area [expr {$free_area - [um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}]
   }
-  set band [expr {$routed ? {53 55} : {44 52}}]
+  set band [expr {$routed ? {53 55} : {50 53}}]
   set utilization [expr {100.0 * $cell_area / $free_area}]
   lassign $band low high
   report utilization [expr {$utilization >= $low && $utilization <= $high}] \

@@ -18,8 +18,8 @@ set width [setting $config TOP_WIDTH]
 set height [setting $config TOP_HEIGHT]
 lassign [setting $config STRAPS_M9] offset strap_width spacing strap_pitch
 
-# Each rail has bumps on a 50 um grid centred on the die, the VSS grid half
-# a pitch east of the VDD grid. A bump column sits on the nearest M9 strap of
+# Each rail has bumps on a 50 um grid, the VSS grid half a pitch east of the
+# VDD grid. A bump column sits on the nearest M9 strap of
 # its own net, which it feeds at points 2 um apart over the 16 um pad.
 set bump_pitch 50.0
 set pad 16.0
@@ -41,7 +41,10 @@ proc strap_under {x first pitch width} {
 
 set columns [expr {int(floor($width / $bump_pitch))}]
 set rows [expr {int(floor($height / $bump_pitch))}]
-set west [expr {($width - ($columns - 1) * $bump_pitch - $bump_pitch / 2) / 2}]
+# The grid keeps its VSS columns 5 um inside the east edge, so that the east
+# column's SRAMs, which draw the most current, have both rails' bumps over
+# them. Centred on a 609 um die, the VDD grid fell 51 um short of that edge.
+set west [expr {$width - ($columns - 1) * $bump_pitch - $bump_pitch / 2 - 5.0}]
 set south [expr {($height - ($rows - 1) * $bump_pitch) / 2}]
 
 set lines {}

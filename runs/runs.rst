@@ -253,3 +253,73 @@ fill.
      - 0
      - not kept
      - `top size <top_size.rst>`_
+   * - lane route 9, outline 117.072 um
+     - spindle_lane
+     - final, GDS
+     - -17.8 (scan latch)
+     - -47.8
+     - +10.9
+     - 0
+     - 0
+     - 5,288
+     - `outline <outline.rst>`_
+   * - lane route 10, clock balance after routing
+     - spindle_lane
+     - SIGNOFF PASS
+     - +5.5
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 5,318
+     - `closure sign-off <closure_signoff.rst>`_
+   * - top route 8, outline 609.12 um
+     - spindle_top
+     - final, GDS
+     - -1.5
+     - -1.5
+     - +7.4
+     - 0
+     - 0
+     - 8,596
+     - `clock balance <top_clock.rst>`_
+   * - top routes 9 to 26, clock balance trials
+     - spindle_top
+     - final, GDS
+     - -39.7 to 0.0
+     - not kept
+     - +1.9 to +14.1
+     - 0
+     - 0
+     - not kept
+     - `clock balance <top_clock.rst>`_
+   * - top route 27
+     - spindle_top
+     - SIGNOFF FAIL (ir, clocks)
+     - 0.0
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 8,868
+     - `closure sign-off <closure_signoff.rst>`_
+   * - lane B, ECO round 1 on lane route 10
+     - spindle_lane_b
+     - SIGNOFF PASS
+     - +3.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 5,319
+     - `stepping B <stepping_b.rst>`_
+   * - top B, ECO round 1 on top route 27
+     - spindle_top_b
+     - final, GDS
+     - 0.0 (flow)
+     - 0
+     - +10.8 (flow)
+     - 0
+     - 0
+     - 8,888
+     - `stepping B <stepping_b.rst>`_

@@ -20,59 +20,75 @@ in `runs/runs.rst`.
 
 ## Targets and results
 
-Stepping A. The lane's figures are from its whole sign-off on lane route 8,
-the top's from the whole sign-off of top route 7, both within one
-`make signoff` run at commit 987376c (`runs/top_signoff.rst`), and the
-bench figures from its workload run there.
+Every figure below comes from one
+`make signoff SIGNOFF_OPTIONS="-j 8 --record"` run in a fresh clone with an
+empty build folder, started at commit 7c2cc86 (`runs/closure_signoff.rst`):
+stepping A is lane route 10 and top route 27, and stepping B is one ECO
+round on each. The bench figures are from its workload run.
 
-| Target | Specification | Lane | Top |
-|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | 943 ps met | +18.2 ps | met (0 ps at the lockup latches); flat across both levels met, +108.1 ps into and out of the lanes |
-| Hold at SS and FF, 5 ps uncertainty | met | +12.2 ps | +11.6 ps; flat +9.0 ps |
-| Maximum transition, every net | 100 ps | no violation | no violation (worst 83 ps) |
-| Hold buffers | under 10% of cell area | 2.4% | 0.8% |
-| SLVT share | at most 32% of cells | 0% | 0% |
-| Static IR drop | 0.5% lane, 2.5% top | 0.42% | 2.09% VDD, 2.30% VSS (estimate) |
-| Routing layers | lane M1-M6, top to M7 | M1-M6 | M1-M7, M8 and M9 power |
-| DRC, LVS | clean | clean | clean |
-| Input throughput (accept_permille) | at least 835 | 994 | 994 |
-| Latency (latency_rows) | at most 34 | 31 | 31 |
-| Cells | about 26,000 a lane, 15,000 top | 22,970 synthesized, 34,620 routed | 42,208 synthesized (plan corrected to about 42,000), 60,551 routed |
-| Lane utilization | 54% of core less macros | 51.8% routed | |
-| Outline | 2:1 | 119.232 x 190.08 um | 617.76 x 308.88 um |
-| Macros | 39 | 8 a lane | 7, 39 in all |
+| Target | Specification | Lane A | Top A | Lane B | Top B |
+|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, 30 ps uncertainty | 943 ps met | +5.5 ps | 0 ps at the lockup latches | +3.1 ps | not yet judged |
+| Hold at SS and FF | A 5 ps, B 10 ps uncertainty | +14.1 ps | +12.9 ps | +10.7 ps | not yet judged |
+| Maximum transition, every net | A 100 ps, B 75 ps | 75.9 ps | 60.8 ps | 73.5 ps | not yet judged |
+| Hold buffers | under 10% of cell area | 2.8% | 3.3% | 2.8% | not yet judged |
+| SLVT share | at most 32% of cells | 0% | 0% | 0% | 0% |
+| Static IR drop | 0.5% lane, 2.5% top | 0.46% | 3.17% VDD, fails (1.55% with the bumps of 97ffc75) | 0.46% | not yet judged |
+| Cells added or moved by the ECO | at most 3% | | | 9 of 35,215 (0.03%) | not yet judged |
+| DRC, LVS | clean | clean | clean | clean | not yet judged |
+| Input throughput (accept_permille) | at least 835 | 994 | 994 | 994 | 994 |
+| Latency (latency_rows) | at most 34 | 31 | 31 | 31 | 31 |
+| Lane utilization | 54% of the outline less macros | 54.8% routed | | | |
+| Outline | 2:1, lane at most 22,340 um2, top at most 186,600 um2 | 117.072 x 190.08 um | 609.12 x 304.56 um | same | same |
+| Macros | 39 | 8 a lane | 7, 39 in all | same | same |
+
+Sign-off's setup figure at the top stops at the scan lockup latches, which
+borrow time. By kind of endpoint, in mode func at SS, the lane's worst flop
+path has +3.4 ps, macro input +255.0 ps and output port +30.8 ps, and the
+top's +34.9 ps, +8.8 ps and +59.3 ps (`make setup-classes-LEVEL`,
+`runs/closure_signoff.rst`).
+
+Cell counts are reported as figures, not targets (the plan, section Sizes):
+the lane synthesizes to 22,970 cells and routes at 35,207 (B 35,216), the
+top synthesizes to 42,208 and routes at 63,727 (B 63,921), and the chip
+with its four lanes at about 204,600 in A, where the statement of work
+estimates 119,000. `runs/top_size.rst` says what layout adds.
 
 ## What is closed and what is open
 
-RTL freeze: commit e1eb8c8. Later RTL changes need a reason from a report,
-a review or a failing test.
+The sign-off run at 7c2cc86 gives SIGNOFF PASS for the lane of stepping A
+and the lane of stepping B, and SIGNOFF FAIL for the top of stepping A;
+the top of stepping B was still being judged when this was written. The design is
+therefore not signed off, and release 1.0 is not made.
 
-Closed: stepping A of both levels is signed off. `spindle_lane` gives
-SIGNOFF PASS with 27 checks and `spindle_top` with 29 (`runs/lane_signoff.rst`,
-`runs/top_signoff.rst`). The specification, reference model, RTL of both
-levels and the self-checking testbench are in place. The bench's twelve
-runs pass in both simulators and in sign-off's bench, gatesim, mutants (top
-26 of 30 and 16 of 20 in control logic, lane 27 and 19) and coverage (top
-99.9% of lines, lane 100%) checks. Both levels are routed to GDS by `make`,
-and a fresh clone rebuilt both to the same layouts in five minutes. Of our
-own checks, scan shift through every chain, the four-state reset runs and
-flat timing across both levels pass on the signed-off layouts.
+Closed in this run: the lane at 54% utilization inside a 22,253 um2
+outline, with its grid and abstract inside it (`runs/outline.rst`); the
+top at 609.12 x 304.56 um on the lane's own abstract; the clock balance
+after routing, which brings every SRAM and lane clock pin to its aim at SS
+and FF on both levels (`runs/top_clock.rst`); the design assertions back
+behind a reset guard (`runs/assertions.rst`); stand-alone hand-off
+constraints for SS and FF; stepping B by ECO at both levels
+(`runs/stepping_b.rst`); and DRC on two further draws of windows at both
+levels, all clean (`runs/closure_signoff.rst`). Our own checks run after the
+four sign-offs; of them, setup by endpoint class, the clock pins and the
+floorplan checks pass on the final layouts of stepping A.
 
-Open, with its row in `signoff/pending`:
+Open:
 
-- The top misses its own cell target. It routes at 60,551 cells, 2.02 times
-  the planned 30,000 where 1.5 is allowed, because layout adds 18,122
-  buffers to the 42,208 synthesized cells, most of them on the long wires
-  between the lanes, the blend and the east column. Neither placement
-  without timing drive nor repair without the slew margin lowered the count
-  by more than 1% (`runs/top_size.rst`). The whole chip routes at about
-  199,000 cells, where the statement of work estimates about 119,000.
+- The top's clock reaches one port register 0.26 ps beyond the 5% of the
+  period that the port budgets allow (47.4 ps after the mean at SS), which
+  fails sign-off's clocks check; it is listed in `signoff/pending`.
+- The top's IR drop failed in that run (3.17% of VDD) because of the bump
+  grid's alignment on the narrower die. The grid was moved in 97ffc75 and
+  sign-off's ir check alone then passes (1.55% VDD, 1.58% VSS) on the same
+  layout, but no whole run has been made since.
+- `signoff run --release` was not run on any configuration.
+- DRC is judged on sampled windows (three draws, at most three fifths of
+  each level), every figure on an SRAM path is an estimate, since the SRAM
+  views are typical only, and the top's supply straps reach up to 23 nm
+  past its outline (the lane's no longer do).
 
-Also open: stepping B (75 ps transition, 10 ps hold uncertainty, by ECO) is
-not started. DRC runs on the fifth of the top's windows that sign-off
-samples, and every figure on an SRAM path is an estimate, since the SRAM
-views are typical only.
-
+## Building and testing
 ## Building and testing
 
 The test command, which CI runs (`.ci/run`), is
@@ -85,12 +101,14 @@ floorplan checks, equivalence of the lane's netlists with the RTL, and
 sign-off's early run at both levels. `make final-spindle_lane`,
 `make views-spindle_lane` and `make final-spindle_top` build the routed
 levels, `make handoff` writes the views for chip integration
-(`doc/integration.rst`), `make bench` runs the testbench, `make bench-faults`
-runs it on copies of the RTL with one fault each, which must each trip their
-design assertion, `make checks` runs our own checks
-(scan shift, four-state reset, targets, flat timing) and `make signoff`
-rebuilds everything and runs the whole sign-off of both levels and those
-checks. Each sign-off run takes `SIGNOFF_OPTIONS` (default `-j 8`); on eight
+(`doc/integration.rst`) for both steppings, `make eco-spindle_lane`,
+`make views-spindle_lane_b` and `make eco-spindle_top` build stepping B,
+`make bench` runs the testbench, `make bench-faults` runs it on copies of
+the RTL with one fault each, which must each trip their design assertion,
+`make checks` and `make checks-b` run our own checks (scan shift, four-state
+reset, targets, flat timing, setup by endpoint class, clock pins, floorplan,
+and for B the ECO budget) and `make signoff` rebuilds everything, A and B,
+and runs the whole sign-off of all four configurations and those checks. Each sign-off run takes `SIGNOFF_OPTIONS` (default `-j 8`); on eight
 cores the lane's takes about 18 minutes and the top's about 48, most of it
 in DRC.
 

@@ -58,8 +58,8 @@ estimates 119,000. `runs/top_size.rst` says what layout adds.
 
 The sign-off run at 7c2cc86 gives SIGNOFF PASS for the lane of stepping A
 and the lane of stepping B, and SIGNOFF FAIL for the top of stepping A;
-the top of stepping B was still being judged when this was written. The design is
-therefore not signed off, and release 1.0 is not made.
+the top of stepping B was still being judged when this was written. The
+design is therefore not signed off, and release 1.0 is not made.
 
 Closed in this run: the lane at 54% utilization inside a 22,253 um2
 outline, with its grid and abstract inside it (`runs/outline.rst`); the
@@ -89,7 +89,6 @@ Open:
   past its outline (the lane's no longer do).
 
 ## Building and testing
-## Building and testing
 
 The test command, which CI runs (`.ci/run`), is
 
@@ -108,9 +107,10 @@ the RTL with one fault each, which must each trip their design assertion,
 `make checks` and `make checks-b` run our own checks (scan shift, four-state
 reset, targets, flat timing, setup by endpoint class, clock pins, floorplan,
 and for B the ECO budget) and `make signoff` rebuilds everything, A and B,
-and runs the whole sign-off of all four configurations and those checks. Each sign-off run takes `SIGNOFF_OPTIONS` (default `-j 8`); on eight
-cores the lane's takes about 18 minutes and the top's about 48, most of it
-in DRC.
+and runs the whole sign-off of all four configurations and those checks.
+Each sign-off run takes `SIGNOFF_OPTIONS` (default `-j 8`); in the run at
+7c2cc86, with two further DRC draws beside it, the lanes took about 15
+minutes each and the top about 55, most of it in DRC.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off and is not part of this repository, and the tools listed in

@@ -38,9 +38,12 @@ and sign-off's ir check alone on the same top then passes::
 
 The port skew is a real miss of the layout, by 0.26 ps: the clock reaches
 one of the exposure ports' reset synchronizers 47.4 ps after the mean of the
-port registers, where the port budgets allow 5% of the period. The balance
-after routing moves the flops' mean when it strengthens clock drivers, and
-no step holds the port registers to it. It stays in ``signoff/pending``.
+port registers, where the port budgets allow 5% of the period. Its branch
+passes four BUFx3 clock wire buffers between the tree's BUFx24 stages and a
+BUFx2 (``clkbuf_8_17__f_clk``) ahead of its leaf buffer, 637 ps to the leaf
+at SS. No step of the flow holds the port registers to the mean after the
+balance; a stronger driver on that branch would close it, but it was not
+tried in this session. It stays in ``signoff/pending``.
 
 Figures
 -------

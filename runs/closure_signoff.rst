@@ -18,10 +18,14 @@ Configuration   Verdict
 spindle_lane    SIGNOFF PASS, 27 checks
 spindle_top     SIGNOFF FAIL, 26 passed; ir and clocks failed
 spindle_lane_b  SIGNOFF PASS, 28 checks
-spindle_top_b   running at the time of this record
+spindle_top_b   SIGNOFF FAIL, 27 passed; ir and clocks failed, as in A
 ==============  ==========================================================
 
-The top's two failures::
+Top B fails the same two items as top A, with the same figures (port skew
+47.4 ps, VDD drop 3.17%); its other checks pass, among them slack (hold
++10.6 ps at FF with 10 ps of uncertainty), electrical (worst 74.2 ps against
+75), frozen (11 of 11; 194 cells added, 75 resized, 9 moved, 447 nets
+routed again) and DRC. The top's two failures::
 
    fail drop/VDD: 3.1714 % (at most 2.5), 22.2 mV at u_collapse.u_store.g_fine[0].u_sram.u_macro (592.495, 262.464)
    fail port_skew/func/SS/clk: 0.047413 ns (at most 0.04715), u_reset.g_exposure[2].u_port_sync.sync_rst_n$_DFF_PN0_/CLK at 0.695, mean 0.6476; 1 of 41 port registers over

@@ -315,10 +315,10 @@ fill.
      - `stepping B <stepping_b.rst>`_
    * - top B, ECO round 1 on top route 27
      - spindle_top_b
-     - final, GDS
-     - 0.0 (flow)
+     - SIGNOFF FAIL (ir, clocks)
+     - 0.0
      - 0
-     - +10.8 (flow)
+     - +10.6
      - 0
      - 0
      - 8,888

@@ -28,14 +28,14 @@ round on each. The bench figures are from its workload run.
 
 | Target | Specification | Lane A | Top A | Lane B | Top B |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | 943 ps met | +5.5 ps | 0 ps at the lockup latches | +3.1 ps | not yet judged |
-| Hold at SS and FF | A 5 ps, B 10 ps uncertainty | +14.1 ps | +12.9 ps | +10.7 ps | not yet judged |
-| Maximum transition, every net | A 100 ps, B 75 ps | 75.9 ps | 60.8 ps | 73.5 ps | not yet judged |
-| Hold buffers | under 10% of cell area | 2.8% | 3.3% | 2.8% | not yet judged |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 943 ps met | +5.5 ps | 0 ps at the lockup latches | +3.1 ps | 0 ps at the lockup latches |
+| Hold at SS and FF | A 5 ps, B 10 ps uncertainty | +14.1 ps | +12.9 ps | +10.7 ps | +10.6 ps |
+| Maximum transition, every net | A 100 ps, B 75 ps | 75.9 ps | 60.8 ps | 73.5 ps | 74.2 ps |
+| Hold buffers | under 10% of cell area | 2.8% | 3.3% | 2.8% | 3.3% |
 | SLVT share | at most 32% of cells | 0% | 0% | 0% | 0% |
-| Static IR drop | 0.5% lane, 2.5% top | 0.46% | 3.17% VDD, fails (1.55% with the bumps of 97ffc75) | 0.46% | not yet judged |
-| Cells added or moved by the ECO | at most 3% | | | 9 of 35,215 (0.03%) | not yet judged |
-| DRC, LVS | clean | clean | clean | clean | not yet judged |
+| Static IR drop | 0.5% lane, 2.5% top | 0.46% | 3.17% VDD, fails (1.55% with the bumps of 97ffc75) | 0.46% | 3.17% VDD, fails (bumps as for A) |
+| Cells added or moved by the ECO | at most 3% | | | 9 of 35,215 (0.03%) | 203 of 63,738 (0.32%) |
+| DRC, LVS | clean | clean | clean | clean | clean |
 | Input throughput (accept_permille) | at least 835 | 994 | 994 | 994 | 994 |
 | Latency (latency_rows) | at most 34 | 31 | 31 | 31 | 31 |
 | Lane utilization | 54% of the outline less macros | 54.8% routed | | | |
@@ -57,9 +57,10 @@ estimates 119,000. `runs/top_size.rst` says what layout adds.
 ## What is closed and what is open
 
 The sign-off run at 7c2cc86 gives SIGNOFF PASS for the lane of stepping A
-and the lane of stepping B, and SIGNOFF FAIL for the top of stepping A;
-the top of stepping B was still being judged when this was written. The
-design is therefore not signed off, and release 1.0 is not made.
+(27 checks) and the lane of stepping B (28), and SIGNOFF FAIL for the top
+of both steppings, each on the same two checks, ir and clocks (A 26 and B
+27 passed). The design is therefore not signed off, and release 1.0 is not
+made.
 
 Closed in this run: the lane at 54% utilization inside a 22,253 um2
 outline, with its grid and abstract inside it (`runs/outline.rst`); the
@@ -77,11 +78,12 @@ Open:
 
 - The top's clock reaches one port register 0.26 ps beyond the 5% of the
   period that the port budgets allow (47.4 ps after the mean at SS), which
-  fails sign-off's clocks check; it is listed in `signoff/pending`.
-- The top's IR drop failed in that run (3.17% of VDD) because of the bump
-  grid's alignment on the narrower die. The grid was moved in 97ffc75 and
-  sign-off's ir check alone then passes (1.55% VDD, 1.58% VSS) on the same
-  layout, but no whole run has been made since.
+  fails sign-off's clocks check at both steppings; it is listed in
+  `signoff/pending`.
+- The top's IR drop failed in that run (3.17% of VDD at both steppings)
+  because of the bump grid's alignment on the narrower die. The grid was
+  moved in 97ffc75 and sign-off's ir check alone then passes on top A
+  (1.55% VDD, 1.58% VSS), but no whole run has been made since.
 - `signoff run --release` was not run on any configuration.
 - DRC is judged on sampled windows (three draws, at most three fifths of
   each level), every figure on an SRAM path is an estimate, since the SRAM

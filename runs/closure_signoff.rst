@@ -69,6 +69,32 @@ Synthesized cells                  22,970          42,208
 Die area                           22,253 um2      185,513 um2
 =================================  ==============  ==============
 
+Own checks
+----------
+
+After the four sign-offs, ``make signoff`` ran the own checks on the final
+layouts. All pass but flat timing of stepping A:
+
+   FAIL setup func SS: WNS -2.2 ps, TNS -2.2 ps
+   FAIL boundary_setup func SS: worst -2.2 ps, from u_lane3/u_input.in_tready$_DFF_P_/QN to exp3_tready
+   FIGURE clock_arrival func SS: top flops 692.9 ps (9205)
+   FIGURE clock_arrival func SS: u_lane0 flops 678.4 ps, -14.5 ps from the top's (7498)
+   FIGURE clock_arrival func SS: u_lane3 flops 682.8 ps, -10.0 ps from the top's (7498)
+
+In flat timing the lanes' flops arrive 8.5 to 14.5 ps before the top's at
+SS and 7.0 to 10.8 ps at FF, where the balance and the clock-pin check,
+which add the insertion of the lane's view to the pin's arrival, put them
+within 3 ps. On top route 13 the two agreed within 1 ps; on lane route 10,
+whose own tree the balance and the routed repair changed, the view reads
+about 10 ps late. The clock-pin check therefore passes a lane that flat
+timing shows early. Stepping B's ECO mended the path, and flat timing of B
+passes (+14.3 ps on that boundary at SS, hold +10.6 ps at FF with 10 ps of
+uncertainty). The miss is listed in ``signoff/pending``. The other own
+checks: scan shift through every chain and the four-state reset on both
+steppings, targets, setup by endpoint class, clock pins and floorplan at
+both levels, and the ECO budget (9 of 35,215 and 203 of 63,738 instances
+added or moved).
+
 Setup by endpoint class
 -----------------------
 

@@ -70,9 +70,10 @@ and FF on both levels (`runs/top_clock.rst`); the design assertions back
 behind a reset guard (`runs/assertions.rst`); stand-alone hand-off
 constraints for SS and FF; stepping B by ECO at both levels
 (`runs/stepping_b.rst`); and DRC on two further draws of windows at both
-levels, all clean (`runs/closure_signoff.rst`). Our own checks run after the
-four sign-offs; of them, setup by endpoint class, the clock pins and the
-floorplan checks pass on the final layouts of stepping A.
+levels, all clean (`runs/closure_signoff.rst`). Of our own checks in that
+run, all pass but flat timing of stepping A: scan shift and four-state reset
+on both steppings, targets, setup by endpoint class, clock pins, floorplan,
+the ECO budget (0.03% and 0.32%) and flat timing of stepping B.
 
 Open:
 
@@ -84,6 +85,12 @@ Open:
   because of the bump grid's alignment on the narrower die. The grid was
   moved in 97ffc75 and sign-off's ir check alone then passes on top A
   (1.55% VDD, 1.58% VSS), but no whole run has been made since.
+- Flat timing of stepping A misses by 2.2 ps at SS, from `u_lane3`'s
+  `in_tready` register to `exp3_tready`: in flat timing the lanes' flops
+  arrive 8.5 to 14.5 ps before the top's, where the clock balance and our
+  clock-pin check, which read the lane's insertion from its timing view, put
+  them within 3 ps. Stepping B passes flat timing. Listed in
+  `signoff/pending`.
 - `signoff run --release` was not run on any configuration.
 - DRC is judged on sampled windows (three draws, at most three fifths of
   each level), every figure on an SRAM path is an estimate, since the SRAM

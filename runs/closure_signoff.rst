@@ -73,7 +73,7 @@ Own checks
 ----------
 
 After the four sign-offs, ``make signoff`` ran the own checks on the final
-layouts. All pass but flat timing of stepping A:
+layouts. All pass but flat timing of stepping A::
 
    FAIL setup func SS: WNS -2.2 ps, TNS -2.2 ps
    FAIL boundary_setup func SS: worst -2.2 ps, from u_lane3/u_input.in_tready$_DFF_P_/QN to exp3_tready

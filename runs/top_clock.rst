@@ -89,5 +89,9 @@ Open
 - The routed repair after the balance raised the top's hold buffers from 824
   to 3,637 (0.8% to 3.3% of cell area), because it pads every end under the
   10 ps hold margin that the B stepping's uncertainty asks for.
+- In flat timing of the final layouts the lanes' flops arrive 8.5 to
+  14.5 ps before the top's at SS, where the lane view's insertion puts them
+  within 3 ps; the view has drifted from the lane's own tree by about 10 ps
+  (runs/closure_signoff.rst, section Own checks).
 - The top's insertion delay is about 690 ps at SS. A trunk on the upper
   layers was not tried.

@@ -66,7 +66,8 @@ Closed in this run: the lane at 54% utilization inside a 22,253 um2
 outline, with its grid and abstract inside it (`runs/outline.rst`); the
 top at 609.12 x 304.56 um on the lane's own abstract; the clock balance
 after routing, which brings every SRAM and lane clock pin to its aim at SS
-and FF on both levels (`runs/top_clock.rst`); the design assertions back
+and FF on both levels as our clock-pin check reads them, though flat timing
+shows the lanes' flops 8.5 to 14.5 ps early at SS (`runs/top_clock.rst`); the design assertions back
 behind a reset guard (`runs/assertions.rst`); stand-alone hand-off
 constraints for SS and FF; stepping B by ECO at both levels
 (`runs/stepping_b.rst`); and DRC on two further draws of windows at both

@@ -1,5 +1,16 @@
 # After detailed routing: clock balance, then routed timing repair
+
+# Pins on the data paths of ports, which the clock balance reads: the
+# endpoints that inputs reach, or the startpoints that reach outputs
+proc port_path_pins {ports direction} {
+  if {$direction eq "input"} {
+    return [get_fanout -from $ports -endpoints_only -flat]
+  }
+  return [get_fanin -to $ports -startpoints_only -flat]
+}
+
 source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/port_holds.tcl
 
 # laypnr's routed repair works on extracted parasitics, routes what it
 # changed and extracts again, and takes back a round that does worse.

@@ -99,6 +99,8 @@ PLACE_FILES = flow/$(1)/config.mk flow/scan_stitch.tcl flow/place_outputs.tcl
 # The top places each lane as a macro from the lane's views.
 TOP_LANE_LEF = $(BUILD)/spindle_lane/views/spindle_lane.lef
 FLOORPLAN_EXTRA.spindle_top = $(TOP_LANE_LEF) $(BUILD)/spindle_lane/views/spindle_lane_slow.lib
+# The clock balance reads the lane's clock figures.
+ROUTE_EXTRA.spindle_top = $(foreach corner,slow fast,$(BUILD)/spindle_lane/views/spindle_lane_$(corner).clock)
 
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) equivalence-$(1) picture-$(1)
@@ -181,7 +183,7 @@ ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 FINAL_STEPS := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 CTS_FILES = flow/$(1)/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/test_nets.tcl $(CTS_EXTRA.$(1))
 GRT_FILES = flow/$(1)/config.mk flow/grt_finish.tcl flow/test_nets.tcl $(GRT_EXTRA.$(1))
-ROUTE_FILES = flow/$(1)/config.mk flow/clock_balance.tcl tools/route_finish.tcl
+ROUTE_FILES = flow/$(1)/config.mk flow/clock_balance.tcl flow/port_holds.tcl tools/route_finish.tcl $(ROUTE_EXTRA.$(1))
 FINAL_FILES = flow/$(1)/config.mk flow/final_outputs.tcl $(FINAL_EXTRA.$(1))
 
 # The top's own hooks around the clock tree, global route and final report
@@ -261,9 +263,9 @@ $(LANE_VIEWS)/spindle_lane.lef: $(LANE_VIEWS)/inputs.sha
 	$(call run_stage,views-spindle_lane-typical,$(@D)/views_typical.log,$(call view_session,typical,TT))
 	$(call run_stage,views-spindle_lane-fast,$(@D)/views_fast.log,$(call view_session,fast,FF))
 	cp $(BUILD)/spindle_lane/final/spindle_lane.gds $(@D)/spindle_lane.gds
-	for corner in slow typical fast; do test -s $(@D)/spindle_lane_$$corner.lib; done
+	for corner in slow typical fast; do test -s $(@D)/spindle_lane_$$corner.lib && test -s $(@D)/spindle_lane_$$corner.clock; done
 	test -s $@
-$(foreach corner,slow typical fast,$(LANE_VIEWS)/spindle_lane_$(corner).lib) $(LANE_VIEWS)/spindle_lane.gds: $(LANE_VIEWS)/spindle_lane.lef
+$(foreach corner,slow typical fast,$(LANE_VIEWS)/spindle_lane_$(corner).lib $(LANE_VIEWS)/spindle_lane_$(corner).clock) $(LANE_VIEWS)/spindle_lane.gds: $(LANE_VIEWS)/spindle_lane.lef
 
 # Picture of each routed level
 define final_picture_rules

@@ -96,6 +96,6 @@ $(ECO_LANE_VIEWS)/spindle_lane.lef: $(ECO_LANE_VIEWS)/inputs.sha
 	$(call run_stage,views-spindle_lane_b-typical,$(@D)/views_typical.log,$(call eco_view_session,typical,TT))
 	$(call run_stage,views-spindle_lane_b-fast,$(@D)/views_fast.log,$(call eco_view_session,fast,FF))
 	cp $(BUILD)/spindle_lane_b/final/spindle_lane.gds $(@D)/spindle_lane.gds
-	for corner in slow typical fast; do test -s $(@D)/spindle_lane_$$corner.lib; done
+	for corner in slow typical fast; do test -s $(@D)/spindle_lane_$$corner.lib && test -s $(@D)/spindle_lane_$$corner.clock; done
 	test -s $@
-$(foreach corner,slow typical fast,$(ECO_LANE_VIEWS)/spindle_lane_$(corner).lib) $(ECO_LANE_VIEWS)/spindle_lane.gds: $(ECO_LANE_VIEWS)/spindle_lane.lef
+$(foreach corner,slow typical fast,$(ECO_LANE_VIEWS)/spindle_lane_$(corner).lib $(ECO_LANE_VIEWS)/spindle_lane_$(corner).clock) $(ECO_LANE_VIEWS)/spindle_lane.gds: $(ECO_LANE_VIEWS)/spindle_lane.lef

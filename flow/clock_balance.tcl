@@ -10,6 +10,11 @@
 # front of it, and keeps the one that lands it nearest its aims at SS and at
 # FF. A buffer costs 40 to 50 ps at SS, and the sizes differ by 5 to 25 ps. Only the pads move, and only the nets that they
 # touch are routed again. A late pin is reported and left.
+#
+# At the top, the registers on the clk ports' data paths come last: each
+# that lies more than PORT_CLOCK_SPREAD ps from the flops' mean at SS or FF
+# gets a pad the same way, so that port budgets, which count from that
+# mean, hold for every one of them.
 set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
 set block $::block
@@ -85,9 +90,11 @@ proc flop_mean {scene} {
   return [expr {$sum / max($count, 1)}]
 }
 
-# The lane's insertion delay at a corner: the rise of its view's
-# max_clock_tree_path on clk at the pin's slew, which the flops inside see
-# on top of the pin's arrival (within 1 ps of flat timing on top route 13).
+# The lane's insertion delay at a corner: the flops' mean arrival inside
+# the lane at the pin's slew. Its view's max_clock_tree_path gives the latest
+# register without derates, read at the pin's slew; the view session's
+# clock figures give the derate (the latest register's arrival over the
+# table's first entry) and how far the flops' mean lies before the latest.
 # The Liberty groups are cut by indentation, and braces are written as
 # \u007b and \u007d to keep this script's own braces balanced.
 proc lane_insertion {scene pin} {
@@ -111,7 +118,17 @@ proc lane_insertion {scene pin} {
   for {set i 1} {$i < [llength $index] - 1 && $slew > [lindex $index $i]} {incr i} {}
   lassign [lrange $index $i-1 $i] x0 x1
   lassign [lrange $values $i-1 $i] y0 y1
-  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+  set latest_at_pin [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+  set clock_file [file rootname $file].clock
+  if {[catch {open $clock_file} handle]} {
+    utl::error FLW 977 "no clock figures $clock_file"
+  }
+  set figures [read $handle]
+  close $handle
+  if {![regexp {mean ([-\d.]+) latest ([-\d.]+)} $figures -> mean latest] || [lindex $values 0] <= 0} {
+    utl::error FLW 978 "no flops' mean and latest arrival in $clock_file"
+  }
+  return [expr {$latest_at_pin * $latest / [lindex $values 0] - ($latest - $mean)}]
 }
 
 # Balanced pins: each SRAM's clock buffer input and each lane's clock pin,
@@ -128,6 +145,48 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Registers on the data paths of the PORT_CLOCK_PORTS, standard cells on
+# clk only: the lanes and SRAMs behind a port are timed by their views.
+# port_path_pins PORTS DIRECTION, from the hook that sources this script,
+# gives the endpoints that inputs reach or the startpoints that reach
+# outputs.
+if {[info exists ::env(PORT_CLOCK_PORTS)]} {
+  set registers [dict create]
+  foreach cell [all_registers -clock [get_clocks $::env(MACRO_CLOCK_PORT)] -edge_triggered] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set port_pins {}
+  foreach direction {input output} {
+    set ports [get_ports -quiet -filter "direction == $direction" $::env(PORT_CLOCK_PORTS)]
+    if {[llength $ports] == 0} {
+      continue
+    }
+    set port_pins [concat $port_pins [port_path_pins $ports $direction]]
+  }
+  set port_registers [dict create]
+  foreach pin $port_pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] == 0 || ![dict exists $registers [get_full_name $cell]]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name $cell]]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+    if {[llength $clock_pin] != 1} {
+      utl::error FLW 979 "[get_full_name $cell] has [llength $clock_pin] clock pins"
+    }
+    dict set port_registers [$inst getName] [get_full_name $clock_pin]
+  }
+  if {[dict size $port_registers] == 0} {
+    utl::error FLW 980 "no register on the paths of $::env(PORT_CLOCK_PORTS)"
+  }
+  dict for {name clock_pin} $port_registers {
+    lappend balanced [list port $name $clock_pin 0]
+  }
+}
+
 # offsets of a balanced pin from its aims at the slow and the fast corner,
 # given the flops' mean arrival at each
 proc errors_of {entry means} {
@@ -136,6 +195,8 @@ proc errors_of {entry means} {
   foreach scene {slow fast} {
     if {$kind eq "lane"} {
       set offset [expr {-[lane_insertion $scene $pin]}]
+    } elseif {$kind eq "port"} {
+      set offset 0.0
     } else {
       set offset [expr {$scene eq "slow" ? -$::env(MACRO_CLOCK_EARLY) : -$::env(MACRO_CLOCK_EARLY_FAST)}]
     }
@@ -234,6 +295,9 @@ proc pad_load {entry} {
   lassign $entry kind name pin offset buffer
   if {$kind eq "sram"} {
     return [list $buffer A]
+  }
+  if {$kind eq "port"} {
+    return [list $name [lindex [split $pin /] end]]
   }
   return [list $name $::env(MACRO_CLOCK_PIN)]
 }
@@ -351,7 +415,7 @@ proc insert_pads {entry cells} {
   set box [[[$block findInst $owner] findITerm $owner_pin] getBBox]
   set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
   set y [expr {double([$box yMax]) / $dbu + 1.0}]
-  set clean [string map {[ _ ] _ . _ \\ {}} $name]
+  set clean [string map {[ _ ] _ . _ \\ {} $ _} $name]
   set own_net [[[$block findInst $owner] findITerm $owner_pin] getNet]
   set lift [lindex $cells 0]
   if {$lift in {UP TAP}} {
@@ -427,9 +491,17 @@ proc apply_pads {changes} {
 }
 
 # The SRAMs first, whose pads may hang on the tree's nets, then the lanes,
-# whose pads sit by their own pins.
-foreach kind {sram lane} {
+# whose pads sit by their own pins, and the port registers last, which are
+# only held within PORT_CLOCK_SPREAD of the mean.
+foreach kind {sram lane port} {
   set phase [lsearch -all -inline -index 0 $balanced $kind]
+  if {[llength $phase] == 0} {
+    continue
+  }
+  set limit $tolerance
+  if {$kind eq "port"} {
+    set limit $::env(PORT_CLOCK_SPREAD)
+  }
   set means [flop_means]
   foreach entry $phase {
     dict set best [lindex $entry 1] [list {} {*}[errors_of $entry $means]]
@@ -440,7 +512,7 @@ foreach kind {sram lane} {
       set name [lindex $entry 1]
       lassign [dict get $best $name] cells error error_fast
       set index [dict get $tried $name]
-      if {[score $entry [list $error $error_fast]] <= $tolerance} {
+      if {[score $entry [list $error $error_fast]] <= $limit} {
         continue
       }
       # A pin that is late without a pad tries only pads fed from elsewhere
@@ -536,6 +608,8 @@ foreach scene {slow fast} {
     if {$kind eq "lane"} {
       set offset [expr {$arrival + [lane_insertion $scene $pin] - $mean}]
       puts $report [format "  %-45s pin %.1f ps, flops %.1f ps from the mean" $name $arrival $offset]
+    } elseif {$kind eq "port"} {
+      puts $report [format "  %-45s pin %.1f ps, %+.1f ps from the mean" $name $arrival [expr {$arrival - $mean}]]
     } else {
       puts $report [format "  %-45s pin %.1f ps, %.1f ps ahead of the mean" $name $arrival [expr {$mean - $arrival}]]
     }

@@ -135,9 +135,11 @@ foreach sram $srams {
   report sram_clock $ok [format "%s at %.1f ps, %.1f ps ahead of the flops (aim %s +/- %s)" $name $arrival $ahead $aim $window]
 }
 
-# Lane clock pins. The lane's flops see the pin's arrival plus the insertion
-# delay that its view holds for clk, the cell_rise of max_clock_tree_path,
-# read at the pin's rising slew.
+# Lane clock pins. The lane's flops see the pin's arrival plus their mean
+# insertion delay: the cell_rise of max_clock_tree_path of its view, read at
+# the pin's rising slew, is the latest register without derates; the view
+# session's clock figures give the derate and the flops' mean before the
+# latest.
 if {$lane_view eq ""} {
   close $table
   finish
@@ -173,12 +175,22 @@ proc view_insertion {file slew} {
   set x1 [lindex $index $i]
   set y0 [lindex $values $i-1]
   set y1 [lindex $values $i]
-  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+  set latest_at_pin [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+  set clock_file [file rootname $file].clock
+  if {[catch {open $clock_file} handle]} {
+    error "can't read the clock figures $clock_file"
+  }
+  set figures [read $handle]
+  close $handle
+  if {![regexp {mean ([-\d.]+) latest ([-\d.]+)} $figures -> mean latest] || [lindex $values 0] <= 0} {
+    error "no flops' mean and latest arrival in $clock_file"
+  }
+  expr {$latest_at_pin * $latest / [lindex $values 0] - ($latest - $mean)}
 }
 
 set lane_window $::env(LANE_WINDOW)
 puts $table ""
-puts $table "Lane clock pins, insertion from max_clock_tree_path cell_rise of pin clk in [file tail $lane_view]"
+puts $table "Lane clock pins, flops' mean insertion from [file tail $lane_view] and [file tail [file rootname $lane_view].clock]"
 puts $table [format "lane flops within %s ps of the top flops' mean" $lane_window]
 puts $table [format "%-14s %9s %7s %10s %11s %9s  %s" pin arrival slew insertion "lane flops" "from mean" result]
 if {[llength $lanes] != 4} {

@@ -111,6 +111,18 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_finish.tcl
 # pad from a tap of the tree chosen by its extracted arrival, and UP from
 # the stage above the pin's own.
 export CLOCK_PAD_TOLERANCE = 5
+# Last, the registers on the clk ports' data paths are brought within
+# PORT_CLOCK_SPREAD ps of the flops' mean at SS and FF by the same pads.
+# Sign-off allows 5% of the period (47 ps); the rest is left for its own
+# extraction and for the routed repair.
+export PORT_CLOCK_PORTS = exp*_tdata exp*_tuser exp*_tlast exp*_tvalid exp*_tready \
+  fused_tdata* fused_tuser fused_tlast fused_tvalid fused_tready
+export PORT_CLOCK_SPREAD = 30
+# Hold buffers in front of those output ports go, one a round, while the
+# port has under 100 ps of setup slack and over 50 ps of hold slack. A
+# buffer takes 10 to 15 ps at FF, and flat timing of the chip sees the
+# tready ports some 60 ps tighter than the top's own timing.
+export PORT_HOLD_TRIM = 100 50
 # Clock nets are then held to 70 ps at SS, under the B stepping's 75.
 export CLOCK_NET_SLEW = 70
 export CLOCK_PADS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx3_ASAP7_75t_R \

@@ -80,6 +80,73 @@ pass at both corners::
 In the lane (lane route 10) the SRAMs lead by 47.4 to 65.6 ps at SS and 23.2
 to 31.2 ps at FF.
 
+Port registers and lane means (top route 28)
+--------------------------------------------
+
+Top route 27 failed sign-off's port skew by 0.26 ps::
+
+   fail port_skew/func/SS/clk: 0.047413 ns (at most 0.04715), u_reset.g_exposure[2].u_port_sync.sync_rst_n$_DFF_PN0_/CLK at 0.695, mean 0.6476; 1 of 41 port registers over
+
+The mean in that line is the mean of all 9,221 clock sinks, and the 41
+registers are those on the clk ports' data paths: the output stage's 36
+flops on the fused stream and the five reset synchronizers whose outputs
+gate ``exp*_tready`` and ``fused_tvalid``. The tree had put them anywhere in
+its own spread of 637 to 737 ps (flow extraction, SS): the output stage 27
+to 29 ps early, two synchronizers 46 and 48 ps early and one 47 ps late. No
+step held them to the mean.
+
+Cause and fix. The balance now takes these registers, found by walking the
+data paths of the ports in ``PORT_CLOCK_PORTS``, as a last phase after the
+SRAMs and the lanes, with the same pads, and pads each that lies more than
+``PORT_CLOCK_SPREAD`` (30 ps) from the flops' mean at SS or FF. Three
+synchronizers took pads: a BUFx4 and a BUFx2 for the early two, and a
+BUFx4 and BUFx12f fed from an earlier tap for the late one.
+
+The same run aims each lane at the mean of its flops, derated, where it had
+aimed the view's ``max_clock_tree_path``: that table gives the latest
+register without derates. The lane views now come with the session's clock
+figures (``spindle_lane_CORNER.clock``: 7,498 flops, mean 262.5 ps, latest
+278.6 ps at SS, from the views session without a driving cell). The latest
+register is 16.1 ps after the mean at SS and 9.3 ps at FF, and the derate adds
+5%, so the two errors had cancelled to about 2 ps. The kept pads did not
+change.
+
+With the port registers padded, the tready ports lost setup slack in the
+flow's own timing (exp2 -52.1 ps, exp3 -41.1 ps before the routed repair).
+Each of the four tready ports was driven by a chain of two to five hold
+buffers with 50 to 120 ps of hold slack to spare at FF. A new step after the
+balance (``flow/port_holds.tcl``) takes out the buffer that drives such a
+port while its setup slack is under 100 ps and its hold slack over 50 ps,
+one a round: 12 buffers in five rounds. Flat timing of top route 27 had
+missed on this path by 2.2 ps, with the capture reference inside a lane.
+
+==================================  =================  =================
+Figure (sign-off's own timing)      top route 27       top route 28
+==================================  =================  =================
+Port skew, func SS                  47.4 ps (fail)     31.4 ps
+Port skew, func FF                  31.4 ps            14.8 ps
+Setup, exp2/exp3_tready, SS        +72.4 / +59.5 ps   +122.8 / +153.4 ps
+Hold, exp2/exp3_tready, FF          +136.9 / +137.0    +89.8 / +86.1 ps
+Flat timing, func SS                -2.2 ps (fail)     0.0 ps, boundary
+                                                       +59.3 ps
+Hold, func FF (sign-off)            +12.9 ps           +12.9 ps
+IR drop VDD / VSS                   1.55% / 1.58%      1.55% / 1.58%
+==================================  =================  =================
+
+The sign-off figures of top route 28 come from ``signoff run
+signoff/spindle_top.toml --only parasitics,slack,clocks,electrical,ir`` on the
+working build (commit 59ab9d1), and flat timing from ``make flat-timing`` on
+that run's netlist and parasitics with lane route 10's. Its lines::
+
+   pass port_skew/func/SS/clk: 0.031428 ns (at most 0.04715), u_reset.g_exposure[2].u_port_sync.sync_rst_n$_DFF_PN0_/CLK at 0.679, mean 0.6476; 0 of 41 port registers over
+   PASS boundary_setup func SS: worst 59.3 ps, from u_lane2/u_input.in_tready$_DFF_P_/QN to exp2_tready
+   PASS boundary_hold func FF: worst 23.1 ps, from exp3_tdata[4] to u_lane3/u_input.taken_data[4]$_DFF_P_/D
+
+Flat timing still puts the lanes' flops 8.5 to 14.5 ps before the top's at
+SS, where the flow puts them within 5 ps. Most of it is extraction: the
+top's flops have a mean of 685.7 ps with the flow's extraction and 692.9 ps
+with sign-off's, while lane0's flops move from 680.9 to 678.4 ps.
+
 Open
 ----
 
@@ -89,9 +156,9 @@ Open
 - The routed repair after the balance raised the top's hold buffers from 824
   to 3,637 (0.8% to 3.3% of cell area), because it pads every end under the
   10 ps hold margin that the B stepping's uncertainty asks for.
-- In flat timing of the final layouts the lanes' flops arrive 8.5 to
-  14.5 ps before the top's at SS, where the lane view's insertion puts them
-  within 3 ps; the view has drifted from the lane's own tree by about 10 ps
-  (runs/closure_signoff.rst, section Own checks).
+- In flat timing the lanes' flops arrive 8.5 to 14.5 ps before the top's at
+  SS, where the flow's extraction puts them within 5 ps; the top's flops read
+  about 1% later with sign-off's extraction than with the flow's. The
+  balance aims with the flow's.
 - The top's insertion delay is about 690 ps at SS. A trunk on the upper
   layers was not tried.

@@ -704,9 +704,12 @@ Clock structure
 Each lane has its own tree from the ``clk`` pin on its north edge. The top's
 tree runs from the ``clk`` pin at the middle of the north edge along the north
 strip and reaches the lanes' ``clk`` pins and the top's registers. The
-top's registers are balanced to the lanes' internal insertion delay, taken
-from the lane's timing view, so that a top flop and a lane flop at a crossing
-see the same arrival. Every lane port is driven by a flop or goes to one
+top's registers are balanced to the lanes' internal insertion delay, the mean
+of a lane's flops taken from the lane's timing view and the clock figures of
+its session, so that a top flop and a lane flop at a crossing see the same
+arrival. The registers on the stream ports' data paths are held within 30 ps
+of the flops' mean at SS and FF, since the port budgets count from that mean
+and sign-off allows 5% of the period (47 ps). Every lane port is driven by a flop or goes to one
 within one gate of the pin, which makes each crossing a short flop-to-flop
 path.
 

@@ -362,17 +362,24 @@ checks-faults-b:
 	$(call expect_failure,$(FAULTS_OUT)/eco_budget.log,$(call eco_budget_command,spindle_lane,$(FAULTS_OUT)/spindle_lane_b.report.json,$(BUILD)/spindle_lane/final/spindle_lane.def),"^FAIL changed")
 
 # Sign-off: every level from its sources to GDS, stepping A and then the
-# ECO of stepping B, the sign-off command on each of the four, A's lane,
-# A's top, B's lane and B's top, one at a time, then the own checks on the
-# final layouts. It passes only with SIGNOFF PASS in all four and every own
-# check passed. Where a build step fails, nothing is judged, so that no
-# stale layout is.
+# ECO of stepping B, the sign-off command on each of the four, and the own
+# checks on the final layouts. It passes only with SIGNOFF PASS in all four
+# and every own check passed. The steps run as a graph: the lane's ECO and
+# the lanes' sign-offs beside the top's build, the two tops' sign-offs one
+# after the other, and each stepping's own checks once both its sign-offs
+# are done. A build step that fails stops every step after it, so that no
+# stale layout is judged; a sign-off or check that fails is listed, and the
+# rest go on.
 SIGNOFF_BUILD := final-spindle_lane views-spindle_lane final-spindle_top \
   eco-spindle_lane views-spindle_lane_b eco-spindle_top
 SIGNOFF_RUNS := $(addprefix signoff-run-,$(LEVELS) $(ECO_LEVELS))
 # The top's DRC windows and the other checks run this many at once; add
 # --record to write the figures to runs/signoff.csv.
 SIGNOFF_OPTIONS ?= -j 8
+# Steps at once: with a sign-off at 8 threads beside a layout run at 4
+SIGNOFF_JOBS := 3
+SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) checks-a checks-b
+STEPS_DONE := $(CHECKS_OUT)/steps
 
 .PHONY: $(SIGNOFF_RUNS)
 $(SIGNOFF_RUNS): signoff-run-%: | build
@@ -381,14 +388,44 @@ $(SIGNOFF_RUNS): signoff-run-%: | build
 	grep -h "^FAIL\|^SIGNOFF" $(CHECKS_OUT)/signoff_$*.log || tail -20 $(CHECKS_OUT)/signoff_$*.log; \
 	test $$status -eq 0 && test "$$(tail -n 1 $(CHECKS_OUT)/signoff_$*.log | cut -d' ' -f1-2)" = "SIGNOFF PASS"
 
+# Order of the steps
+signoff-step-views-spindle_lane signoff-step-eco-spindle_lane: signoff-step-final-spindle_lane
+signoff-step-final-spindle_top: signoff-step-views-spindle_lane
+signoff-step-views-spindle_lane_b: signoff-step-eco-spindle_lane
+signoff-step-eco-spindle_top: signoff-step-final-spindle_top signoff-step-views-spindle_lane_b
+signoff-step-signoff-run-spindle_lane: signoff-step-views-spindle_lane_b
+signoff-step-signoff-run-spindle_lane_b: signoff-step-signoff-run-spindle_lane
+signoff-step-signoff-run-spindle_top: signoff-step-final-spindle_top
+signoff-step-signoff-run-spindle_top_b: signoff-step-eco-spindle_top signoff-step-signoff-run-spindle_top
+signoff-step-checks-a: signoff-step-signoff-run-spindle_lane signoff-step-signoff-run-spindle_top
+signoff-step-checks-b: signoff-step-signoff-run-spindle_lane_b signoff-step-signoff-run-spindle_top_b
+
+# Each step runs alone in its own make (-j1: the flows' stages must not
+# overlap) and leaves a mark once it has run.
+pending_reason = $$(awk -v key=$$(echo $(1) | tr '-' '_') '$$1 == key {$$1 = ""; print substr($$0, 2)}' signoff/pending)
+.PHONY: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+$(addprefix signoff-step-,$(SIGNOFF_BUILD)): signoff-step-%:
+	@echo "== $* $$(date +%T)"
+	@$(MAKE) -j1 --no-print-directory $* \
+	  || { echo "$* failed" >> $(CHECKS_OUT)/signoff.failed; exit 1; }
+	@touch $(STEPS_DONE)/$*
+$(addprefix signoff-step-,$(SIGNOFF_RUNS)): signoff-step-%:
+	@echo "== $* $$(date +%T)"
+	@$(MAKE) -j1 --no-print-directory $* \
+	  || { reason=$(call pending_reason,$*); echo "$* failed$${reason:+ (pending: $$reason)}" >> $(CHECKS_OUT)/signoff.failed; }
+	@touch $(STEPS_DONE)/$*
+signoff-step-checks-a:
+	@$(call run_steps,$(CHECKS_OUT)/signoff.failed,$(OWN_CHECKS),-j1 CHECK_STAGE=final) || true
+	@touch $(STEPS_DONE)/checks-a
+signoff-step-checks-b:
+	@$(call run_steps,$(CHECKS_OUT)/signoff.failed,$(ECO_CHECKS),-j1 CHECK_STAGE=final) || true
+	@touch $(STEPS_DONE)/checks-b
+
 signoff: | build
-	@mkdir -p $(CHECKS_OUT) && rm -f $(CHECKS_OUT)/signoff.failed
-	@status=0; \
-	$(call run_steps,$(CHECKS_OUT)/signoff.failed,$(SIGNOFF_BUILD),) || status=1; \
-	if [ $$status -eq 0 ]; then \
-	  $(call run_steps,$(CHECKS_OUT)/signoff.failed,$(SIGNOFF_RUNS) $(OWN_CHECKS) $(ECO_CHECKS),CHECK_STAGE=final) || status=1; \
-	else \
-	  for step in $(SIGNOFF_RUNS) $(OWN_CHECKS) $(ECO_CHECKS); do echo "$$step not run, since the build failed" >> $(CHECKS_OUT)/signoff.failed; done; \
-	fi; \
-	if [ $$status -ne 0 ]; then echo "== not signed off"; cat $(CHECKS_OUT)/signoff.failed; exit 1; fi; \
+	@mkdir -p $(CHECKS_OUT) && rm -rf $(CHECKS_OUT)/signoff.failed $(STEPS_DONE) && mkdir -p $(STEPS_DONE)
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-step-checks-a signoff-step-checks-b || true
+	@for step in $(SIGNOFF_STEPS); do \
+	  test -e $(STEPS_DONE)/$$step || echo "$$step not run, since a build step before it failed" >> $(CHECKS_OUT)/signoff.failed; \
+	done; \
+	if [ -s $(CHECKS_OUT)/signoff.failed ]; then echo "== not signed off"; cat $(CHECKS_OUT)/signoff.failed; exit 1; fi; \
 	echo "== signed off: SIGNOFF PASS for A and B at both levels, and every own check passed"

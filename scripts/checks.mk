@@ -364,12 +364,12 @@ checks-faults-b:
 # Sign-off: every level from its sources to GDS, stepping A and then the
 # ECO of stepping B, the sign-off command on each of the four, and the own
 # checks on the final layouts. It passes only with SIGNOFF PASS in all four
-# and every own check passed. The steps run as a graph: the lane's ECO and
-# the lanes' sign-offs beside the top's build, the two tops' sign-offs one
-# after the other, and each stepping's own checks once both its sign-offs
-# are done. A build step that fails stops every step after it, so that no
-# stale layout is judged; a sign-off or check that fails is listed, and the
-# rest go on.
+# and every own check passed. The steps run as a graph: the lanes'
+# sign-offs beside the top's build, the two tops' sign-offs one after the
+# other, and each stepping's own checks once both its sign-offs are done.
+# A build step that fails stops every step after it, so that no stale
+# layout is judged; a sign-off or check that fails is listed, and the rest
+# go on.
 SIGNOFF_BUILD := final-spindle_lane views-spindle_lane final-spindle_top \
   eco-spindle_lane views-spindle_lane_b eco-spindle_top
 SIGNOFF_RUNS := $(addprefix signoff-run-,$(LEVELS) $(ECO_LEVELS))
@@ -388,17 +388,19 @@ $(SIGNOFF_RUNS): signoff-run-%: | build
 	grep -h "^FAIL\|^SIGNOFF" $(CHECKS_OUT)/signoff_$*.log || tail -20 $(CHECKS_OUT)/signoff_$*.log; \
 	test $$status -eq 0 && test "$$(tail -n 1 $(CHECKS_OUT)/signoff_$*.log | cut -d' ' -f1-2)" = "SIGNOFF PASS"
 
-# Order of the steps
-signoff-step-views-spindle_lane signoff-step-eco-spindle_lane: signoff-step-final-spindle_lane
-signoff-step-final-spindle_top: signoff-step-views-spindle_lane
+# Order of the steps. The builds follow one another, since their stamps
+# are shared and a make that rereads them must not run beside another.
+signoff-step-views-spindle_lane: signoff-step-final-spindle_lane
+signoff-step-eco-spindle_lane: signoff-step-views-spindle_lane
 signoff-step-views-spindle_lane_b: signoff-step-eco-spindle_lane
-signoff-step-eco-spindle_top: signoff-step-final-spindle_top signoff-step-views-spindle_lane_b
+signoff-step-final-spindle_top: signoff-step-views-spindle_lane_b
+signoff-step-eco-spindle_top: signoff-step-final-spindle_top
 signoff-step-signoff-run-spindle_lane: signoff-step-views-spindle_lane_b
 signoff-step-signoff-run-spindle_lane_b: signoff-step-signoff-run-spindle_lane
 signoff-step-signoff-run-spindle_top: signoff-step-final-spindle_top
 signoff-step-signoff-run-spindle_top_b: signoff-step-eco-spindle_top signoff-step-signoff-run-spindle_top
-signoff-step-checks-a: signoff-step-signoff-run-spindle_lane signoff-step-signoff-run-spindle_top
-signoff-step-checks-b: signoff-step-signoff-run-spindle_lane_b signoff-step-signoff-run-spindle_top_b
+signoff-step-checks-a: signoff-step-eco-spindle_top signoff-step-signoff-run-spindle_lane signoff-step-signoff-run-spindle_top
+signoff-step-checks-b: signoff-step-signoff-run-spindle_lane_b signoff-step-signoff-run-spindle_top_b signoff-step-checks-a
 
 # Each step runs alone in its own make (-j1: the flows' stages must not
 # overlap) and leaves a mark once it has run.

@@ -365,11 +365,11 @@ checks-faults-b:
 # ECO of stepping B, the sign-off command on each of the four, and the own
 # checks on the final layouts. It passes only with SIGNOFF PASS in all four
 # and every own check passed. The steps run as a graph: the lanes'
-# sign-offs beside the top's build, the two tops' sign-offs one after the
-# other, and each stepping's own checks once both its sign-offs are done.
-# A build step that fails stops every step after it, so that no stale
-# layout is judged; a sign-off or check that fails is listed, and the rest
-# go on.
+# sign-offs beside the top's build and ECO, the two tops' sign-offs one
+# after the other, and each stepping's own checks once both its sign-offs
+# are done. A build step that fails stops every step after it, so that no
+# stale layout is judged; a sign-off or check that fails is listed, and
+# the rest go on.
 SIGNOFF_BUILD := final-spindle_lane views-spindle_lane final-spindle_top \
   eco-spindle_lane views-spindle_lane_b eco-spindle_top
 SIGNOFF_RUNS := $(addprefix signoff-run-,$(LEVELS) $(ECO_LEVELS))
@@ -389,7 +389,8 @@ $(SIGNOFF_RUNS): signoff-run-%: | build
 	test $$status -eq 0 && test "$$(tail -n 1 $(CHECKS_OUT)/signoff_$*.log | cut -d' ' -f1-2)" = "SIGNOFF PASS"
 
 # Order of the steps. The builds follow one another, since their stamps
-# are shared and a make that rereads them must not run beside another.
+# are shared and a make that rereads them must not run beside another. A
+# top's sign-off reads the power report of its stepping's lane.
 signoff-step-views-spindle_lane: signoff-step-final-spindle_lane
 signoff-step-eco-spindle_lane: signoff-step-views-spindle_lane
 signoff-step-views-spindle_lane_b: signoff-step-eco-spindle_lane
@@ -397,8 +398,9 @@ signoff-step-final-spindle_top: signoff-step-views-spindle_lane_b
 signoff-step-eco-spindle_top: signoff-step-final-spindle_top
 signoff-step-signoff-run-spindle_lane: signoff-step-views-spindle_lane_b
 signoff-step-signoff-run-spindle_lane_b: signoff-step-signoff-run-spindle_lane
-signoff-step-signoff-run-spindle_top: signoff-step-final-spindle_top
-signoff-step-signoff-run-spindle_top_b: signoff-step-eco-spindle_top signoff-step-signoff-run-spindle_top
+signoff-step-signoff-run-spindle_top: signoff-step-final-spindle_top signoff-step-signoff-run-spindle_lane
+signoff-step-signoff-run-spindle_top_b: signoff-step-eco-spindle_top signoff-step-signoff-run-spindle_top \
+  signoff-step-signoff-run-spindle_lane_b
 signoff-step-checks-a: signoff-step-eco-spindle_top signoff-step-signoff-run-spindle_lane signoff-step-signoff-run-spindle_top
 signoff-step-checks-b: signoff-step-signoff-run-spindle_lane_b signoff-step-signoff-run-spindle_top_b signoff-step-checks-a
 

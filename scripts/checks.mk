@@ -433,3 +433,9 @@ signoff: | build
 	done; \
 	if [ -s $(CHECKS_OUT)/signoff.failed ]; then echo "== not signed off"; cat $(CHECKS_OUT)/signoff.failed; exit 1; fi; \
 	echo "== signed off: SIGNOFF PASS for A and B at both levels, and every own check passed"
+
+# Excerpts of the four sign-off reports (timing and IR drop) for runs/
+.PHONY: excerpts
+excerpts:
+	$(PYTHON) scripts/report_excerpts.py $(SIGNOFF_OUT) $$(git rev-parse --short HEAD) \
+	  runs/signoff_excerpts.rst $(LEVELS) $(ECO_LEVELS)

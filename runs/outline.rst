@@ -72,9 +72,49 @@ Shapes outside outline     97                  0
 Router violations          0                   0
 =========================  ==================  ==================
 
+The top's edge rows (top route 29, not kept)
+-------------------------------------------
+
+Top route 28 has 468 supply shapes past its outline: the M1 and M2 rails
+of the rows on the north and south edges (9 nm), the via stacks from them
+up to the M5 straps (M3 17 nm, M5 23 nm) and the M9 straps, which the grid
+runs half a rail past the core (9 nm). The lane's cure, a core one row
+short of each edge, stops the top's macro placement, since the east
+column's SRAMs stand flush with the north edge::
+
+   [ERROR MPL-0034] Cannot place u_collapse.u_store.g_fine\[0\].u_sram.u_macro at (575.87, 220.56) (609.12, 304.56), outside of the core (0, 0.27) (609.12, 304.29).
+
+Route 29 therefore kept the core and removed the two edge rows before the
+taps, and ran the M9 straps only to the die's edge
+(``-extend_to_boundary``). Its floorplan and routed DEF have no shape
+outside the outline. Sign-off's placement, grid, electrical, parasitics,
+slack, corners, routing and clocks checks passed on it (``--only``, its ir
+check could not run there without the lane's sign-off report). But the two
+rows moved every cell of the top, and the clock tree came out different:
+
+=================================  ==================  ==================
+Top                                route 28            route 29
+=================================  ==================  ==================
+Supply shapes past the outline     468                 0
+Routed cells                       63,723              61,989
+Hold buffers                       3,629 (3.3%)        2,392 (2.2%)
+Top flops' mean arrival, SS / FF   680.2 / 360.4 ps    607.0 / 322.6 ps
+Hold at FF (flow)                  +13.1 ps            +11.3 ps
+Lane flops from the top's, SS      within 3 ps         u_lane2 -13.0 ps
+=================================  ==================  ==================
+
+Our clock-pin check fails route 29 at u_lane2, 13.0 ps early at SS against
+the 10 ps it allows, though 4.2 ps late at FF. The clock balance can only
+add delay ahead of a lane pin, and its smallest step (a BUFx6f, +16.6 ps
+at SS and +18.3 ps at FF) would put the lane 22 ps late at FF, so it left
+the pin alone. A lane that is early at one corner and late at the other
+needs a different pad, not a longer path, and the balance has no such
+move yet. Route 28 stays stepping A's layout.
+
 Open
 ----
 
 - The top's own supply straps still reach 9 to 23 nm past its outline, since
   its rows run to its edges too. The check holds only the lane, which the
   top places; the top's hand-off GDS is larger than its abstract by that much.
+  Route 29 above removes them, at the cost of the lane clock balance.

@@ -100,7 +100,7 @@ Routed cells                       63,723              61,989
 Hold buffers                       3,629 (3.3%)        2,392 (2.2%)
 Top flops' mean arrival, SS / FF   680.2 / 360.4 ps    607.0 / 322.6 ps
 Hold at FF (flow)                  +13.1 ps            +11.3 ps
-Lane flops from the top's, SS      within 3 ps         u_lane2 -13.0 ps
+Lane flops from the top's, SS      -4.9 to +0.3 ps     -13.0 to +6.0 ps
 =================================  ==================  ==================
 
 Our clock-pin check fails route 29 at u_lane2, 13.0 ps early at SS against

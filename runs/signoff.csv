@@ -32,7 +32,7 @@ spindle_lane_b,wire_length_um,252182
 spindle_top,bench_accept_permille,994
 spindle_top,bench_cycles,53099
 spindle_top,bench_latency_rows,31
-spindle_top,cell_area_um2,8868.02
+spindle_top,cell_area_um2,8868.14
 spindle_top,core_area_um2,185514
 spindle_top,die_area_um2,185514
 spindle_top,excepted_endpoints,352
@@ -40,15 +40,15 @@ spindle_top,exceptions,18
 spindle_top,hold_slack_ns,0.0129
 spindle_top,max_delays_ns,0.943
 spindle_top,period_ns,0.943
-spindle_top,power_mw,306.523
+spindle_top,power_mw,306.545
 spindle_top,setup_slack_ns,0
 spindle_top,synth_cells,42208
 spindle_top,timed_endpoints,41418
-spindle_top,wire_length_um,598724
+spindle_top,wire_length_um,598852
 spindle_top_b,bench_accept_permille,994
 spindle_top_b,bench_cycles,53099
 spindle_top_b,bench_latency_rows,31
-spindle_top_b,cell_area_um2,8887.49
+spindle_top_b,cell_area_um2,8887.62
 spindle_top_b,core_area_um2,185514
 spindle_top_b,die_area_um2,185514
 spindle_top_b,excepted_endpoints,352
@@ -56,8 +56,8 @@ spindle_top_b,exceptions,18
 spindle_top_b,hold_slack_ns,0.01057
 spindle_top_b,max_delays_ns,0.943
 spindle_top_b,period_ns,0.943
-spindle_top_b,power_mw,306.542
+spindle_top_b,power_mw,306.564
 spindle_top_b,setup_slack_ns,0
 spindle_top_b,synth_cells,42208
 spindle_top_b,timed_endpoints,41418
-spindle_top_b,wire_length_um,598884
+spindle_top_b,wire_length_um,599005

@@ -323,3 +323,43 @@ fill.
      - 0
      - 8,888
      - `stepping B <stepping_b.rst>`_
+   * - top route 28
+     - spindle_top
+     - SIGNOFF PASS, release PASS
+     - 0.0
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 8,868
+     - `closure sign-off <closure_signoff.rst>`_
+   * - top route 29, edge rows removed (trial)
+     - spindle_top
+     - final, GDS; sign-off subset
+     - +0.3
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 8,713
+     - `outline <outline.rst>`_
+   * - lane B, ECO round 1 on lane route 10 (27fe108)
+     - spindle_lane_b
+     - SIGNOFF PASS, release PASS
+     - +3.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 5,319
+     - `stepping B <stepping_b.rst>`_
+   * - top B, ECO round 1 on top route 28
+     - spindle_top_b
+     - SIGNOFF PASS, release PASS
+     - 0.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 8,888
+     - `stepping B <stepping_b.rst>`_

@@ -73,7 +73,7 @@ Router violations          0                   0
 =========================  ==================  ==================
 
 The top's edge rows (top route 29, not kept)
--------------------------------------------
+--------------------------------------------
 
 Top route 28 has 468 supply shapes past its outline: the M1 and M2 rails
 of the rows on the north and south edges (9 nm), the via stacks from them

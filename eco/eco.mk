@@ -76,6 +76,7 @@ $(BUILD)/$(1)_b/final/$(1).gds: $(BUILD)/$(1)_b/eco/inputs.sha
 $(BUILD)/$(1)_b/final/$(1).def $(BUILD)/$(1)_b/final/$(1).v $(BUILD)/$(1)_b/final/$(1).spef: $(BUILD)/$(1)_b/final/$(1).gds
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
+$(BUILD)/spindle_top_b/eco/inputs.sha: $(ECO_LANE_VIEWS)/spindle_lane.lef
 
 # Views of the lane's B layout for the top, as A's are written: each
 # corner's Liberty in a session of its own, from constraints without their

@@ -93,7 +93,7 @@ endef
 
 # Layout scripts and settings of each stage
 FLOORPLAN_FILES = flow/$(1)/config.mk flow/$(1)/macros.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl \
-  flow/taps.tcl flow/scan_swap.tcl flow/floorplan_outputs.tcl
+  $(wildcard flow/$(1)/taps.tcl) flow/taps.tcl flow/scan_swap.tcl flow/floorplan_outputs.tcl
 PLACE_FILES = flow/$(1)/config.mk flow/scan_stitch.tcl flow/place_outputs.tcl
 
 # The top places each lane as a macro from the lane's views.

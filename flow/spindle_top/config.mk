@@ -47,7 +47,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/spindle_top/macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
-export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/spindle_top/taps.tcl
 export PDN_TCL = $(FLOW_DIR)/spindle_top/pdn.tcl
 # offset, width, spacing and pitch of the VDD and VSS strap pairs
 export STRAPS_M5 = 0.3 0.12 0.072 5.4

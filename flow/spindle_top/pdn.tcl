@@ -10,9 +10,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+# The M9 straps end at the die's edges, not past them by half a rail.
 foreach layer {M5 M6 M7 M8 M9} {
   lassign $::env(STRAPS_$layer) offset width spacing pitch
-  add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  set reach [expr {$layer eq "M9" ? "-extend_to_boundary" : ""}]
+  add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$reach
 }
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -8,6 +8,29 @@ file mkdir $out
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock root buffer at the pin
+# The tree builder roots the tree in the middle of the level, so the clock
+# pin would drive the long wire to it. In the level's views that wire's
+# slew sets the pin's transition limit, so a buffer by the pin drives it.
+if {[info exists ::env(CLOCK_ROOT_BUFFER)]} {
+  set port [$block findBTerm $::env(MACRO_CLOCK_PORT)]
+  set pin_box [$port getBBox]
+  set die [$block getDieArea]
+  set x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+  set y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+  set y [expr {min(max($y, [$die yMin] / double($dbu) + 2.0), [$die yMax] / double($dbu) - 2.0)}]
+  set loads [lmap iterm [[$port getNet] getITerms] { get_pins [$iterm getName] }]
+  set root [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -load_pins $loads -location [list $x $y] \
+    -buffer_name clock_root -net_name clock_root]
+  if {[catch {get_full_name $root} root_name]} {
+    set root_name [$root getName]
+  }
+  [[[$block findInst $root_name] findITerm Y] getNet] setSigType CLOCK
+  set_dont_touch [get_cells $root_name]
+  estimate_parasitics -placement
+  puts [format "cts: clock root buffer %s at (%.2f, %.2f), driving %d pins" $root_name $x $y [llength $loads]]
+}
+
 # late rising clock arrival at a pin, slow scene
 proc rise_arrival {pin} {
   with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}

@@ -83,6 +83,8 @@ export MACRO_CLOCK_EARLY_FAST = 33
 # They are hung 40 ps earlier still, and brought to their aim after routing.
 export MACRO_CLOCK_RESERVE = 40
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# The clock pin drives a buffer beside it, which drives the tree's root.
+export CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
 export CASE_PORTS = scan_en test_mode
 
 # global route

@@ -187,6 +187,15 @@ if {[info exists ::env(PORT_CLOCK_PORTS)]} {
   }
 }
 
+# Where LANE_CLOCK_AIM is set, the lanes' flops are aimed that many ps
+# after the top's at SS and at FF.
+proc lane_aim {scene} {
+  if {![info exists ::env(LANE_CLOCK_AIM)]} {
+    return 0.0
+  }
+  return [lindex $::env(LANE_CLOCK_AIM) [expr {$scene eq "slow" ? 0 : 1}]]
+}
+
 # offsets of a balanced pin from its aims at the slow and the fast corner,
 # given the flops' mean arrival at each
 proc errors_of {entry means} {
@@ -194,7 +203,7 @@ proc errors_of {entry means} {
   set errors {}
   foreach scene {slow fast} {
     if {$kind eq "lane"} {
-      set offset [expr {-[lane_insertion $scene $pin]}]
+      set offset [expr {[lane_aim $scene] - [lane_insertion $scene $pin]}]
     } elseif {$kind eq "port"} {
       set offset 0.0
     } else {
@@ -472,6 +481,51 @@ proc insert_pads {entry cells} {
   return [list $own_net $parent_net]
 }
 
+# the cell that drives a lane pin and nothing else: its first pad, or else
+# the tree buffer on its net
+proc pin_driver {entry} {
+  set name [lindex $entry 1]
+  if {[llength [dict get $::pads $name]]} {
+    return [$::block findInst [lindex [dict get $::pads $name] 0]]
+  }
+  set net [[[$::block findInst $name] findITerm $::env(MACRO_CLOCK_PIN)] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]
+      || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+proc swap_driver {inst master} {
+  set name [$inst getName]
+  set touched [expr {![catch {get_property [get_cells $name] dont_touch} value] && $value}]
+  unset_dont_touch [get_cells $name]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  if {$touched} {
+    set_dont_touch [get_cells $name]
+  }
+}
+
+# a driver whose nets break the slew limit, or CLOCK_NET_SLEW where set
+proc driver_over {inst violators} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[string first [$load getName] $violators] >= 0} {
+        return 1
+      }
+    }
+    if {[info exists ::env(CLOCK_NET_SLEW)] && [net_slew $net] > $::env(CLOCK_NET_SLEW)} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # sets each listed pin to its pad, then routes and extracts
 proc apply_pads {changes} {
   global pads
@@ -591,6 +645,73 @@ foreach kind {sram lane port} {
   if {[llength $changes]} {
     apply_pads $changes
   }
+
+  # Drivers of the lane pins
+  # A pin that no pad brings within the tolerance is often early at one
+  # corner and late at the other, which a longer path can't mend. The cell
+  # that drives it alone, its first pad or a tree buffer, then tries the
+  # masters of CLOCK_DRIVER_SWAPS in place, since sizes and threshold
+  # voltages move the slow and the fast corner by different amounts.
+  if {$kind eq "lane" && [info exists ::env(CLOCK_DRIVER_SWAPS)]} {
+    set means [flop_means]
+    set drivers [dict create]
+    foreach entry $phase {
+      set name [lindex $entry 1]
+      set errors [errors_of $entry $means]
+      set driver [pin_driver $entry]
+      if {[score $entry $errors] <= $limit || $driver eq ""} {
+        continue
+      }
+      dict set drivers $name [list $entry $driver [[$driver getMaster] getName] [score $entry $errors]]
+    }
+    foreach master $::env(CLOCK_DRIVER_SWAPS) {
+      set moved {}
+      dict for {name record} $drivers {
+        lassign $record entry driver
+        if {[[$driver getMaster] getName] ne $master} {
+          lappend moved $name
+        }
+      }
+      if {[llength $moved] == 0} {
+        continue
+      }
+      global_route -start_incremental
+      foreach name $moved {
+        swap_driver [lindex [dict get $drivers $name] 1] $master
+      }
+      reroute [lmap name $moved { [lindex [dict get $drivers $name] 1] getName }]
+      extract
+      with_output_to_variable violators {report_check_types -max_slew -violators}
+      foreach name $moved {
+        lassign [dict get $drivers $name] entry driver kept kept_score
+        set errors [errors_of $entry $means]
+        set over [driver_over $driver $violators]
+        puts $report [format "driver: %-45s %-24s %+.1f ps at SS, %+.1f ps at FF%s" $name $master \
+          {*}$errors [expr {$over ? ", over its slew limit" : ""}]]
+        if {!$over && [score $entry $errors] < $kept_score} {
+          dict set drivers $name [list $entry $driver $master [score $entry $errors]]
+        }
+      }
+    }
+    # every driver on its best master
+    set moved {}
+    dict for {name record} $drivers {
+      lassign $record entry driver kept
+      puts $report [format "kept driver: %-45s %s %s" $name [$driver getName] $kept]
+      if {[[$driver getMaster] getName] ne $kept} {
+        lappend moved [$driver getName]
+      }
+    }
+    if {[llength $moved]} {
+      global_route -start_incremental
+      dict for {name record} $drivers {
+        lassign $record entry driver kept
+        swap_driver $driver $kept
+      }
+      reroute $moved
+      extract
+    }
+  }
 }
 foreach entry $balanced {
   set name [lindex $entry 1]
@@ -607,7 +728,7 @@ foreach scene {slow fast} {
     set arrival [rise_arrival [get_pins $pin] $scene]
     if {$kind eq "lane"} {
       set offset [expr {$arrival + [lane_insertion $scene $pin] - $mean}]
-      puts $report [format "  %-45s pin %.1f ps, flops %.1f ps from the mean" $name $arrival $offset]
+      puts $report [format "  %-45s pin %.1f ps, flops %.1f ps from the mean (aim %+.1f)" $name $arrival $offset [lane_aim $scene]]
     } elseif {$kind eq "port"} {
       puts $report [format "  %-45s pin %.1f ps, %+.1f ps from the mean" $name $arrival [expr {$arrival - $mean}]]
     } else {

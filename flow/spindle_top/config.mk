@@ -132,6 +132,15 @@ export CLOCK_PADS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx3
   TAP+BUFx4_ASAP7_75t_R TAP+BUFx5_ASAP7_75t_R TAP+BUFx3_ASAP7_75t_R TAP+BUFx6f_ASAP7_75t_R \
   TAP+BUFx4_ASAP7_75t_R+BUFx12f_ASAP7_75t_R TAP+BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R \
   UP+BUFx4_ASAP7_75t_R UP+BUFx6f_ASAP7_75t_R
+# Sign-off extracts the routed layouts again in another version of the
+# extractor, and there the lanes' flops come 3 to 6 ps earlier against the
+# top's, at SS and at FF, than the balance reads them (runs/lane_clock.rst).
+# The lanes are aimed that much late, so that they sit on the top's flops
+# in flat timing on sign-off's parasitics.
+export LANE_CLOCK_AIM = 4 4
+# A lane pin still off its aim then tries these in place of its driver.
+export CLOCK_DRIVER_SWAPS = BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_R BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_R \
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L
 
 # Then the paths that the balance moved are repaired on extracted
 # parasitics, with 5 ps of setup margin and 10 ps of hold margin.

@@ -90,33 +90,9 @@ if {[catch {read_sdc $::env(SDC)} message]} {
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
-# Endpoint classes. Macros are the instances of the SRAM and block views.
-# Clock gate enables and the flops' asynchronous resets get rows of their own.
-set macros {}
-foreach name $::env(MACRO_CELLS) {
-  set macros [concat $macros [get_cells -quiet -hierarchical -filter "ref_name == $name" *]]
-}
-set macro_set [dict create]
-foreach cell $macros {
-  dict set macro_set [get_full_name $cell] 1
-}
-proc standard_cell_pins {pins} {
-  global macro_set
-  lmap pin $pins {
-    set cell [$pin instance]
-    if {[dict exists $macro_set [get_full_name $cell]]} continue
-    set pin
-  }
-}
-set gate_cells [get_cells -quiet -hierarchical -filter "is_clock_gate == 1" *]
-set flop_pins [standard_cell_pins [all_registers -edge_triggered -data_pins]]
-set classes [list \
-  flop "flop data pins" $flop_pins data \
-  latch "latch data pins" [standard_cell_pins [all_registers -level_sensitive -data_pins]] data \
-  macro "macro input pins" [get_pins -quiet -of_objects $macros -filter "direction == input"] data \
-  output "output ports" [all_outputs] data \
-  clock_gate "clock gate enables" [get_pins -quiet -of_objects $gate_cells -filter "direction == input && is_clock == 0"] data \
-  reset "flop resets" $flop_pins async]
+# Endpoint classes
+source [file join [file dirname [info script]] endpoint_classes.tcl]
+set classes [endpoint_classes $::env(MACRO_CELLS)]
 
 # class of each endpoint by name, for the level's worst path below
 set endpoint_class [dict create]
@@ -125,20 +101,6 @@ foreach {key title pins kind} $classes {
   foreach pin $pins {
     dict set endpoint_class [get_full_name $pin] $title
   }
-}
-
-# worst_path PINS DELAY KIND is the worst data check path ending at PINS,
-# or with KIND async the worst recovery or removal path, or empty
-proc worst_path {pins delay kind} {
-  if {[llength $pins] == 0} {
-    return {}
-  }
-  foreach path [find_timing_paths -to $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
-    if {([$path check_role] in {recovery removal}) == ($kind eq "async")} {
-      return $path
-    }
-  }
-  return {}
 }
 
 # Worst path of each class

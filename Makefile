@@ -319,7 +319,7 @@ endef
 # handoff_stepping STEPPING,LANE_BUILD,TOP_BUILD: the views of one stepping,
 # from the build folders of its lane and top and constraints/FOLDER.MODE.sdc
 define handoff_stepping
-HANDOFF_COPIES.$(1) := $(BUILD)/$(3)/final/spindle_top.gds $(BUILD)/$(3)/final/spindle_top.v \
+HANDOFF_COPIES.$(1) := $(BUILD)/$(3)/final/spindle_top.v \
   $(BUILD)/$(3)/final/spindle_top.spef $(BUILD)/$(2)/final/spindle_lane.v $(BUILD)/$(2)/final/spindle_lane.spef \
   $(BUILD)/$(2)/views/spindle_lane.lef $(BUILD)/$(2)/views/spindle_lane.gds \
   $(foreach corner,slow typical fast,$(BUILD)/$(2)/views/spindle_lane_$(corner).lib)
@@ -345,11 +345,165 @@ endef
 $(eval $(call handoff_stepping,A,spindle_lane,spindle_top))
 $(eval $(call handoff_stepping,B,spindle_lane_b,spindle_top_b))
 
-.PHONY: handoff
+# Routed databases, GDS, timing and IR reports of each level. These rules
+# read the built layouts' files by content and never start a layout stage,
+# so they can also run on a build that is only copied in.
+HANDOFF_REPORT_THREADS := 4
+# The drop is solved with the slow corner's Liberty and supply, as in the
+# flow's final report.
+HANDOFF_IR_VOLTS := 0.63
+# The specification's SRAM power at full activity (W). A lane stands at the
+# top with the power that its own analysis took.
+HANDOFF_SRAM_POWER := fakeram7_64x256 0.003 fakeram7_256x256 0.006
+# Side of the square that feeds each bump point on its M9 strap (um)
+HANDOFF_BUMP_POINT := 1.6
+TIMING_SECTIONS := Worst setup paths|Worst hold paths|Worst slack by endpoint class|Summary
+IR_SECTIONS := Power assumed|VDD drop|VDD worst points|VSS drop|VSS worst points|Summary
+
+# check_sections FILE,SECTIONS fails unless the report has each section
+# (a '== ' heading that starts with one of SECTIONS) with some text in it
+check_sections = awk -v want='$(2)' 'BEGIN { count = split(want, names, "|") } \
+  /^== / { section = substr($$0, 4); next } \
+  section != "" && NF && !/No paths found/ { for (i = 1; i <= count; i++) if (index(section, names[i]) == 1) filled[i] = 1 } \
+  END { bad = 0; for (i = 1; i <= count; i++) if (!filled[i]) { print FILENAME ": no section \"" names[i] "\" or nothing in it"; bad = 1 } exit bad }' $(1)
+
+# copy_if_changed SOURCE,TARGET
+copy_if_changed = test -s $(1) && { cmp -s $(1) $(2) || cp $(1) $(2); }
+
+# timing_session BUILD_NAME,DESIGN,MODE,CORNER,LIBS,REPORT
+timing_session = LEVEL=$(2) MODE=$(3) CORNER=$(4) LIBS="$(abspath $(5))" MACRO_CELLS="$(CLASS_CELLS.$(2))" \
+  NETLIST=$(abspath $(BUILD))/$(1)/final/$(2).v SPEF=$(abspath $(BUILD))/$(1)/final/$(2).spef \
+  SDC=$(abspath $(CONSTRAINTS_DIR))/$(1).$(3).sdc REPORT=$(abspath $(6)) \
+  $(STA) -no_init -threads $(HANDOFF_REPORT_THREADS) -exit flow/handoff_timing.tcl
+
+# handoff_timing_file BUILD_NAME,DESIGN,MODE,CORNER,LIBS,STEPPING: worst
+# paths and endpoint classes of one mode and corner, in a session of their
+# own. The port budget helper refuses a second delay on a port, so the
+# modes can't share a session either.
+define handoff_timing_file
+HANDOFF_REPORTS.$(6) += $(HANDOFF)/$(6)/$(2).$(3).$(4).timing.rpt
+
+$(BUILD)/$(1)/handoff/timing.$(3).$(4).sha: FORCE
+	$$(call stamp,$(BUILD)/$(1)/final/$(2).v $(BUILD)/$(1)/final/$(2).spef $(CONSTRAINTS_DIR)/$(1).$(3).sdc \
+	  flow/handoff_timing.tcl scripts/endpoint_classes.tcl $(filter $(BUILD)/%,$(5)),$(5) $$(CLASS_CELLS.$(2)))
+
+$(HANDOFF)/$(6)/$(2).$(3).$(4).timing.rpt: $(BUILD)/$(1)/handoff/timing.$(3).$(4).sha
+	mkdir -p $$(@D)
+	rm -f $$@
+	$$(call run_stage,handoff-timing-$(1)-$(3)-$(4),$(BUILD)/$(1)/handoff/timing.$(3).$(4).log,$$(call timing_session,$(1),$(2),$(3),$(4),$(5),$$@))
+	$$(call check_sections,$$@,$(TIMING_SECTIONS))
+	grep -A2 "^== Summary" $$@ | tail -2
+endef
+
+# lane_watts STEPPING: the lane's power in its own IR report, read once
+# that report is written
+lane_watts = $(shell awk '/^power:/ { print $$2 / 1000 }' $(HANDOFF)/$(1)/spindle_lane.ir.rpt 2>/dev/null)
+
+# handoff_reports STEPPING,LANE_BUILD,TOP_BUILD
+define handoff_reports
+HANDOFF_LAYOUTS.$(1) := $(foreach kind,odb def,$(HANDOFF)/$(1)/spindle_lane.$(kind) $(HANDOFF)/$(1)/spindle_top.$(kind)) \
+  $(HANDOFF)/$(1)/spindle_top.merged.gds $(HANDOFF)/$(1)/spindle_top.own.gds
+HANDOFF_REPORTS.$(1) += $(HANDOFF)/$(1)/spindle_lane.ir.rpt $(HANDOFF)/$(1)/spindle_top.ir.rpt
+
+.PHONY: handoff-layouts-$(1) handoff-timing-$(1) handoff-ir-$(1)
+handoff-layouts-$(1):
+	mkdir -p $(HANDOFF)/$(1)
+	$(call copy_if_changed,$(BUILD)/$(2)/final/spindle_lane.odb,$(HANDOFF)/$(1)/spindle_lane.odb)
+	$(call copy_if_changed,$(BUILD)/$(2)/final/spindle_lane.def,$(HANDOFF)/$(1)/spindle_lane.def)
+	$(call copy_if_changed,$(BUILD)/$(3)/final/spindle_top.odb,$(HANDOFF)/$(1)/spindle_top.odb)
+	$(call copy_if_changed,$(BUILD)/$(3)/final/spindle_top.def,$(HANDOFF)/$(1)/spindle_top.def)
+	$(call copy_if_changed,$(BUILD)/$(3)/final/spindle_top.gds,$(HANDOFF)/$(1)/spindle_top.merged.gds)
+	$$(MAKE) --no-print-directory $(HANDOFF)/$(1)/spindle_top.own.gds
+
+$(BUILD)/$(3)/handoff/own_gds.sha: FORCE
+	$$(call stamp,$(BUILD)/$(3)/final/spindle_top.gds flow/gds_own.py,spindle_lane)
+
+$(HANDOFF)/$(1)/spindle_top.own.gds: $(BUILD)/$(3)/handoff/own_gds.sha
+	mkdir -p $$(@D)
+	$(PYTHON) flow/gds_own.py $(BUILD)/$(3)/final/spindle_top.gds $$@.next spindle_lane
+	mv $$@.next $$@
+
+$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),
+$(call handoff_timing_file,$(2),spindle_lane,$(mode),$(corner),$(call corner_libs,$(HANDOFF_LIBERTY.$(corner))),$(1))
+$(call handoff_timing_file,$(3),spindle_top,$(mode),$(corner),$(call corner_libs,$(HANDOFF_LIBERTY.$(corner))) $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/$(2)/views/spindle_lane_$(corner).lib,$(1))))
+
+handoff-timing-$(1): $$(filter %.timing.rpt,$$(HANDOFF_REPORTS.$(1)))
+
+# The lane is fed where the top's M7 straps land on its M6 pins, so its
+# feed points come from the top's database.
+$(BUILD)/$(3)/handoff/lane_feeds.sha: FORCE
+	$$(call stamp,$(BUILD)/$(3)/final/spindle_top.odb flow/handoff_lane_feeds.tcl,)
+
+$(BUILD)/$(3)/handoff/lane_feeds.txt: $(BUILD)/$(3)/handoff/lane_feeds.sha
+	$$(call run_stage,handoff-feeds-$(3),$(BUILD)/$(3)/handoff/lane_feeds.log,$$(call lane_feeds_session,$(3),$$@))
+	test -s $$@
+
+$(BUILD)/$(2)/handoff/ir.sha: $(BUILD)/$(3)/handoff/lane_feeds.txt FORCE
+	$$(call stamp,$(BUILD)/$(2)/final/spindle_lane.odb $(BUILD)/$(2)/final/spindle_lane.spef $(CONSTRAINTS_DIR)/$(2).func.sdc \
+	  $(BUILD)/$(3)/handoff/lane_feeds.txt flow/handoff_ir.tcl,$(call corner_libs,SS) $(HANDOFF_SRAM_POWER) $(HANDOFF_IR_VOLTS))
+
+$(HANDOFF)/$(1)/spindle_lane.ir.rpt: $(BUILD)/$(2)/handoff/ir.sha
+	mkdir -p $$(@D)
+	rm -f $$@
+	$$(call run_stage,handoff-ir-$(2),$(BUILD)/$(2)/handoff/ir.log,$$(call ir_session,$(2),spindle_lane,$(BUILD)/$(3)/handoff/lane_feeds.txt,$(HANDOFF_SRAM_POWER),$(call corner_libs,SS),,$$@))
+	$$(call check_sections,$$@,$(IR_SECTIONS))
+	grep -A3 "^== Summary" $$@ | tail -3
+
+# The top is fed at its bumps, as its sign-off configuration gives them.
+$(BUILD)/$(3)/handoff/ir.sha: $(HANDOFF)/$(1)/spindle_lane.ir.rpt FORCE
+	$$(call stamp,$(BUILD)/$(3)/final/spindle_top.odb $(BUILD)/$(3)/final/spindle_top.spef $(CONSTRAINTS_DIR)/$(3).func.sdc \
+	  signoff/$(3).toml flow/spindle_top/final_prepare.tcl $(HANDOFF)/$(1)/spindle_lane.ir.rpt $(BUILD)/$(2)/views/spindle_lane_slow.lib \
+	  flow/handoff_ir.tcl,$(call corner_libs,SS) $(HANDOFF_SRAM_POWER) $(HANDOFF_IR_VOLTS) $(HANDOFF_BUMP_POINT))
+
+$(HANDOFF)/$(1)/spindle_top.ir.rpt: $(BUILD)/$(3)/handoff/ir.sha
+	rm -f $$@
+	test -n "$$(call lane_watts,$(1))"
+	$$(call run_stage,handoff-ir-$(3),$(BUILD)/$(3)/handoff/ir.log,$$(call ir_session,$(3),spindle_top,signoff/$(3).toml,$(HANDOFF_SRAM_POWER) spindle_lane $$(call lane_watts,$(1)),$(call corner_libs,SS) $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/$(2)/views/spindle_lane_slow.lib,flow/spindle_top/final_prepare.tcl,$$@))
+	$$(call check_sections,$$@,$(IR_SECTIONS))
+	grep -A3 "^== Summary" $$@ | tail -3
+
+handoff-ir-$(1): $(HANDOFF)/$(1)/spindle_lane.ir.rpt $(HANDOFF)/$(1)/spindle_top.ir.rpt
+endef
+$(eval $(call handoff_reports,A,spindle_lane,spindle_top))
+$(eval $(call handoff_reports,B,spindle_lane_b,spindle_top_b))
+
+# handoff-sums writes each stepping's SHA256SUMS over every file that it
+# hands off, and fails on one that is missing.
+.PHONY: handoff handoff-reports handoff-sums
+handoff-reports: $(foreach stepping,$(HANDOFF_STEPPINGS),handoff-layouts-$(stepping) handoff-timing-$(stepping) handoff-ir-$(stepping))
+
 handoff: $(foreach stepping,$(HANDOFF_STEPPINGS),$(HANDOFF_VIEWS.$(stepping))) $(HANDOFF_CHECKS)
-	$(foreach stepping,$(HANDOFF_STEPPINGS),cp $(HANDOFF_COPIES.$(stepping)) $(HANDOFF)/$(stepping)/ && \
-	  (cd $(HANDOFF)/$(stepping) && sha256sum $(notdir $(HANDOFF_COPIES.$(stepping)) $(HANDOFF_VIEWS.$(stepping)) $(HANDOFF_SDC.$(stepping))) > SHA256SUMS) && ) true
+	$(MAKE) --no-print-directory handoff-reports
+	$(MAKE) --no-print-directory handoff-sums
 	@echo "hand-off views of $(HANDOFF_STEPPINGS) in $(HANDOFF)"
+
+handoff-sums:
+	$(foreach stepping,$(HANDOFF_STEPPINGS),cp $(HANDOFF_COPIES.$(stepping)) $(HANDOFF)/$(stepping)/ && \
+	  (cd $(HANDOFF)/$(stepping) && sha256sum $(notdir $(HANDOFF_COPIES.$(stepping)) $(HANDOFF_VIEWS.$(stepping)) $(HANDOFF_SDC.$(stepping)) \
+	    $(HANDOFF_LAYOUTS.$(stepping)) $(HANDOFF_REPORTS.$(stepping))) > SHA256SUMS) && ) true
+	rm -f $(foreach stepping,$(HANDOFF_STEPPINGS),$(HANDOFF)/$(stepping)/spindle_top.gds)
+
+# The hand-off reports on bad inputs: a timing session whose parasitics are
+# missing, and the section check on a report that is missing or whose
+# class table is empty. Each must fail.
+HANDOFF_FAULTS = $(HANDOFF)/faults
+
+# fails_with LOG,COMMAND,TEXT: COMMAND must fail and print TEXT
+define fails_with
+	@if $(2) > $(1) 2>&1; then tail -5 $(1); echo "FAIL $(notdir $(basename $(1))): passed on a bad input"; exit 1; fi
+	@grep -q $(3) $(1) || { tail -5 $(1); echo "FAIL $(notdir $(basename $(1))): no $(3) in $(1)"; exit 1; }
+	@echo "PASS $(notdir $(basename $(1))) fails on its bad input: $$(grep -m1 $(3) $(1))"
+endef
+
+.PHONY: handoff-faults
+handoff-faults:
+	@rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
+	$(call fails_with,$(HANDOFF_FAULTS)/missing_spef.log,LEVEL=spindle_lane MODE=func CORNER=slow LIBS="$(call corner_libs,SS)" \
+	  MACRO_CELLS="$(CLASS_CELLS.spindle_lane)" NETLIST=$(BUILD)/spindle_lane/final/spindle_lane.v SPEF=$(HANDOFF_FAULTS)/spindle_lane.spef \
+	  SDC=$(CONSTRAINTS_DIR)/spindle_lane.func.sdc REPORT=$(HANDOFF_FAULTS)/missing_spef.rpt $(STA) -no_init -exit flow/handoff_timing.tcl,"cannot read")
+	$(call fails_with,$(HANDOFF_FAULTS)/missing_report.log,$(call check_sections,$(HANDOFF_FAULTS)/missing_spef.rpt,$(TIMING_SECTIONS)),"missing_spef.rpt")
+	awk '/^== / { keep = !/endpoint class/; print; next } keep' $(HANDOFF)/A/spindle_lane.func.slow.timing.rpt > $(HANDOFF_FAULTS)/empty_section.rpt
+	$(call fails_with,$(HANDOFF_FAULTS)/empty_section.log,$(call check_sections,$(HANDOFF_FAULTS)/empty_section.rpt,$(TIMING_SECTIONS)),"endpoint class")
 
 # Trial synthesis at each accepted pyramid depth, from a run-time copy of
 # the package with the constant changed.

@@ -126,7 +126,8 @@ each with a ``SHA256SUMS`` file.
 =========  ==================================================================
 View       Contents
 =========  ==================================================================
-GDS        the merged layout of the top and its lanes (``spindle_top.gds``)
+GDS        the merged layout of the top and its lanes
+           (``spindle_top.merged.gds``), and the layouts below
 LEF        abstract of ``spindle_top`` with its pins and obstructions, and
            the lane's abstract
 Liberty    timing views of ``spindle_top`` and of the lane at SS, TT and FF,
@@ -143,6 +144,114 @@ SDC        stand-alone constraints of the top and of the lane in the
 
 The top's Liberty leaves out the path exceptions that name internal pins,
 so it is slightly pessimistic on the scan paths of the functional mode.
+
+Layouts and reports
+~~~~~~~~~~~~~~~~~~~
+
+Each stepping's folder also holds the routed layout of each level and the
+timing and IR reports made on it. Stepping A comes from
+``build/spindle_lane`` and ``build/spindle_top``, and stepping B from
+``build/spindle_lane_b`` and ``build/spindle_top_b``. The router is the
+layout tool that the tools folder names.
+
+==================================  ======================================  ============  ====================
+File                                Contents                                Written by    From
+==================================  ======================================  ============  ====================
+``spindle_lane.odb``,               routed database of the level, in the    the router    ``final/*.odb``
+``spindle_top.odb``                 router's own format                                   (copied)
+``spindle_lane.def``,               the same layout as DEF, with the        the router    ``final/*.def``
+``spindle_top.def``                 lanes as placed blocks at the top                     (copied)
+``spindle_lane.gds``                the lane alone, SRAMs as empty cells    KLayout, in   ``final/*.gds``
+                                                                            the flow's    (copied)
+                                                                            GDS step
+``spindle_top.merged.gds``          the top with the four lanes merged      KLayout, in   ``final/*.gds``
+                                    in, SRAMs as empty cells                the flow's    (copied)
+                                                                            GDS step
+``spindle_top.own.gds``             the top's own layout, with              KLayout       ``final/*.gds``,
+                                    ``spindle_lane`` as an empty cell       (``make       lanes emptied
+                                    to be filled from the lane's GDS        handoff``)
+``LEVEL.MODE.CORNER.timing.rpt``    worst setup and hold paths of one       OpenSTA       ``final/*.v``,
+                                    mode at ``slow`` (SS) or ``fast``                     ``final/*.spef``
+                                    (FF), and worst slack by endpoint
+                                    class
+``LEVEL.ir.rpt``                    static drop of VDD and VSS, the         the router    ``final/*.odb``,
+                                    worst points and the power assumed                    ``final/*.spef``
+==================================  ======================================  ============  ====================
+
+The top's final GDS is the merged one, since the flow merges the lane's GDS
+into it. A chip that takes the lanes from ``spindle_lane.gds`` needs the
+top's own file. The merged file already holds the lanes, so it must not be
+merged with them again.
+
+Each timing report is made in a session of its own for one level, mode and
+corner. It reads the level's final netlist and the final parasitics for
+that corner, the corner's cell libraries and the SRAM views, and at the top
+the lane's Liberty view of the same stepping and corner. The port budget
+helper of our constraints refuses a second input delay on a port, so the
+two modes do not share a session either. The endpoint classes are those of
+our setup class check (flops, latches, macro inputs, output ports, clock
+gate enables and flop resets). Sign-off extracts its own parasitics for
+each corner, so these reports differ from it by a few picoseconds (on the
+lane of stepping A, setup at SS is +1.4 ps here against +5.5 ps in
+sign-off). The worst setup and hold lines of the functional mode at
+commit 27fe108:
+
+============  ==========================================  ==========================================
+Level         Setup at SS                                 Hold at FF
+============  ==========================================  ==========================================
+lane, A       +1.4 ps, ``cfg_addr[6]`` to                 +14.2 ps, ``u_weight.upper_4[0]`` to
+              ``u_table.address[6]``                      ``u_weight.rows[159]/SI``
+top, A        0.0 ps at the lockup latches; flops         +13.1 ps, ``u_collapse.u_store.data_macro[1]``
+              +27.3 ps, macro inputs +2.6 ps              to ``data_macro[0]/SI``
+lane, B       +3.2 ps                                     +11.0 ps
+top, B        0.0 ps at the lockup latches                +10.8 ps
+============  ==========================================  ==========================================
+
+The IR report solves each rail on the final database with the slow
+corner's libraries and its 0.63 V supply, as the flow's final report does.
+The top is fed at the bump points of its sign-off configuration (648 a
+rail on its M9 straps, see Power above). A lane is fed where the top's V6
+vias join the top's M7 straps to the lane's M6 pins. These points are read
+from the top's routed database, and they differ between the four
+placements (350 to 396 a rail), so the lane is solved once for each and the
+report keeps the worst. The power is that of the cells at the timer's
+default activity, with 3 mW for each 64x256 SRAM and 6 mW for each 256x256,
+and at the top each lane counts with the total of its own report. At
+commit 27fe108 the report of stepping A reads::
+
+    spindle_lane  VDD: worst drop 12.61 mV (2.00% of 0.630 V), fed at u_lane3
+                  VSS: worst drop 13.14 mV (2.09% of 0.630 V), fed at u_lane3
+                  power: 57.30 mW in all, as the analysis took it
+    spindle_top   VDD: worst drop 36.83 mV (5.85% of 0.630 V), fed at bumps
+                  VSS: worst drop 35.27 mV (5.60% of 0.630 V), fed at bumps
+                  power: 367.00 mW in all, as the analysis took it
+
+Stepping B reads the same to within 0.01 mV. These figures are not the
+ones held against the specification's limits. Sign-off judges the drop at
+the typical corner with the workload's power and its own layer
+resistances, and it gives 0.46% for the lane and 2.28% for the top at the
+same commit. The reports here take more power (the top's own cells at the
+default activity draw about 100 mW, against about 22 mW in the workload)
+and a lower supply, and they are meant to show an integrator where the
+drop lies and what it assumed, not to replace sign-off's figure.
+
+The files listed above were written from the build of commit 27fe108
+(release 1.0) by ``make handoff-reports`` and ``make handoff-sums`` at
+commit 1d19ba6, whose flow scripts are those of 27fe108. The release run
+remakes them with ``make handoff``. On the shared machine a timing session
+took 21 to 31 s at the lane and 43 to 72 s at the top, an IR session 4 to
+7 s at the lane and 5 to 12 s at the top, and ``make handoff-reports`` took
+642 s in all, with four threads. Every report rule
+fails where its inputs are missing or a section of the report is empty.
+``make handoff-faults`` shows this on bad inputs, and at commit 1d19ba6 it
+printed::
+
+    PASS missing_spef fails on its bad input: Error: handoff_timing.tcl, 11 cannot read .../faults/spindle_lane.spef
+    PASS missing_report fails on its bad input: awk: cannot open ".../faults/missing_spef.rpt" (No such file or directory)
+    PASS empty_section fails on its bad input: .../faults/empty_section.rpt: no section "Worst slack by endpoint class" or nothing in it
+
+Through make, a missing ``final/spindle_lane.spef`` already stops the rule
+at its input hash (``sha256sum: ... No such file or directory``).
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~

@@ -113,7 +113,10 @@ floorplan checks, equivalence of the lane's netlists with the RTL, and
 sign-off's early run at both levels. `make final-spindle_lane`,
 `make views-spindle_lane` and `make final-spindle_top` build the routed
 levels, `make handoff` writes the views for chip integration
-(`doc/integration.rst`) for both steppings, `make eco-spindle_lane`,
+(`doc/integration.rst`) for both steppings, with each level's routed
+database, GDS, timing and IR reports (`make handoff-reports` alone, on a
+finished build, and `make handoff-faults` for their checks on bad
+inputs), `make eco-spindle_lane`,
 `make views-spindle_lane_b` and `make eco-spindle_top` build stepping B,
 `make bench` runs the testbench, `make bench-faults` runs it on copies of
 the RTL with one fault each, which must each trip their design assertion,

@@ -194,55 +194,54 @@ if {$level eq "spindle_lane"} {
        [expr {$routed ? "routed" : "placed"}] $low $high]
 }
 
-# Outline of the lane, which the top places: every supply shape and every
-# instance within the die, and every rectangle of its abstract within its size
-if {$level eq "spindle_lane"} {
-  set wrong {}
-  lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] die_x1 die_y1 die_x2 die_y2
-  foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      foreach shape [$swire getWires] {
-        if {[$shape xMin] < $die_x1 || [$shape yMin] < $die_y1 || [$shape xMax] > $die_x2 || [$shape yMax] > $die_y2} {
-          lappend wrong [format "%s shape (%.3f %.3f) (%.3f %.3f)" [$net getName] \
-            [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
-        }
+# Outline: every supply shape and every instance within the die, and every
+# rectangle of the level's abstract within its size. The top places the
+# lane, and the chip's floorplan abuts the top.
+set wrong {}
+lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] die_x1 die_y1 die_x2 die_y2
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape xMin] < $die_x1 || [$shape yMin] < $die_y1 || [$shape xMax] > $die_x2 || [$shape yMax] > $die_y2} {
+        lappend wrong [format "%s shape (%.3f %.3f) (%.3f %.3f)" [$net getName] \
+          [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
       }
     }
   }
-  foreach inst [$block getInsts] {
-    lassign [box $inst] x1 y1 x2 y2
-    if {$x1 < $die_x1 || $y1 < $die_y1 || $x2 > $die_x2 || $y2 > $die_y2} {
-      lappend wrong "[$inst getName] outside the die"
-    }
-  }
-  set outline_detail "supply shapes and instances within [format "%.3f x %.3f" [um [$die dx]] [um [$die dy]]] um"
-  # A placed lane has no abstract yet; a routed one must have it.
-  if {!$routed && ![info exists ::env(ABSTRACT_LEF)]} {
-    append outline_detail ", no abstract before routing"
-  } elseif {![info exists ::env(ABSTRACT_LEF)] || [catch {open $::env(ABSTRACT_LEF)} handle]} {
-    lappend wrong "no abstract to read"
-  } else {
-    set lef [read $handle]
-    close $handle
-    if {![regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;} $lef -> width height]} {
-      lappend wrong "$::env(ABSTRACT_LEF) has no SIZE"
-    } else {
-      set rects 0
-      foreach {match x1 y1 x2 y2} [regexp -all -inline {RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;} $lef] {
-        incr rects
-        if {$x1 < 0 || $y1 < 0 || $x2 > $width || $y2 > $height} {
-          lappend wrong "abstract rectangle $x1 $y1 $x2 $y2 outside $width x $height"
-        }
-      }
-      if {$rects == 0} {
-        lappend wrong "$::env(ABSTRACT_LEF) has no rectangles"
-      }
-      append outline_detail ", $rects abstract rectangles within it"
-    }
-  }
-  report outline_shapes [expr {[llength $wrong] == 0}] \
-    [expr {[llength $wrong] ? "[llength $wrong] outside, such as [join [lrange $wrong 0 2] "; "]" : $outline_detail}]
 }
+foreach inst [$block getInsts] {
+  lassign [box $inst] x1 y1 x2 y2
+  if {$x1 < $die_x1 || $y1 < $die_y1 || $x2 > $die_x2 || $y2 > $die_y2} {
+    lappend wrong "[$inst getName] outside the die"
+  }
+}
+set outline_detail "supply shapes and instances within [format "%.3f x %.3f" [um [$die dx]] [um [$die dy]]] um"
+# A placed level has no abstract yet; a routed one must have it.
+if {!$routed && ![info exists ::env(ABSTRACT_LEF)]} {
+  append outline_detail ", no abstract before routing"
+} elseif {![info exists ::env(ABSTRACT_LEF)] || [catch {open $::env(ABSTRACT_LEF)} handle]} {
+  lappend wrong "no abstract to read"
+} else {
+  set lef [read $handle]
+  close $handle
+  if {![regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;} $lef -> width height]} {
+    lappend wrong "$::env(ABSTRACT_LEF) has no SIZE"
+  } else {
+    set rects 0
+    foreach {match x1 y1 x2 y2} [regexp -all -inline {RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;} $lef] {
+      incr rects
+      if {$x1 < 0 || $y1 < 0 || $x2 > $width || $y2 > $height} {
+        lappend wrong "abstract rectangle $x1 $y1 $x2 $y2 outside $width x $height"
+      }
+    }
+    if {$rects == 0} {
+      lappend wrong "$::env(ABSTRACT_LEF) has no rectangles"
+    }
+    append outline_detail ", $rects abstract rectangles within it"
+  }
+}
+report outline_shapes [expr {[llength $wrong] == 0}] \
+  [expr {[llength $wrong] ? "[llength $wrong] outside, such as [join [lrange $wrong 0 2] "; "]" : $outline_detail}]
 
 # Macros: placed, unrotated, facing the channel, inside the core, apart
 set wrong {}

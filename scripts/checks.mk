@@ -201,31 +201,34 @@ flat-timing-placed: | build
 # runs it, since it counts the port budgets from the mean clock arrival as
 # sign-off does, where the router's timer falls back on a reference pin.
 CLASSES_OUT = $(CHECKS_OUT)/setup_classes
-lane_view = $(LANE_VIEWS)/spindle_lane_$(if $(filter FF,$(1)),fast,slow).lib
-level_view = $(if $(filter spindle_top,$(1)),$(call lane_view,$(2)))
+lane_view = $(BUILD)/spindle_lane$(2)/views/spindle_lane_$(if $(filter FF,$(1)),fast,slow).lib
+level_view = $(if $(filter spindle_top,$(1)),$(call lane_view,$(2),$(3)))
 CLASS_CELLS.spindle_lane = $(MACROS.spindle_lane)
 CLASS_CELLS.spindle_top = $(MACROS.spindle_top) spindle_lane
 class_runs = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
-# class_sessions LEVEL
+# class_sessions LEVEL[,STEPPING]: STEPPING _b takes B's sign-off,
+# constraints and lane views
 define class_sessions
-	@rm -rf $(CLASSES_OUT)/$(1) $(CLASSES_OUT)/$(1).txt
+	@rm -rf $(CLASSES_OUT)/$(1)$(2) $(CLASSES_OUT)/$(1)$(2).txt
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),
-	$(call logged,$(CLASSES_OUT)/$(1)/$(mode)_$(corner).log,LEVEL=$(1) MODE=$(mode) CORNER=$(corner) \
-	  TABLE=$(CLASSES_OUT)/$(1)/$(mode)_$(corner).txt SIGNOFF_REPORT=$(SIGNOFF_OUT)/$(1)/report.json \
-	  LIBS="$(call flat_libs,$(corner))" LANE_VIEW=$(call level_view,$(1),$(corner)) MACRO_CELLS="$(CLASS_CELLS.$(1))" \
-	  NETLIST=$(call signoff_netlist,$(1)) SPEF=$(call signoff_spef,$(1),$(corner)) SDC=constraints/$(1).$(mode).sdc \
+	$(call logged,$(CLASSES_OUT)/$(1)$(2)/$(mode)_$(corner).log,LEVEL=$(1) MODE=$(mode) CORNER=$(corner) \
+	  TABLE=$(CLASSES_OUT)/$(1)$(2)/$(mode)_$(corner).txt SIGNOFF_REPORT=$(SIGNOFF_OUT)/$(1)$(2)/report.json \
+	  LIBS="$(call flat_libs,$(corner))" LANE_VIEW=$(call level_view,$(1),$(corner),$(2)) MACRO_CELLS="$(CLASS_CELLS.$(1))" \
+	  NETLIST=$(call signoff_netlist,$(1)$(2)) SPEF=$(call signoff_spef,$(1)$(2),$(corner)) SDC=constraints/$(1)$(2).$(mode).sdc \
 	  $(STA) -no_init -threads $(THREADS) -exit scripts/setup_classes.tcl)))
 	@for run in $(class_runs); do \
-	  if test -s $(CLASSES_OUT)/$(1)/$$run.txt; then cat $(CLASSES_OUT)/$(1)/$$run.txt; else echo "$$run: no table, see $$run.log"; fi; echo; \
-	done > $(CLASSES_OUT)/$(1).txt
-	@cat $(foreach run,$(class_runs),$(CLASSES_OUT)/$(1)/$(run).log) > $(CLASSES_OUT)/$(1)/all.log
-	$(call verdict,$(CLASSES_OUT)/$(1)/all.log)
+	  if test -s $(CLASSES_OUT)/$(1)$(2)/$$run.txt; then cat $(CLASSES_OUT)/$(1)$(2)/$$run.txt; else echo "$$run: no table, see $$run.log"; fi; echo; \
+	done > $(CLASSES_OUT)/$(1)$(2).txt
+	@cat $(foreach run,$(class_runs),$(CLASSES_OUT)/$(1)$(2)/$(run).log) > $(CLASSES_OUT)/$(1)$(2)/all.log
+	$(call verdict,$(CLASSES_OUT)/$(1)$(2)/all.log)
 endef
 
-.PHONY: $(addprefix setup-classes-,$(LEVELS))
+.PHONY: $(addprefix setup-classes-,$(LEVELS) $(ECO_LEVELS))
 $(addprefix setup-classes-,$(LEVELS)): setup-classes-%:
 	$(call class_sessions,$*)
+$(addprefix setup-classes-,$(ECO_LEVELS)): setup-classes-%_b:
+	$(call class_sessions,$*,_b)
 
 # Clock arrival on the routed level with the flow's SPEF, one session a
 # corner: the flops' mean, each SRAM clock pin against its lead on the
@@ -238,35 +241,60 @@ SRAM_CLOCK_WINDOW := 20
 LANE_CLOCK_WINDOW := 10
 clock_libs = $(call corner_libs,$(2)) $(foreach macro,$(filter-out $(MACROS.spindle_lane),$(MACROS.$(1))),$(LIB_DIR)/$(macro).lib)
 
-# clock_session LEVEL,CORNER,TABLE,LIBS
-clock_session = LEVEL=$(1) CORNER=$(2) TABLE=$(3) LIBS="$(4)" LANE_VIEW=$(call level_view,$(1),$(2)) \
-  SRAM_CELLS="$(MACROS.$(1))" ODB=$(BUILD)/$(1)/final/$(1).odb SPEF=$(BUILD)/$(1)/final/$(1).spef \
-  SDC=constraints/$(1).func.sdc MACRO_AIM=$(SRAM_CLOCK_AIM.$(2)) MACRO_WINDOW=$(SRAM_CLOCK_WINDOW) \
+# clock_session LEVEL,CORNER,TABLE,LIBS[,STEPPING]
+clock_session = LEVEL=$(1) CORNER=$(2) TABLE=$(3) LIBS="$(4)" LANE_VIEW=$(call level_view,$(1),$(2),$(5)) \
+  SRAM_CELLS="$(MACROS.$(1))" ODB=$(BUILD)/$(1)$(5)/final/$(1).odb SPEF=$(BUILD)/$(1)$(5)/final/$(1).spef \
+  SDC=constraints/$(1)$(5).func.sdc MACRO_AIM=$(SRAM_CLOCK_AIM.$(2)) MACRO_WINDOW=$(SRAM_CLOCK_WINDOW) \
   LANE_WINDOW=$(LANE_CLOCK_WINDOW) $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit scripts/check_clocks.tcl
 
-# clock_sessions LEVEL
+# At the top, each lane's flops are also held to the top's in flat timing,
+# on sign-off's netlists and parasitics, as the chip will see them.
+# flat_clock_session CORNER,STEPPING
+flat_clock_session = MODE=func CORNER=$(1) REPORT_DIR=$(CLOCKS_OUT)/spindle_top$(2)_flat_$(1) CLOCKS_ONLY=1 \
+  LIBS="$(call flat_libs,$(1))" SDC=constraints/spindle_top$(2).func.sdc CLOCK_TREE_BUILT=1 LANE_WINDOW=$(LANE_CLOCK_WINDOW) \
+  TOP_NETLIST=$(call signoff_netlist,spindle_top$(2)) LANE_NETLIST=$(call signoff_netlist,spindle_lane$(2)) \
+  TOP_SPEF=$(call signoff_spef,spindle_top$(2),$(1)) LANE_SPEF=$(call signoff_spef,spindle_lane$(2),$(1)) \
+  $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl
+clock_flat_corners = $(if $(filter spindle_top,$(1)),$(CLOCK_CORNERS))
+
+# clock_sessions LEVEL[,STEPPING]
 define clock_sessions
-	@rm -f $(CLOCKS_OUT)/$(1)_*.txt $(CLOCKS_OUT)/$(1)_*.log
+	@rm -f $(CLOCKS_OUT)/$(1)$(2)_*.txt $(CLOCKS_OUT)/$(1)$(2)_*.log
 	$(foreach corner,$(CLOCK_CORNERS),
-	$(call logged,$(CLOCKS_OUT)/$(1)_$(corner).log,$(call clock_session,$(1),$(corner),$(CLOCKS_OUT)/$(1)_$(corner).txt,$(call clock_libs,$(1),$(corner)))))
-	@cat $(foreach corner,$(CLOCK_CORNERS),$(CLOCKS_OUT)/$(1)_$(corner).log) > $(CLOCKS_OUT)/$(1)_all.log
-	$(call verdict,$(CLOCKS_OUT)/$(1)_all.log)
+	$(call logged,$(CLOCKS_OUT)/$(1)$(2)_$(corner).log,$(call clock_session,$(1),$(corner),$(CLOCKS_OUT)/$(1)$(2)_$(corner).txt,$(call clock_libs,$(1),$(corner)),$(2))))
+	$(foreach corner,$(call clock_flat_corners,$(1)),
+	$(call logged,$(CLOCKS_OUT)/$(1)$(2)_flat_$(corner).log,$(call flat_clock_session,$(corner),$(2))))
+	@cat $(foreach corner,$(CLOCK_CORNERS),$(CLOCKS_OUT)/$(1)$(2)_$(corner).log) \
+	  $(foreach corner,$(call clock_flat_corners,$(1)),$(CLOCKS_OUT)/$(1)$(2)_flat_$(corner).log) > $(CLOCKS_OUT)/$(1)$(2)_all.log
+	$(call verdict,$(CLOCKS_OUT)/$(1)$(2)_all.log)
 endef
 
-.PHONY: $(addprefix clock-pins-,$(LEVELS))
+.PHONY: $(addprefix clock-pins-,$(LEVELS) $(ECO_LEVELS))
 $(addprefix clock-pins-,$(LEVELS)): clock-pins-%:
 	$(call clock_sessions,$*)
+$(addprefix clock-pins-,$(ECO_LEVELS)): clock-pins-%_b:
+	$(call clock_sessions,$*,_b)
 
 # Floorplan, pins and scan chains of each level, on the layouts of
-# CHECK_STAGE; a routed lane must bring its abstract, which the top reads
+# CHECK_STAGE. A routed level must bring its abstract: the lane's, which
+# the top reads, and the top's hand-off abstract.
+routed_abstract = $(if $(filter final,$(CHECK_STAGE)),ABSTRACT_LEF=$(1))
 FLOORPLAN_OPTIONS.spindle_lane = ABSTRACT_LEF=$(LANE_VIEWS)/spindle_lane.lef
-FLOORPLAN_OPTIONS.spindle_top = EXTRA_LEFS=$(LANE_VIEWS)/spindle_lane.lef
+FLOORPLAN_OPTIONS.spindle_top = EXTRA_LEFS=$(LANE_VIEWS)/spindle_lane.lef $(call routed_abstract,$(BUILD)/handoff/A/spindle_top.lef)
+FLOORPLAN_OPTIONS.spindle_lane_b = ABSTRACT_LEF=$(BUILD)/spindle_lane_b/views/spindle_lane.lef
+FLOORPLAN_OPTIONS.spindle_top_b = EXTRA_LEFS=$(BUILD)/spindle_lane_b/views/spindle_lane.lef ABSTRACT_LEF=$(BUILD)/handoff/B/spindle_top.lef
+floorplan-check-spindle_top: $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/handoff/A/spindle_top.lef)
+floorplan-check-spindle_top_b: $(BUILD)/handoff/B/spindle_top.lef
 
-.PHONY: $(addprefix floorplan-check-,$(LEVELS))
+.PHONY: $(addprefix floorplan-check-,$(LEVELS) $(ECO_LEVELS))
 $(addprefix floorplan-check-,$(LEVELS)): floorplan-check-%:
 	$(call logged,$(CHECKS_OUT)/floorplan/$*.log,LEVEL=$* PLACED_DEF=$(call check_layout,$*) \
 	  $(FLOORPLAN_OPTIONS.$*) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl)
 	$(call verdict,$(CHECKS_OUT)/floorplan/$*.log)
+$(addprefix floorplan-check-,$(ECO_LEVELS)): floorplan-check-%_b:
+	$(call logged,$(CHECKS_OUT)/floorplan/$*_b.log,LEVEL=$* PLACED_DEF=$(call eco_layout,$*) \
+	  $(FLOORPLAN_OPTIONS.$*_b) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl)
+	$(call verdict,$(CHECKS_OUT)/floorplan/$*_b.log)
 
 # Every own check on the layouts of CHECK_STAGE
 OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) $(addprefix reset-x-,$(addprefix rtl-,$(LEVELS)) $(LEVELS)) \
@@ -275,7 +303,9 @@ OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) $(addprefix reset-x-,$(addprefi
 
 # and on the B layouts, once B is signed off
 ECO_CHECKS := $(addprefix scan-shift-,$(ECO_LEVELS)) $(addprefix reset-x-,$(ECO_LEVELS)) \
-  $(addprefix targets-,$(ECO_LEVELS)) $(addprefix eco-budget-,$(ECO_LEVELS)) flat-timing-b
+  $(addprefix targets-,$(ECO_LEVELS)) $(addprefix eco-budget-,$(ECO_LEVELS)) flat-timing-b \
+  $(addprefix setup-classes-,$(ECO_LEVELS)) $(addprefix clock-pins-,$(ECO_LEVELS)) \
+  $(addprefix floorplan-check-,$(ECO_LEVELS))
 
 # run_steps FAILED_FILE,STEPS,MAKE_ARGUMENTS runs every step even after a
 # failure, lists each failure with its row in signoff/pending, if it has

@@ -116,26 +116,30 @@ foreach line [split $annotation "\n"] {
 report parasitics [expr {[llength $missing] == 0}] \
   "[llength $missing] loaded nets without parasitics[expr {[llength $missing] ? ", such as [join [lrange $missing 0 2] {, }]" : ""}] ($annotation_file)"
 
-# Whole chip
-set setup_wns [sta::worst_slack -max]
-set setup_tns [sta::total_negative_slack -max]
-set hold_wns [sta::worst_slack -min]
-set hold_tns [sta::total_negative_slack -min]
-report setup [expr {$setup_wns >= 0}] [format "WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
-report hold [expr {$hold_wns >= 0}] [format "WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
+# Timing, unless only the clock balance is asked for
+set timing [expr {![info exists ::env(CLOCKS_ONLY)]}]
+if {$timing} {
+  # Whole chip
+  set setup_wns [sta::worst_slack -max]
+  set setup_tns [sta::total_negative_slack -max]
+  set hold_wns [sta::worst_slack -min]
+  set hold_tns [sta::total_negative_slack -min]
+  report setup [expr {$setup_wns >= 0}] [format "WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
+  report hold [expr {$hold_wns >= 0}] [format "WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
 
-# Paths that cross a lane boundary, in either direction
-set boundary [get_pins -of_objects $lanes -filter "direction != internal"]
-foreach {name delay} {boundary_setup max boundary_hold min} {
-  set paths [find_timing_paths -through $boundary -path_delay $delay -group_path_count 1 -sort_by_slack]
-  if {[llength $paths] == 0} {
-    report $name 0 "no timed path crosses a lane boundary"
-    continue
+  # Paths that cross a lane boundary, in either direction
+  set boundary [get_pins -of_objects $lanes -filter "direction != internal"]
+  foreach {name delay} {boundary_setup max boundary_hold min} {
+    set paths [find_timing_paths -through $boundary -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      report $name 0 "no timed path crosses a lane boundary"
+      continue
+    }
+    set path [lindex $paths 0]
+    set slack [sta::time_sta_ui [$path slack]]
+    report $name [expr {$slack >= 0}] [format "worst %.1f ps, from %s to %s" $slack \
+      [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
   }
-  set path [lindex $paths 0]
-  set slack [sta::time_sta_ui [$path slack]]
-  report $name [expr {$slack >= 0}] [format "worst %.1f ps, from %s to %s" $slack \
-    [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
 }
 
 # Clock balance as the chip sees it: the mean late rising arrival at the
@@ -164,13 +168,20 @@ if {$::clock_tree_built} {
       set mean [expr {[dict get $sums $group] / [dict get $counts $group]}]
       puts [format "FIGURE clock_arrival $label: %s flops %.1f ps, %+.1f ps from the top's (%d)" \
         $group $mean [expr {$mean - $top_mean}] [dict get $counts $group]]
+      if {[info exists ::env(LANE_WINDOW)]} {
+        set offset [expr {$mean - $top_mean}]
+        report lane_clock [expr {abs($offset) <= $::env(LANE_WINDOW)}] \
+          [format "%s flops %+.1f ps from the top's (window %s ps)" $group $offset $::env(LANE_WINDOW)]
+      }
     }
   }
 }
 
-report_checks -path_delay max -group_path_count 20 -digits 1 > $report_dir/setup.rpt
-report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/hold.rpt
-report_checks -path_delay max -through $boundary -group_path_count 20 -digits 1 > $report_dir/boundary_setup.rpt
-report_checks -path_delay min -through $boundary -group_path_count 20 -digits 1 > $report_dir/boundary_hold.rpt
+if {$timing} {
+  report_checks -path_delay max -group_path_count 20 -digits 1 > $report_dir/setup.rpt
+  report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/hold.rpt
+  report_checks -path_delay max -through $boundary -group_path_count 20 -digits 1 > $report_dir/boundary_setup.rpt
+  report_checks -path_delay min -through $boundary -group_path_count 20 -digits 1 > $report_dir/boundary_hold.rpt
+}
 
 finish

@@ -152,12 +152,7 @@ sources.VSS = [["M9", 55.000, 19.280], ["M9", 55.000, 21.280], ["M9", 55.000, 23
 start = "build/spindle_top/final/spindle_top.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-# The lanes' B views give their clock pins a lower slew limit than A's, as
-# the lane's own tree leaves less of the 75 ps to the top. The buffers that
-# balance the lane clock pins take a stronger size of the same kind in
-# place; they keep their place, net and sinks, and the tree its topology.
-except = ["clock_pad_u_lane*"]
-reason = "the ECO only adds, resizes and swaps cells, with the floorplan, pins, lanes, macros, power grid and clock tree of A. Placement and the netlist are not kept, because new and resized cells are placed and routed in A's free sites. V7 to M9 hold only the power grid, and are kept whole. A lane clock pin's buffer may take a stronger size of its kind, in place, where the pin breaks the slew limit of the lane's B view"
+reason = "the ECO only adds, resizes and swaps cells, with the floorplan, pins, lanes, macros, power grid and clock tree of A. Placement and the netlist are not kept, because new and resized cells are placed and routed in A's free sites. V7 to M9 hold only the power grid, and are kept whole"
 
 [files]
 synth = "build/spindle_top/synth/spindle_top.v"

@@ -110,14 +110,11 @@ level, meets 75 ps and 10 ps with setup still met at 943 ps. B has the same
 outline, pins, macros, power grid and clock tree as A, so the two are
 interchangeable in the chip's floorplan; B adds and resizes a few cells
 (the plan, section Stepping B), and its timing views differ from A's. Its
-constraints are A's with those two figures changed. B's top drives each
-lane's clock pin with a BUFx8 where A has a BUFx4, so in B the lanes'
-flops are clocked about 17 ps earlier against the top's at SS.
+constraints are A's with those two figures changed. B's ECO leaves every
+clock cell as A built it, so both steppings clock their lanes alike.
 
-The top's GDS holds supply rails, vias and straps that reach up to 23 nm
-past its outline of 609.12 x 304.56 um at the north and south edges, which
-its abstract does not show; keep that much clear of them. The lane's GDS
-lies within its outline.
+Every shape of the top's and the lane's GDS and abstract lies within its
+outline, so the warp engine can abut the top's south edge.
 
 ``make handoff`` writes these views of the routed top, with the four lanes
 inside it as hardened blocks, to ``build/handoff/A`` and ``build/handoff/B``,

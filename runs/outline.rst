@@ -111,10 +111,43 @@ the pin alone. A lane that is early at one corner and late at the other
 needs a different pad, not a longer path, and the balance has no such
 move yet. Route 28 stays stepping A's layout.
 
+The top's edge rows (top route 30)
+----------------------------------
+
+The lane's clock pin now drives a root buffer beside it (lane clock
+record), which gives the balance lanes that it can land at both corners,
+so the top takes route 29's floorplan again: the edge rows go before the
+taps and the M9 straps end at the die's edge. The floorplan check now holds
+the top as it holds the lane, and reads the top's hand-off abstract. On
+top route 28 it fails::
+
+   FAIL outline_shapes: 1173 outside, such as VDD shape (607.400 -0.009) (609.000 304.569); ...
+
+(it counts each wire of the DEF's supply nets, a finer count than the 468
+shapes above), and on top route 30 it passes::
+
+   PASS outline_shapes: supply shapes and instances within 609.120 x 304.560 um, 3329 abstract rectangles within it
+
+The merged GDS's bounding box, read with KLayout, is (0, -0.044; 609.12,
+304.583) for route 28 and (0, 0; 609.12, 304.56) for route 30.
+
+=================================  ==================  ==================
+Top                                route 28            route 30
+=================================  ==================  ==================
+DEF wire segments past outline     1,173               0
+GDS bounding box                   -0.044 to 304.583   0 to 304.56
+Routed cells                       63,723              60,053
+Hold buffers                       3,629               850
+Top flops' mean arrival, SS / FF   680.2 / 360.4 ps    578.6 / 311.2 ps
+Hold at FF (flow)                  +13.1 ps            +14.8 ps
+=================================  ==================  ==================
+
+The arrivals in this table are the flow's final report's, over every
+register.
+
 Open
 ----
 
-- The top's own supply straps still reach 9 to 23 nm past its outline, since
-  its rows run to its edges too. The check holds only the lane, which the
-  top places; the top's hand-off GDS is larger than its abstract by that much.
-  Route 29 above removes them, at the cost of the lane clock balance.
+Nothing of the outline. Route 29's u_lane2 case, a lane early at SS and
+late at FF by 17 ps between them, is not met by the balance's moves (lane
+clock record).

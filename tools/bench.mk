@@ -95,3 +95,24 @@ bench-faults: $(BENCH_OUT)/poppy/files.f
 	  fi; \
 	done < <($(PYTHON) tests/cases/assertion_faults.py --list); \
 	exit $$failed
+
+# Workload activity for the hand-off's IR reports: the bench built apart
+# with a SAIF dump of the design, run once on the workload
+ACTIVITY_OUT = $(BUILD)/activity
+WORKLOAD_SAIF = $(ACTIVITY_OUT)/workload.saif
+ACTIVITY_THREADS ?= 4
+
+$(ACTIVITY_OUT)/Vspindle_tb: $(BENCH_SOURCES) tb/spindle_activity.sv tools/bench.mk | build
+	mkdir -p $(ACTIVITY_OUT)
+	$(VERILATOR) --binary --timing -Wno-fatal -j $(ACTIVITY_THREADS) --top-module spindle_tb \
+	  --x-initial unique --x-assign unique --trace-saif --trace-underscore \
+	  -Mdir $(ACTIVITY_OUT)/obj -o ../Vspindle_tb -v $(BENCH_CELLS) $(BENCH_SOURCES) tb/spindle_activity.sv \
+	  > $(ACTIVITY_OUT)/build.log 2>&1 || { tail -20 $(ACTIVITY_OUT)/build.log; exit 1; }
+
+$(WORKLOAD_SAIF): $(ACTIVITY_OUT)/Vspindle_tb
+	rm -f $@ $@.next
+	$< +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED) +test=workload +period_ns=$(BENCH_PERIOD_NS) \
+	  +activity=$@.next > $(ACTIVITY_OUT)/workload.log 2>&1 || { tail -20 $(ACTIVITY_OUT)/workload.log; exit 1; }
+	test "$$(grep -v '^- ' $(ACTIVITY_OUT)/workload.log | tail -n 1)" = "BENCH PASS"
+	grep '^FIGURE' $(ACTIVITY_OUT)/workload.log
+	mv $@.next $@

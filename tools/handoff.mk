@@ -20,9 +20,11 @@ handoff_check_session = $(handoff_check_vars) $(OPENROAD_EXE) -no_init -threads 
 lane_feeds_session = TOP_ODB=$(abspath $(BUILD))/$(1)/final/spindle_top.odb LANE_MASTER=spindle_lane FEEDS=$(abspath $(2)) \
   $(OPENROAD_EXE) -no_init -exit flow/handoff_lane_feeds.tcl
 
-# ir_session BUILD_NAME,DESIGN,SOURCES,MACRO_POWER,LIBS,PREPARE,OUT solves
-# both rails of a level's routed database at its feed points
+# ir_session BUILD_NAME,DESIGN,SOURCES,MACRO_POWER,LIBS,PREPARE,OUT,ACTIVITY,SCOPE
+# solves both rails of a level's routed database at its feed points, with
+# the workload's activity as the level's own netlist names it
 ir_session = LEVEL=$(2) ODB=$(abspath $(BUILD))/$(1)/final/$(2).odb SPEF=$(abspath $(BUILD))/$(1)/final/$(2).spef \
   SDC=$(abspath $(CONSTRAINTS_DIR))/$(1).func.sdc SOURCES=$(abspath $(3)) MACRO_POWER="$(4)" LIBS="$(abspath $(5))" \
+  ACTIVITY=$(abspath $(8)) ACTIVITY_SCOPE=$(9) ACTIVITY_SUMMARY=$(abspath $(8)).log \
   PREPARE="$(abspath $(6))" VOLTS=$(HANDOFF_IR_VOLTS) BUMP_POINT=$(HANDOFF_BUMP_POINT) REPORT=$(abspath $(7)) \
   WORK_DIR=$(abspath $(BUILD))/$(1)/handoff/ir $(OPENROAD_EXE) -no_init -threads $(HANDOFF_REPORT_THREADS) -exit flow/handoff_ir.tcl

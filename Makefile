@@ -349,12 +349,17 @@ $(eval $(call handoff_stepping,B,spindle_lane_b,spindle_top_b))
 # read the built layouts' files by content and never start a layout stage,
 # so they can also run on a build that is only copied in.
 HANDOFF_REPORT_THREADS := 4
-# The drop is solved with the slow corner's Liberty and supply, as in the
-# flow's final report.
-HANDOFF_IR_VOLTS := 0.63
+# The drop is solved at the conditions of the specification's IR limit:
+# the typical corner's Liberty at its nominal supply, with the workload's
+# activity.
+HANDOFF_IR_VOLTS := 0.7
+HANDOFF_IR_CORNER := TT
 # The specification's SRAM power at full activity (W). A lane stands at the
 # top with the power that its own analysis took.
 HANDOFF_SRAM_POWER := fakeram7_64x256 0.003 fakeram7_256x256 0.006
+# Scopes of the design and of one lane in the bench's activity
+TOP_ACTIVITY_SCOPE := spindle_tb/dut
+LANE_ACTIVITY_SCOPE := spindle_tb/dut/u_lane0
 # Side of the square that feeds each bump point on its M9 strap (um)
 HANDOFF_BUMP_POINT := 1.6
 TIMING_SECTIONS := Worst setup paths|Worst hold paths|Worst slack by endpoint class|Summary
@@ -438,27 +443,37 @@ $(BUILD)/$(3)/handoff/lane_feeds.txt: $(BUILD)/$(3)/handoff/lane_feeds.sha
 	$$(call run_stage,handoff-feeds-$(3),$(BUILD)/$(3)/handoff/lane_feeds.log,$$(call lane_feeds_session,$(3),$$@))
 	test -s $$@
 
-$(BUILD)/$(2)/handoff/ir.sha: $(BUILD)/$(3)/handoff/lane_feeds.txt FORCE
-	$$(call stamp,$(BUILD)/$(2)/final/spindle_lane.odb $(BUILD)/$(2)/final/spindle_lane.spef $(CONSTRAINTS_DIR)/$(2).func.sdc \
-	  $(BUILD)/$(3)/handoff/lane_feeds.txt flow/handoff_ir.tcl,$(call corner_libs,SS) $(HANDOFF_SRAM_POWER) $(HANDOFF_IR_VOLTS))
+# The workload's activity is renamed to each level's final netlist. The
+# lane takes that of one lane instance, which the other three match.
+$(BUILD)/$(2)/handoff/ir.sha: $(BUILD)/$(3)/handoff/lane_feeds.txt $(WORKLOAD_SAIF) FORCE
+	$$(call stamp,$(BUILD)/$(2)/final/spindle_lane.odb $(BUILD)/$(2)/final/spindle_lane.spef $(BUILD)/$(2)/final/spindle_lane.v \
+	  $(CONSTRAINTS_DIR)/$(2).func.sdc $(BUILD)/$(3)/handoff/lane_feeds.txt $(WORKLOAD_SAIF) flow/handoff_activity.py flow/handoff_ir.tcl, \
+	  $(call corner_libs,$(HANDOFF_IR_CORNER)) $(HANDOFF_SRAM_POWER) $(HANDOFF_IR_VOLTS) $(LANE_ACTIVITY_SCOPE))
 
 $(HANDOFF)/$(1)/spindle_lane.ir.rpt: $(BUILD)/$(2)/handoff/ir.sha
 	mkdir -p $$(@D)
 	rm -f $$@
-	$$(call run_stage,handoff-ir-$(2),$(BUILD)/$(2)/handoff/ir.log,$$(call ir_session,$(2),spindle_lane,$(BUILD)/$(3)/handoff/lane_feeds.txt,$(HANDOFF_SRAM_POWER),$(call corner_libs,SS),,$$@))
+	$(PYTHON) flow/handoff_activity.py $(WORKLOAD_SAIF) $(LANE_ACTIVITY_SCOPE) $(BUILD)/$(2)/final/spindle_lane.v \
+	  $(BUILD)/$(2)/handoff/activity.saif > $(BUILD)/$(2)/handoff/activity.saif.log
+	head -1 $(BUILD)/$(2)/handoff/activity.saif.log
+	$$(call run_stage,handoff-ir-$(2),$(BUILD)/$(2)/handoff/ir.log,$$(call ir_session,$(2),spindle_lane,$(BUILD)/$(3)/handoff/lane_feeds.txt,$(HANDOFF_SRAM_POWER),$(call corner_libs,$(HANDOFF_IR_CORNER)),,$$@,$(BUILD)/$(2)/handoff/activity.saif,$(LANE_ACTIVITY_SCOPE)))
 	$$(call check_sections,$$@,$(IR_SECTIONS))
 	grep -A3 "^== Summary" $$@ | tail -3
 
 # The top is fed at its bumps, as its sign-off configuration gives them.
-$(BUILD)/$(3)/handoff/ir.sha: $(HANDOFF)/$(1)/spindle_lane.ir.rpt FORCE
-	$$(call stamp,$(BUILD)/$(3)/final/spindle_top.odb $(BUILD)/$(3)/final/spindle_top.spef $(CONSTRAINTS_DIR)/$(3).func.sdc \
-	  signoff/$(3).toml flow/spindle_top/final_prepare.tcl $(HANDOFF)/$(1)/spindle_lane.ir.rpt $(BUILD)/$(2)/views/spindle_lane_slow.lib \
-	  flow/handoff_ir.tcl,$(call corner_libs,SS) $(HANDOFF_SRAM_POWER) $(HANDOFF_IR_VOLTS) $(HANDOFF_BUMP_POINT))
+$(BUILD)/$(3)/handoff/ir.sha: $(HANDOFF)/$(1)/spindle_lane.ir.rpt $(WORKLOAD_SAIF) FORCE
+	$$(call stamp,$(BUILD)/$(3)/final/spindle_top.odb $(BUILD)/$(3)/final/spindle_top.spef $(BUILD)/$(3)/final/spindle_top.v \
+	  $(CONSTRAINTS_DIR)/$(3).func.sdc signoff/$(3).toml flow/spindle_top/final_prepare.tcl $(HANDOFF)/$(1)/spindle_lane.ir.rpt \
+	  $(BUILD)/$(2)/views/spindle_lane_typical.lib $(WORKLOAD_SAIF) flow/handoff_activity.py flow/handoff_ir.tcl, \
+	  $(call corner_libs,$(HANDOFF_IR_CORNER)) $(HANDOFF_SRAM_POWER) $(HANDOFF_IR_VOLTS) $(HANDOFF_BUMP_POINT) $(TOP_ACTIVITY_SCOPE))
 
 $(HANDOFF)/$(1)/spindle_top.ir.rpt: $(BUILD)/$(3)/handoff/ir.sha
 	rm -f $$@
 	test -n "$$(call lane_watts,$(1))"
-	$$(call run_stage,handoff-ir-$(3),$(BUILD)/$(3)/handoff/ir.log,$$(call ir_session,$(3),spindle_top,signoff/$(3).toml,$(HANDOFF_SRAM_POWER) spindle_lane $$(call lane_watts,$(1)),$(call corner_libs,SS) $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/$(2)/views/spindle_lane_slow.lib,flow/spindle_top/final_prepare.tcl,$$@))
+	$(PYTHON) flow/handoff_activity.py $(WORKLOAD_SAIF) $(TOP_ACTIVITY_SCOPE) $(BUILD)/$(3)/final/spindle_top.v \
+	  $(BUILD)/$(3)/handoff/activity.saif > $(BUILD)/$(3)/handoff/activity.saif.log
+	head -1 $(BUILD)/$(3)/handoff/activity.saif.log
+	$$(call run_stage,handoff-ir-$(3),$(BUILD)/$(3)/handoff/ir.log,$$(call ir_session,$(3),spindle_top,signoff/$(3).toml,$(HANDOFF_SRAM_POWER) spindle_lane $$(call lane_watts,$(1)),$(call corner_libs,$(HANDOFF_IR_CORNER)) $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/$(2)/views/spindle_lane_typical.lib,flow/spindle_top/final_prepare.tcl,$$@,$(BUILD)/$(3)/handoff/activity.saif,$(TOP_ACTIVITY_SCOPE)))
 	$$(call check_sections,$$@,$(IR_SECTIONS))
 	grep -A3 "^== Summary" $$@ | tail -3
 
@@ -484,8 +499,10 @@ handoff-sums:
 	rm -f $(foreach stepping,$(HANDOFF_STEPPINGS),$(HANDOFF)/$(stepping)/spindle_top.gds)
 
 # The hand-off reports on bad inputs: a timing session whose parasitics are
-# missing, and the section check on a report that is missing or whose
-# class table is empty. Each must fail.
+# missing, the section check on a report that is missing or whose class
+# table is empty, the renaming of the activity under a scope that the
+# bench does not have, and an IR session whose activity names nothing in
+# its netlist. Each must fail.
 HANDOFF_FAULTS = $(HANDOFF)/faults
 
 # fails_with LOG,COMMAND,TEXT: COMMAND must fail and print TEXT
@@ -504,6 +521,11 @@ handoff-faults:
 	$(call fails_with,$(HANDOFF_FAULTS)/missing_report.log,$(call check_sections,$(HANDOFF_FAULTS)/missing_spef.rpt,$(TIMING_SECTIONS)),"missing_spef.rpt")
 	awk '/^== / { keep = !/endpoint class/; print; next } keep' $(HANDOFF)/A/spindle_lane.func.slow.timing.rpt > $(HANDOFF_FAULTS)/empty_section.rpt
 	$(call fails_with,$(HANDOFF_FAULTS)/empty_section.log,$(call check_sections,$(HANDOFF_FAULTS)/empty_section.rpt,$(TIMING_SECTIONS)),"endpoint class")
+	$(call fails_with,$(HANDOFF_FAULTS)/wrong_scope.log,$(PYTHON) flow/handoff_activity.py $(WORKLOAD_SAIF) spindle_tb/dut/u_lane4 \
+	  $(BUILD)/spindle_lane/final/spindle_lane.v $(HANDOFF_FAULTS)/wrong_scope.saif,"no nets under")
+	cp $(BUILD)/spindle_lane/handoff/activity.saif.log $(HANDOFF_FAULTS)/wrong_activity.saif.log
+	sed -E '/^ {4,}\((NET|T0)/!s/^( {4,})\((INSTANCE )?/\1(\2stale_/' $(BUILD)/spindle_lane/handoff/activity.saif > $(HANDOFF_FAULTS)/wrong_activity.saif
+	$(call fails_with,$(HANDOFF_FAULTS)/wrong_activity.log,$(call ir_session,spindle_lane,spindle_lane,$(BUILD)/spindle_top/handoff/lane_feeds.txt,$(HANDOFF_SRAM_POWER),$(call corner_libs,$(HANDOFF_IR_CORNER)),,$(HANDOFF_FAULTS)/wrong_activity.rpt,$(HANDOFF_FAULTS)/wrong_activity.saif,$(LANE_ACTIVITY_SCOPE)),"no pin took")
 
 # Trial synthesis at each accepted pyramid depth, from a run-time copy of
 # the package with the constant changed.

@@ -5,7 +5,7 @@ set work $::env(WORK_DIR)
 set volts $::env(VOLTS)
 file mkdir $work
 
-foreach name {ODB SPEF SDC SOURCES} {
+foreach name {ODB SPEF SDC SOURCES ACTIVITY ACTIVITY_SUMMARY} {
   if {![file readable $::env($name)]} {
     error "cannot read $::env($name)"
   }
@@ -18,6 +18,18 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Workload activity on the ports and register outputs, whose names the
+# netlist keeps. The timer propagates it through the rest of the logic.
+read_saif -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY)
+with_output_to_variable annotation_text { report_activity_annotation }
+if {![regexp -line {^saif\s+(\d+)} $annotation_text -> annotated] || $annotated == 0} {
+  error "no pin took the workload's activity from $::env(ACTIVITY): $annotation_text"
+}
+set file [open $::env(ACTIVITY_SUMMARY)]
+set activity_summary [string trim [read $file]]
+close $file
+
 foreach script $::env(PREPARE) {
   source $script
 }
@@ -52,7 +64,7 @@ if {[string match *.toml $::env(SOURCES)]} {
   }
 }
 
-# Power that the analysis takes: the cells' own at the timer's default
+# Power that the analysis takes: the cells' own at the workload's
 # activity, and the figure given for each macro master in place of its
 # view's
 set fixed {}
@@ -75,8 +87,18 @@ puts $report "libraries: [join [lmap lib $::env(LIBS) {file tail $lib}] {, }]"
 puts $report ""
 
 puts $report "== Power assumed"
-puts $report "Cells at the timer's default activity, from the table below, whose Macro row"
-puts $report "counts the macros at their views' figures. The analysis takes these instead:"
+puts $report "Cells at the workload's activity, from the table below, whose Macro row"
+puts $report "counts the macros at their views' figures. The activity is the bench's"
+puts $report "workload run on the RTL, renamed to this netlist ([file tail $::env(ACTIVITY)],"
+puts $report "scope $::env(ACTIVITY_SCOPE)):"
+foreach line [split $activity_summary "\n"] {
+  puts $report "  $line"
+}
+puts $report "Pins annotated by the timer, the rest propagated:"
+foreach line [split [string trim $annotation_text] "\n"] {
+  puts $report "  $line"
+}
+puts $report "The analysis takes these instead of the macros' figures:"
 foreach {master count watts} $fixed {
   puts $report [format "  %-18s %3d x %8.3f mW = %8.3f mW" $master $count [expr {$watts * 1e3}] [expr {$count * $watts * 1e3}]]
 }

@@ -175,7 +175,9 @@ File                                Contents                                Writ
                                     (FF), and worst slack by endpoint
                                     class
 ``LEVEL.ir.rpt``                    static drop of VDD and VSS, the         the router    ``final/*.odb``,
-                                    worst points and the power assumed                    ``final/*.spef``
+                                    worst points and the power assumed                    ``final/*.spef``,
+                                                                                          the workload's
+                                                                                          activity
 ==================================  ======================================  ============  ====================
 
 The top's final GDS is the merged one, since the flow merges the lane's GDS
@@ -207,48 +209,87 @@ lane, B       +3.2 ps                                     +11.0 ps
 top, B        0.0 ps at the lockup latches                +10.8 ps
 ============  ==========================================  ==========================================
 
-The IR report solves each rail on the final database with the slow
-corner's libraries and its 0.63 V supply, as the flow's final report does.
-The top is fed at the bump points of its sign-off configuration (648 a
-rail on its M9 straps, see Power above). A lane is fed where the top's V6
-vias join the top's M7 straps to the lane's M6 pins. These points are read
-from the top's routed database, and they differ between the four
-placements (350 to 396 a rail), so the lane is solved once for each and the
-report keeps the worst. The power is that of the cells at the timer's
-default activity, with 3 mW for each 64x256 SRAM and 6 mW for each 256x256,
-and at the top each lane counts with the total of its own report. At
-commit 27fe108 the report of stepping A reads::
+The IR report solves each rail on the final database at the conditions of
+the specification's IR limit: the typical corner's libraries at the nominal
+0.7 V, the cells at the workload's activity, and 3 mW for each 64x256 SRAM
+and 6 mW for each 256x256. The top is fed at the bump points of its
+sign-off configuration (648 a rail on its M9 straps, see Power above). A
+lane is fed where the top's V6 vias join the top's M7 straps to the lane's
+M6 pins. These points are read from the top's routed database, and they
+differ between the four placements (350 to 396 a rail), so the lane is
+solved once for each and the report keeps the worst. At the top each lane
+counts with the total of its own report.
 
-    spindle_lane  VDD: worst drop 12.61 mV (2.00% of 0.630 V), fed at u_lane3
-                  VSS: worst drop 13.14 mV (2.09% of 0.630 V), fed at u_lane3
-                  power: 57.30 mW in all, as the analysis took it
-    spindle_top   VDD: worst drop 36.83 mV (5.85% of 0.630 V), fed at bumps
-                  VSS: worst drop 35.27 mV (5.60% of 0.630 V), fed at bumps
-                  power: 367.00 mW in all, as the analysis took it
+The activity comes from one run of the testbench's workload test on the
+RTL, with the design dumped as SAIF over the whole run (53,099 cycles,
+two stripes of 48 rows, power-up and table load included). Synthesis keeps
+each register's RTL name on its instance (``u_weight.rows[159]$_DFF_P_``)
+but not on its output net, which is the flop's QN pin. So
+``flow/handoff_activity.py`` renames the dump to each level's final
+netlist: every register's activity goes to its QN pin with the time high
+and low swapped, and the pins of the ports, SRAMs, clock gates and lanes
+keep theirs. The lane takes the activity of ``u_lane0``. The timer
+annotates those pins and propagates the rest. The report's Power assumed
+section gives the counts:
 
-Stepping B reads the same to within 0.01 mV. These figures are not the
-ones held against the specification's limits. Sign-off judges the drop at
-the typical corner with the workload's power and its own layer
-resistances, and it gives 0.46% for the lane and 2.28% for the top at the
-same commit. The reports here take more power (the top's own cells at the
-default activity draw about 100 mW, against about 22 mW in the workload)
-and a lower supply, and they are meant to show an integrator where the
-drop lies and what it assumed, not to replace sign-off's figure.
+============  =================  ==================  ====================
+Level         Registers found    Pins annotated      Pins propagated
+============  =================  ==================  ====================
+lane          7,498 of 7,498     12,396              112,874
+top           8,382 of 9,312     13,017              218,365
+============  =================  ==================  ====================
 
-The files listed above were written from the build of commit 27fe108
-(release 1.0) by ``make handoff-reports`` and ``make handoff-sums`` at
-commit 1d19ba6, whose flow scripts are those of 27fe108. The release run
-remakes them with ``make handoff``. On the shared machine a timing session
-took 21 to 31 s at the lane and 43 to 72 s at the top, an IR session 4 to
-7 s at the lane and 5 to 12 s at the top, and ``make handoff-reports`` took
-642 s in all, with four threads. Every report rule
-fails where its inputs are missing or a section of the report is empty.
-``make handoff-faults`` shows this on bad inputs, and at commit 1d19ba6 it
-printed::
+The 930 registers that the top misses are the words of two-dimensional
+arrays (``leading`` in the store writers and ``window`` in the vertical
+filters), in which synthesis joins the index of the word and that of the
+bit into one, so their activity is propagated from their inputs. The simulator numbers every
+vector from bit 0, so a vector declared from another bit (27 registers in
+the lane, 2 at the top) is matched by shifting it down to that numbering. At commit 27fe108 the report of
+stepping A reads::
+
+    spindle_lane  VDD: worst drop 3.53 mV (0.50% of 0.700 V), fed at u_lane2
+                  VSS: worst drop 3.36 mV (0.48% of 0.700 V), fed at u_lane2
+                  power: 34.90 mW in all, as the analysis took it
+    spindle_top   VDD: worst drop 10.85 mV (1.55% of 0.700 V), fed at bumps
+                  VSS: worst drop 10.36 mV (1.48% of 0.700 V), fed at bumps
+                  power: 202.00 mW in all, as the analysis took it
+
+Stepping B reads the same to within 0.02 mV. Top and lane together drop
+2.05% of 0.7 V, within the specification's 3% a rail. Against the plan's
+shares the top has 0.95% to spare, and the lane's 3.53 mV is 0.03 mV over
+its 0.5% (3.5 mV). Sign-off gives 2.28% for the top and 0.46% for the lane
+at the same commit. The top reads lower here because it takes less
+power. Sign-off's report counts 48.0 mW of macro power in each lane, where
+this report takes the specification's 3 mW for each of the lane's eight
+64x256 SRAMs, 24 mW in all, and so 202 mW at the top against sign-off's
+306.5 mW. The lane reads
+higher here on less power. Its feed is the one input that we know differs,
+because this report feeds it only at the top's V6 vias and the lane's
+sign-off configuration gives no feed points.
+
+The timing files listed above were written from the build of commit
+27fe108 (release 1.0) by ``make handoff-reports`` and ``make handoff-sums``
+at commit 1d19ba6, whose flow scripts are those of 27fe108. The IR reports
+were remade on the same build by ``make handoff-ir-A handoff-ir-B`` and
+``make handoff-sums`` at commit 81ca6e5. The release run remakes them all
+with ``make handoff``. On the shared machine a timing session took 21 to
+31 s at the lane and 43 to 72 s at the top, and ``make handoff-reports``
+took 642 s in all, with four threads. For the IR reports the testbench's
+build with the dump took 134 s, its workload run 9 s (a 13 MB SAIF
+file), the renaming 1 to 2 s a level and an IR session 6 s at the lane
+and 9 to 10 s at the top, about 3 minutes in all from an empty activity
+folder, with four threads. Every report rule fails where its inputs
+are missing or a section of the report is empty. ``make handoff-faults``
+shows this on bad inputs. It also renames the activity under a lane
+instance that the testbench lacks, and gives the lane's IR session an
+activity file whose names match nothing in the netlist. At commit 81ca6e5
+it printed::
 
     PASS missing_spef fails on its bad input: Error: handoff_timing.tcl, 11 cannot read .../faults/spindle_lane.spef
     PASS missing_report fails on its bad input: awk: cannot open ".../faults/missing_spef.rpt" (No such file or directory)
     PASS empty_section fails on its bad input: .../faults/empty_section.rpt: no section "Worst slack by endpoint class" or nothing in it
+    PASS wrong_scope fails on its bad input: no nets under spindle_tb/dut/u_lane4 in .../activity/workload.saif
+    PASS wrong_activity fails on its bad input: Error: handoff_ir.tcl, 28 no pin took the workload's activity from .../faults/wrong_activity.saif: unannotated 125270
 
 Through make, a missing ``final/spindle_lane.spef`` already stops the rule
 at its input hash (``sha256sum: ... No such file or directory``).

@@ -1,10 +1,6 @@
 # Top clock tree: SRAM clock pins off, lanes kept on
 source $::env(FLOW_DIR)/cts_prepare.tcl
 
-# The trunk, every clock net above the nets that reach registers and
-# macros, goes on M6 and M7, and the tree builder prices it there.
-set_routing_layers -clock M6-M7
-
 # The shared step takes every block's clock pin off the tree. The lanes go
 # back on, because the tree builder balances the top's flops against the
 # insertion delay in their timing views, and only the SRAMs wait to be hung

@@ -25,63 +25,10 @@ foreach port [get_ports -quiet * -filter "direction == input"] {
   }
 }
 
-# An SRAM's own buffer may hang on a trunk net from as far as 150 um away.
-# Its wire then gets a driver of its own beside the tap, so that the pads
-# of the balance after routing, which go in front of that buffer, reroute
-# only that wire and not the trunk net with the flops behind it.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  if {![string match macro_clock_buffer_* [$inst getName]]} {
-    continue
-  }
-  set input [$inst findITerm A]
-  set net [$input getNet]
-  set driver [[$net getFirstOutput] getInst]
-  lassign [$driver getLocation] driver_x driver_y
-  lassign [$inst getLocation] x y
-  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
-  if {[llength [$net getITerms]] > 2 && $distance > 80} {
-    set own [get_cells [$inst getName]]
-    unset_dont_touch $own
-    set feed [insert_buffer -load_pins [get_pins [$input getName]] -buffer_cell $::env(MACRO_CLOCK_BUFFER) \
-      -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
-      -buffer_name macro_clock_feed -net_name macro_clock_feed]
-    set_dont_touch [list $own $feed]
-    puts [format "grt: %s fed from beside %s, %.0f um away" [$inst getName] [$driver getName] $distance]
-  }
-}
-
-# The trunk runs on M6 and M7 at twice their spacing, so that its wires of
-# up to 260 um across the lanes and the channels keep their slew without
-# repeaters. A wider wire would not help: the kit's extraction rules hold
-# one width for each of these layers, so a 0.16 um wire is extracted as a
-# 0.032 um one. Trunk nets are the clock nets that reach only the tree's
-# own buffers.
-set_routing_layers -clock M6-M7
-set trunk_nets {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-    continue
-  }
-  set trunk 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$iterm isInputSignal] && ([$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]
-        || [string match macro_clock_buffer_* [$inst getName]])} {
-      set trunk 0
-    }
-  }
-  if {$trunk} {
-    lappend trunk_nets [$net getName]
-  }
-}
-
-repair_clock_nets
-create_ndr -name clock_trunk -spacing {M6:M7 *2}
-foreach name $trunk_nets {
-  assign_ndr -ndr clock_trunk -net $name
-}
-puts "grt: [llength $trunk_nets] trunk nets on M6 and M7"
+# The tree builder leaves some wires of 100 um and more, where the tree
+# crosses the channels between the lanes or reaches an SRAM's own buffer.
+# Routed round the lanes they reach up to 107 ps of slew against the 100 ps
+# limit. Buffering every clock wire over 80 um took 24 buffers and left none
+# over 64 ps, where 40 um took 95 and made the tree 340 ps later.
+repair_clock_nets -max_wire_length 80
 detailed_placement

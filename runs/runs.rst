@@ -363,3 +363,13 @@ fill.
      - 0
      - 8,888
      - `stepping B <stepping_b.rst>`_
+   * - top clock trunk on M6 and M7 (6265545, reverted)
+     - spindle_top
+     - routed, flow's report
+     - 0.0
+     - 0
+     - +13.4
+     - 7
+     - 0
+     - 8,531
+     - `top trunk <top_trunk.rst>`_

@@ -544,6 +544,253 @@ proc apply_pads {changes} {
   extract
 }
 
+# Late port registers
+# A pad only delays a register, and one fed from an earlier tap of the tree
+# takes a long wire. A port register that is late at SS is first moved, by
+# its clock pin alone, to the leaf net within PORT_REHANG_DISTANCE um whose
+# registers the clock reaches nearest the flops' mean at both corners, two
+# registers at most to a leaf. A leaf net is one that drives clock pins of
+# registers on clk, so the register keeps its edge.
+proc leaf_arrivals {} {
+  set leaves [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]
+          && [regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} {
+        set pin [get_pins -quiet [$iterm getName]]
+        if {[llength $pin] == 0 || [catch {list [rise_arrival $pin slow] [rise_arrival $pin fast]} arrivals]} {
+          continue
+        }
+        lassign [[$net getFirstOutput] getInst] driver
+        lassign [$driver getLocation] x y
+        dict set leaves [$net getName] [list $net {*}$arrivals [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+proc rehang_late_registers {phase means limit report} {
+  set late {}
+  foreach entry $phase {
+    lassign [errors_of $entry $means] error error_fast
+    if {$error > $limit} {
+      lappend late $entry
+    }
+  }
+  if {[llength $late] == 0} {
+    return
+  }
+  set leaves [leaf_arrivals]
+  set taken [dict create]
+  global_route -start_incremental
+  set nets {}
+  foreach entry $late {
+    lassign $entry kind name pin
+    set iterm [[$::block findInst $name] findITerm [lindex [split $pin /] end]]
+    lassign [[$::block findInst $name] getLocation] x y
+    set x [expr {$x / $::dbu}]
+    set y [expr {$y / $::dbu}]
+    set best ""
+    dict for {leaf record} $leaves {
+      lassign $record net slow fast leaf_x leaf_y
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) > $::env(PORT_REHANG_DISTANCE)
+          || ([dict exists $taken $leaf] && [dict get $taken $leaf] >= 2)} {
+        continue
+      }
+      set score [expr {max(abs($slow - [dict get $means slow]), abs($fast - [dict get $means fast]))}]
+      if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score $net]
+      }
+    }
+    set old [$iterm getNet]
+    if {$best eq "" || [lindex $best 1] eq $old} {
+      puts $report [format "rehang: %-45s no earlier leaf within %s um" $name $::env(PORT_REHANG_DISTANCE)]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [lindex $best 1]
+    dict incr taken [[lindex $best 1] getName]
+    lappend nets $old [lindex $best 1]
+    puts $report [format "rehang: %-45s from %s to %s" $name [$old getName] [[lindex $best 1] getName]]
+  }
+  if {[llength $nets]} {
+    reroute {} [lsort -unique $nets]
+    extract
+  }
+}
+
+# Registers still late then share a feed: a chain of buffers from a tap of
+# the tree that a strong buffer drives, the head beside the tap, one more
+# every PORT_FEED_REACH um on the way, and the tail among the registers, so
+# that no stage drives a long wire into the tree's net or its own. Each of
+# the taps nearest in arrival is tried, and the feed keeps the one that
+# lands the registers nearest the flops' mean at both corners within the
+# slew limits; a group that no tap serves goes back to its leaves.
+proc feed_chain {name tap x y} {
+  set block $::block
+  set master [[ord::get_db] findMaster $::env(PORT_FEED_BUFFER)]
+  lassign [[$tap getInst] getLocation] tap_x tap_y
+  set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $::dbu}]
+  set stages [expr {max(2, int(ceil($distance / $::env(PORT_FEED_REACH))) + 1)}]
+  set previous [$tap getNet]
+  set names {}
+  set nets [list $previous]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {$stage == $stages - 1 ? 1.0 : double($stage) / ($stages - 1)}]
+    set stage_name [expr {$stage == $stages - 1 ? $name : "${name}_$stage"}]
+    set inst [odb::dbInst_create $block $master $stage_name]
+    $inst setLocation [expr {round($tap_x + ($x - $tap_x) * $fraction)}] [expr {round($tap_y + ($y - $tap_y) * $fraction)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $previous
+    set net [odb::dbNet_create $block $stage_name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    lappend names $stage_name
+    lappend nets $net
+    set previous $net
+  }
+  return [list $names $nets $previous]
+}
+
+proc remove_chain {names} {
+  foreach stage_name $names {
+    set inst [$::block findInst $stage_name]
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+proc feed_late_registers {phase means limit report} {
+  set late {}
+  foreach entry $phase {
+    lassign [errors_of $entry $means] error error_fast
+    if {$error > $limit} {
+      lappend late $entry
+    }
+  }
+  # groups of registers within PORT_FEED_SPAN um of the first
+  set groups {}
+  foreach entry $late {
+    lassign [[$::block findInst [lindex $entry 1]] getLocation] x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] group_x group_y members
+      if {abs($group_x - $x) + abs($group_y - $y) <= $::env(PORT_FEED_SPAN) * $::dbu} {
+        lset groups $i [list $group_x $group_y [concat $members [list $entry]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $entry]]
+    }
+  }
+  set index 0
+  foreach group $groups {
+    set members [lindex $group 2]
+    set sum_x 0.0
+    set sum_y 0.0
+    set leaves {}
+    foreach entry $members {
+      lassign $entry kind register pin
+      set inst [$::block findInst $register]
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      set iterm [$inst findITerm [lindex [split $pin /] end]]
+      lappend leaves [list $iterm [$iterm getNet]]
+    }
+    set x [expr {round($sum_x / [llength $members])}]
+    set y [expr {round($sum_y / [llength $members])}]
+    # taps by arrival plus about 30 ps a stage and 0.3 ps a micron at SS
+    set ranked {}
+    foreach tap [even_taps] {
+      if {![regexp {x(1[0-9]|2[0-9])} [[[$tap getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [[$tap getInst] getLocation] tap_x tap_y
+      set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $::dbu}]
+      set stages [expr {max(2, int(ceil($distance / $::env(PORT_FEED_REACH))) + 1)}]
+      set arrival [rise_arrival [get_pins [$tap getName]] slow]
+      lappend ranked [list [expr {abs($arrival + 30.0 * $stages + 0.3 * $distance - [dict get $means slow])}] $tap]
+    }
+    set ranked [lrange [lsort -real -index 0 $ranked] 0 7]
+    set name port_clock_feed_$index
+    incr index
+    set best ""
+    foreach candidate [concat $ranked [list {}]] {
+      # the last pass builds the best chain again, or restores the leaves
+      if {$candidate eq ""} {
+        if {$best eq ""} {
+          break
+        }
+        set candidate [list 0 [lindex $best 1]]
+      }
+      set tap [lindex $candidate 1]
+      global_route -start_incremental
+      lassign [feed_chain $name $tap $x $y] names nets tail_net
+      foreach leaf $leaves {
+        lassign $leaf iterm net
+        $iterm disconnect
+        $iterm connect $tail_net
+        lappend nets $net
+      }
+      reroute $names [lsort -unique $nets]
+      extract
+      if {$best ne "" && [lindex $best 1] eq $tap && $candidate eq [list 0 $tap]} {
+        break
+      }
+      with_output_to_variable violators {report_check_types -max_slew -violators}
+      set over 0
+      foreach stage_name $names {
+        if {[driver_over [$::block findInst $stage_name] $violators]} {
+          set over 1
+        }
+      }
+      set means_now [flop_means]
+      set score 0.0
+      set errors {}
+      foreach entry $members {
+        lassign [errors_of $entry $means_now] error error_fast
+        lappend errors $error
+        set score [expr {max($score, abs($error), abs($error_fast))}]
+      }
+      puts $report [format "feed: %s, %d registers, %d stages from %s: %+.1f to %+.1f ps at SS%s" $name [llength $members] \
+        [llength $names] [$tap getName] [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] \
+        [expr {$over ? ", over its slew limit" : ""}]]
+      if {!$over && ($best eq "" || $score < [lindex $best 0])} {
+        set best [list $score $tap]
+      }
+      # back to the leaves before the next tap
+      global_route -start_incremental
+      set nets [list [$tap getNet]]
+      foreach leaf $leaves {
+        lassign $leaf iterm net
+        $iterm disconnect
+        $iterm connect $net
+        lappend nets $net
+      }
+      remove_chain $names
+      reroute {} [lsort -unique $nets]
+      extract
+    }
+    if {$best eq ""} {
+      puts $report [format "feed: %s, no tap keeps its nets within the slew limit; its %d registers stay on their leaves" \
+        $name [llength $members]]
+      continue
+    }
+    set_dont_touch [get_cells [concat [lrange $names 0 end]]]
+    puts $report [format "feed: %s kept from %s" $name [[lindex $best 1] getName]]
+  }
+}
+
 # The SRAMs first, whose pads may hang on the tree's nets, then the lanes,
 # whose pads sit by their own pins, and the port registers last, which are
 # only held within PORT_CLOCK_SPREAD of the mean.
@@ -557,6 +804,12 @@ foreach kind {sram lane port} {
     set limit $::env(PORT_CLOCK_SPREAD)
   }
   set means [flop_means]
+  if {$kind eq "port"} {
+    rehang_late_registers $phase $means $limit $report
+    set means [flop_means]
+    feed_late_registers $phase $means $limit $report
+    set means [flop_means]
+  }
   foreach entry $phase {
     dict set best [lindex $entry 1] [list {} {*}[errors_of $entry $means]]
   }

@@ -118,6 +118,13 @@ export CLOCK_PAD_TOLERANCE = 5
 export PORT_CLOCK_PORTS = exp*_tdata exp*_tuser exp*_tlast exp*_tvalid exp*_tready \
   fused_tdata* fused_tuser fused_tlast fused_tvalid fused_tready
 export PORT_CLOCK_SPREAD = 30
+# A late one first moves to a leaf of the tree within this many um, and
+# those still late share a chain of BUFx8 from an earlier tap, a stage
+# every PORT_FEED_REACH um, a chain to each group within PORT_FEED_SPAN um.
+export PORT_REHANG_DISTANCE = 60
+export PORT_FEED_BUFFER = BUFx8_ASAP7_75t_R
+export PORT_FEED_SPAN = 60
+export PORT_FEED_REACH = 100
 # Hold buffers in front of those output ports go, one a round, while the
 # port has under 100 ps of setup slack and over 50 ps of hold slack. A
 # buffer takes 10 to 15 ps at FF, and flat timing of the chip sees the

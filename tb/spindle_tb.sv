@@ -102,14 +102,17 @@ module spindle_tb;
   end
 
   // pclk starts at an odd offset so its edges drift against clk
+  localparam int PCLK_START_PS = 3217;
+  localparam int PCLK_PERIOD_PS = 10000;
+
   initial begin
-    #3.217;
+    #(real'(PCLK_START_PS) / 1000.0);
     forever begin
       pclk = 1'b1;
-      #5.0;
+      #(real'(PCLK_PERIOD_PS) / 2000.0);
       pclk_fall_time = $realtime;
       pclk = 1'b0;
-      #5.0;
+      #(real'(PCLK_PERIOD_PS) / 2000.0);
     end
   end
 
@@ -212,6 +215,14 @@ module spindle_tb;
   int table_shadow[TABLE_COUNT][TABLE_ENTRIES];
   int rows_shadow = RESET_STRIPE_ROWS;
   int jobs_made = 0;
+  bit core_reset_seen = 1'b0;
+  longint ready_release_ps = -1;
+  longint pready_rise_ps = -1;
+  longint last_take_ps = -1;
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
 
   // report and stop
   task automatic finish_run();
@@ -466,6 +477,11 @@ module spindle_tb;
       end
     end
     stalled_output = fused_tvalid === 1'b1 && fused_tready !== 1'b1;
+
+    // flags stay low between pixels
+    if (core_reset_seen && fused_tvalid === 1'b0 && (fused_tuser !== 1'b0 || fused_tlast !== 1'b0)) begin
+      fail($sformatf("fused_tuser %b fused_tlast %b while fused_tvalid is low", fused_tuser, fused_tlast));
+    end
     stalled_data = fused_tdata;
     stalled_user = fused_tuser;
     stalled_last = fused_tlast;
@@ -519,6 +535,9 @@ module spindle_tb;
       end
     end
 
+    if (out_pixel == job.output_pixels() - 1) begin
+      last_take_ps = now_ps();
+    end
     out_pixel++;
     if (out_pixel == job.output_pixels()) begin
       finish_job(job);
@@ -529,6 +548,10 @@ module spindle_tb;
 
   task automatic drive_ready();
     stripe_job job;
+    if (ready_release_ps >= 0 && now_ps() >= ready_release_ps) begin
+      hold_left = 0;
+      ready_release_ps = -1;
+    end
     if (hold_left > 0) begin
       hold_left--;
       fused_tready <= 1'b0;
@@ -578,6 +601,7 @@ module spindle_tb;
       hold_left = 0;
     end
     if (reset_edges >= RESET_GRACE) begin
+      core_reset_seen = 1'b1;
       if (exp_tready !== '0 || fused_tvalid !== 1'b0) begin
         fail($sformatf("in core reset: tready %b fused_tvalid %b", exp_tready, fused_tvalid));
       end
@@ -1000,6 +1024,29 @@ module spindle_tb;
     drain();
   endtask
 
+  // The interface assumes no ratio between the clocks. With clk four times
+  // slower than pclk the core's acknowledge of one write is still high when
+  // the next write starts, and each write of a back-to-back pair must land.
+  task automatic slow_core_writes();
+    int saved_low;
+    int saved_high;
+    saved_low = clock_low_ps;
+    saved_high = clock_high_ps;
+    @(posedge clk);
+    clock_low_ps = 20000;
+    clock_high_ps = 20000;
+    for (int pair = 0; pair < 4; pair++) begin
+      write_rows(64 + 16 * pair);
+      write_rows(72 + 16 * pair);
+      settle_status();
+      expect_read(ADDRESS_ROWS, 32'h0000_0fff, 72 + 16 * pair);
+    end
+    @(posedge clk);
+    clock_low_ps = saved_low;
+    clock_high_ps = saved_high;
+    wait_clk(2);
+  endtask
+
   task automatic test_apb();
     logic [11:0] unmapped[4] = '{12'h010, 12'h3fc, 12'h600, 12'hffc};
     logic [11:0] table_sample[3] = '{12'h400, 12'h4f0, 12'h5fc};
@@ -1055,6 +1102,8 @@ module spindle_tb;
       expect_read(table_sample[a], 32'hffff_ffff, 0);
     end
 
+    slow_core_writes();
+
     // back to back: the last write wins
     apb_write(ADDRESS_ROWS, 64);
     apb_write(ADDRESS_ROWS, 16);
@@ -1107,13 +1156,58 @@ module spindle_tb;
     expect_status(STRIPE_DONE);
   endtask
 
+  // A STATUS write of STRIPE_DONE while the stripe's last pixel is held, and
+  // the pixel let go so that the bit is set in the first core cycle after
+  // apb_pready rises. The write was taken before that, so the bit must stay.
+  // The release is timed from the write's first access edge through the two
+  // synchronizers each way, and the check applies only if the bit was in fact
+  // set after apb_pready rose. Returns whether it was.
+  task automatic clear_before_stripe_end(stripe_job job, output bit aimed);
+    longint period_ps;
+    longint request_ps;
+    longint apb_edge_ps;
+    longint event_edge_ps;
+    int held_job;
+    while (!(schedule[out_job] == job && out_pixel == job.output_pixels() - 1 && hold_left > 0)) begin
+      @(posedge clk);
+    end
+    held_job = out_job;
+    pready_rise_ps = -1;
+    fork
+      apb_write(ADDRESS_STATUS, STRIPE_DONE);
+      begin
+        do begin
+          @(posedge pclk);
+        end while (!(apb_psel === 1'b1 && apb_penable === 1'b0));
+        repeat (3) @(posedge clk);
+        period_ps = clock_low_ps + clock_high_ps;
+        request_ps = now_ps();
+        apb_edge_ps = PCLK_START_PS + PCLK_PERIOD_PS * ((request_ps - PCLK_START_PS) / PCLK_PERIOD_PS + 3);
+        event_edge_ps = request_ps + period_ps * ((apb_edge_ps - request_ps) / period_ps + 1);
+        ready_release_ps = event_edge_ps - 3 * period_ps;
+        @(posedge apb_pready);
+        pready_rise_ps = now_ps();
+      end
+    join
+    wait_output(held_job + 1);
+    aimed = last_take_ps + 2 * (clock_low_ps + clock_high_ps) > pready_rise_ps;
+    if (aimed) begin
+      $display("STRIPE_DONE set %0d ps after apb_pready rose", last_take_ps + 2 * (clock_low_ps + clock_high_ps) - pready_rise_ps);
+    end else begin
+      $display("NOTE STRIPE_DONE set before apb_pready rose, so the clear may win: last pixel at %0d ps, apb_pready at %0d ps",
+               last_take_ps, pready_rise_ps);
+    end
+  endtask
+
   // presetn alone while pixels flow; the core keeps its state
   task automatic test_apb_reset();
     stripe_job job;
+    bit aimed;
     start(8);
     apb_write(ADDRESS_IRQ, 32'h0000_0080);
     make_job(job, SCENE_MIXED);
     job.faults.push_back(flag_fault'{3, STRIPE_COLUMNS + 17, 1'b1, 1'b0});
+    job.holds.push_back(ready_hold'{job.output_pixels() - 1, 5000});
     push_job(job);
     wait_input(0, 3);
     expect_irq(1'b1);
@@ -1125,8 +1219,13 @@ module spindle_tb;
     expect_read(ADDRESS_IRQ, STATUS_BITS, 0);
     expect_read(ADDRESS_ROWS, 32'h0000_0fff, 48);
     expect_status(32'h0000_0080);
+    clear_before_stripe_end(job, aimed);
     drain();
-    expect_status(32'h0000_0081);
+    if (aimed) begin
+      expect_status(32'h0000_0081);
+    end else begin
+      expect_read(ADDRESS_STATUS, STATUS_BITS & ~STRIPE_DONE, 32'h0000_0080);
+    end
   endtask
 
   // Resets of minimum length from the power-up state, and table writes cut

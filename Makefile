@@ -19,6 +19,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 -include tools/handoff.mk
 -include scripts/ci.mk
 -include tools/checks.mk
+-include tools/mutants.mk
 -include eco/eco.mk
 -include scripts/checks.mk
 

@@ -3,6 +3,8 @@ spindle-hdr design review
 
 The plan was reviewed before design work, and a second read found R12 to R14.
 Each row gives the failing case, the plan's change and the run that covers it.
+Rows V1 to V5 are gaps of the testbench that mutants surviving the release's
+sign-off showed (the run record Mutant survivors of the release).
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +189,51 @@ Each row gives the failing case, the plan's change and the run that covers it.
        140 bits are the running sums between slices (the plan, section
        Sizes).
      - global route of the top
+   * - V1
+     - The bench compared ``fused_tuser`` and ``fused_tlast`` only on
+       transfers. A port that drives the flags of its last pixel while
+       ``fused_tvalid`` is low, against the interface specification, section
+       Flow control, passed every run.
+     - medium
+     - Every run holds both flags low while ``fused_tvalid`` is low, from
+       the first core reset on.
+     - every run
+   * - V2
+     - APB writes were only run with ``clk`` about ten times faster than
+       ``pclk``. A slave that starts the next write while the last
+       acknowledge is still high passes there, because that acknowledge is
+       always gone in time. With ``clk`` slower than ``pclk``, which the
+       integration notes allow, it completes a write that the core never
+       took.
+     - medium
+     - Back-to-back ``STRIPE_ROWS`` writes with ``clk`` four times slower
+       than ``pclk``, each read back.
+     - apb
+   * - V3
+     - A ``STATUS`` write of 1 was never timed against a later event of the
+       same bit. A core that goes on clearing until its request synchronizer
+       falls loses a ``STRIPE_DONE`` that is set after ``apb_pready`` rose.
+     - medium
+     - The last fused pixel of a stripe is held and let go so that
+       ``STRIPE_DONE`` is set in the first core cycle after the clear
+       completes, and the bit must stay set.
+     - apb reset
+   * - V4
+     - The bench sees a lane only through the top, which takes the valid
+       flags of lane 0 alone and keeps only the band columns that the
+       interior output reaches. A fault in lanes 1 to 3 that changes only
+       their valid flags, or a lane fault that changes only dropped apron
+       columns, leaves every top port as it was.
+     - low
+     - None in the bench, which sees only ports. Where such a fault changes
+       no output of the top, an equivalence proof shows it.
+     - ``make mutant-proofs``
+   * - V5
+     - The top changes a lane's ``cfg_addr`` and ``cfg_data`` only in the
+       cycle of ``cfg_write``, and the weight tables are loaded before the
+       first stripe. A lane that writes its table in every cycle gives the
+       same pixels.
+     - low
+     - None. The lane's behaviour for other inputs is not reachable from
+       the top's ports.
+     - none

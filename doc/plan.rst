@@ -879,7 +879,8 @@ rows and columns mirrored at the edges. The self-checking testbench of
 ``spindle_top`` is written from this specification. It drives four exposure
 streams of a bracketed scene, an APB master on ``pclk`` and ``fused_tready``,
 loads the weight tables over APB, and compares every fused pixel, ``tuser``
-and ``tlast`` with the model. The lanes are tested where they stand, inside
+and ``tlast`` with the model. Between pixels it holds ``tuser`` and
+``tlast`` low (V1). The lanes are tested where they stand, inside
 the top. At least one run has strong vertical gradients in the last 16 rows
 of a stripe, so that the mirror at the bottom edge is seen at every level
 (R14).
@@ -902,12 +903,14 @@ random stalls              random ``tvalid`` on every input and random
                            ``fused_tready``
 framing                    ``tuser`` and ``tlast`` at wrong places. ``STATUS``
                            bits per exposure, write 1 to clear and ``irq``
-apb                        ``ID``, ``STRIPE_ROWS`` with a value under 48,
-                           ``apb_pslverr``, table reads, back-to-back writes
+apb                        ``ID``, ``STRIPE_ROWS`` with a value under 48,        V2
+                           ``apb_pslverr``, table reads, back-to-back writes,
+                           also with ``clk`` four times slower than ``pclk``
 core reset                 ``rst_n`` alone in mid-traffic with one exposure 5    R6, R13
                            pixels ahead, and an access in the first cycle after
-apb reset                  ``presetn`` alone in mid-traffic, and an access in    R6
-                           the first cycle after
+apb reset                  ``presetn`` alone in mid-traffic, and an access in    R6, V3
+                           the first cycle after. A ``STATUS`` clear just
+                           before ``STRIPE_DONE`` is set
 minimum resets             both resets at 4 cycles, alone and together, and in
                            each cycle of a table write between the clocks
 tail under back-pressure   ``fused_tready`` low near the end of a stripe with    R12

@@ -255,7 +255,8 @@ Their proofs (``make mutant-proofs-open``), with the join driving a whole
 lane or the lane alone for 29, ended undecided on one thread with a budget
 of 900 s: for 29 after 843 s of search, and for 4 and 103 when the time ran
 out. An earlier try of 29, in which the unchanged lane could not pick its
-unreset registers after the reset, also stopped undecided, after 668 s.
+unreset registers after the reset, also stopped undecided, after 668 s, and
+103 was still undecided with four threads and 1500 s.
 
 The top's core reset synchronizer with one stage instead of two (101) lets
 the core leave reset a cycle earlier, and ``expK_tready`` rises a cycle

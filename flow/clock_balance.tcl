@@ -648,7 +648,7 @@ proc feed_chain {name tap x y} {
     $inst setLocation [expr {round($tap_x + ($x - $tap_x) * $fraction)}] [expr {round($tap_y + ($y - $tap_y) * $fraction)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $previous
-    set net [odb::dbNet_create $block $stage_name]
+    set net [odb::dbNet_create $block ${stage_name}_clock]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     lappend names $stage_name
@@ -722,10 +722,12 @@ proc feed_late_registers {phase means limit report} {
       lappend ranked [list [expr {abs($arrival + 30.0 * $stages + 0.3 * $distance - [dict get $means slow])}] $tap]
     }
     set ranked [lrange [lsort -real -index 0 $ranked] 0 7]
-    set name port_clock_feed_$index
-    incr index
     set best ""
+    set trial 0
     foreach candidate [concat $ranked [list {}]] {
+      # Every trial names its cells and nets anew, since the router keeps the
+      # guides of a removed net under its name.
+      set name port_clock_feed_${index}_[incr trial]
       # the last pass builds the best chain again, or restores the leaves
       if {$candidate eq ""} {
         if {$best eq ""} {
@@ -781,12 +783,13 @@ proc feed_late_registers {phase means limit report} {
       reroute {} [lsort -unique $nets]
       extract
     }
+    incr index
     if {$best eq ""} {
       puts $report [format "feed: %s, no tap keeps its nets within the slew limit; its %d registers stay on their leaves" \
         $name [llength $members]]
       continue
     }
-    set_dont_touch [get_cells [concat [lrange $names 0 end]]]
+    set_dont_touch [get_cells $names]
     puts $report [format "feed: %s kept from %s" $name [[lindex $best 1] getName]]
   }
 }

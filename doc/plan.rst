@@ -613,7 +613,9 @@ column and about 15 um left for the die edges. With 107 um lanes that is
 572 x 286 um. With the final lane of 117.072 um it is
 ``12.048 + 4 x 117.072 + 4 x 8.064 + 96.528 + 0.048 = 609.12`` um, so the
 outline is 609.12 x 304.56 um (185,513 um2), on the 2.16 um grid that the
-rows and the M4 and M6 tracks share. The lanes stand in a row at ``y = 12.1`` um
+rows and the M4 and M6 tracks share. As in the lane, nothing of the top
+lies outside this outline: its rows on the north and south edges are removed
+before the taps, and its M9 straps end at the die's edge. The lanes stand in a row at ``y = 12.1`` um
 above the south strip of port buffers, ``u_lane0`` to ``u_lane3`` from west
 to east, each above its exposure pins, with 8.064 um channels. The 2:1 ratio
 leaves a north strip about 102 um high. The specification allows plain
@@ -701,15 +703,20 @@ logic's share comes from the workload run.
 Clock structure
 ---------------
 
-Each lane has its own tree from the ``clk`` pin on its north edge. The top's
+Each lane has its own tree from the ``clk`` pin on its north edge, where a
+root buffer beside the pin drives the wire to the tree's root, so that the
+pin sees one buffer's input in the lane's views. The top's
 tree runs from the ``clk`` pin at the middle of the north edge along the north
 strip and reaches the lanes' ``clk`` pins and the top's registers. The
 top's registers are balanced to the lanes' internal insertion delay, the mean
 of a lane's flops taken from the lane's timing view and the clock figures of
 its session, so that a top flop and a lane flop at a crossing see the same
-arrival. The registers on the stream ports' data paths are held within 30 ps
+arrival. The lanes are aimed 4 ps after the top's flops, which is how much
+later sign-off's extraction puts the top's flops against the lanes'. The
+registers on the stream ports' data paths are held within 30 ps
 of the flops' mean at SS and FF, since the port budgets count from that mean
-and sign-off allows 5% of the period (47 ps). Every lane port is driven by a flop or goes to one
+and sign-off allows 5% of the period (47 ps). A late one moves to an earlier
+leaf of the tree or shares a chain of buffers from an earlier tap. Every lane port is driven by a flop or goes to one
 within one gate of the pin, which makes each crossing a short flop-to-flop
 path.
 

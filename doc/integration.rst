@@ -62,9 +62,9 @@ registers. The chip's tree must clock the warp engine's and the scaler's port
 registers at that same mean arrival, or the difference comes out of these
 budgets. The driver and load are those of the specification's limits.
 
-That mean arrival, from the ``clk`` pin on the top's north edge, is 587.8 ps
-at SS and 318.4 ps at FF in flat timing on sign-off's parasitics of top
-route 30, with each lane's flops within 3.3 ps of it. The lane's own tree
+That mean arrival, from the ``clk`` pin on the top's north edge, is 588.0 ps
+at SS and 318.9 ps at FF in flat timing on sign-off's parasitics of top
+route 31 (release 1.1), with each lane's flops within 3.4 ps of it. The lane's own tree
 takes 290.3 ps at SS and 162.4 ps at FF of that from its clock pin, which
 is the floor for the top.
 

@@ -90,18 +90,22 @@ levels)::
    PASS lane_clock func SS: u_lane2 flops -3.3 ps from the top's (window 10 ps)
    PASS lane_clock func FF: u_lane3 flops +3.2 ps from the top's (window 10 ps)
 
-================================  ======================  ======================
-Lanes' flops from the top's       top route 28            top route 30
-================================  ======================  ======================
-Balance, view, SS                 -4.8 to +0.4 ps         -0.4 to +3.1 ps
-Balance, view, FF                 -1.5 to +2.7 ps         +6.2 to +7.1 ps
-Flat, sign-off's parasitics, SS   -14.5 to -8.5 ps        -3.3 to -2.7 ps
-Flat, sign-off's parasitics, FF   -10.8 to -7.0 ps        +1.9 to +3.2 ps
-Top flops' mean, SS / FF          685.7 / 363.4 ps        582.8 / 313.6 ps
-Top hold buffers                  3,629                   850
-Top routed cells                  63,723                  60,053
-B's ECO, clock cells resized      4 (lane clock pads)     0
-================================  ======================  ======================
+================================  ================  ================  ================
+Lanes' flops from the top's       top route 28      top route 30      top route 31
+================================  ================  ================  ================
+Balance, view, SS                 -4.8 to +0.4 ps   -0.4 to +3.1 ps   -1.6 to +2.1 ps
+Balance, view, FF                 -1.5 to +2.7 ps   +6.2 to +7.1 ps   +3.4 to +4.4 ps
+Flat, sign-off's parasitics, SS   -14.5 to -8.5 ps  -3.3 to -2.7 ps   -3.4 to -2.9 ps
+Flat, sign-off's parasitics, FF   -10.8 to -7.0 ps  +1.9 to +3.2 ps   +1.3 to +2.7 ps
+Top flops' mean, SS / FF          685.7 / 363.4 ps  582.8 / 313.6 ps  583.6 / 314.4 ps
+Top hold buffers                  3,629             850               892
+Top routed cells                  63,723            60,053            60,095
+B's ECO, clock cells resized      4 (lane pads)     0                 0
+================================  ================  ================  ================
+
+Route 31 adds the port register moves (port clocks record), and its
+figures come from the release run at 8a98fd7 (the clock-pin check; the
+balance's own means from its report).
 
 The top's insertion fell by about 100 ps and its hold buffers by three
 quarters. The lighter lane pins (2.3 fF for 13.5) and the lanes' longer

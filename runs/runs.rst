@@ -373,3 +373,53 @@ fill.
      - 0
      - 8,531
      - `top trunk <top_trunk.rst>`_
+   * - lane route 11, root buffer at the clock pin (8a98fd7)
+     - spindle_lane
+     - SIGNOFF PASS, release PASS
+     - +12.3
+     - 0
+     - +14.2
+     -
+     - 0
+     - 5,319
+     - `lane clock <lane_clock.rst>`_
+   * - top route 30, edge rows removed, lanes aimed 4 ps late
+     - spindle_top
+     - final, GDS; sign-off stopped at port skew (72.7 ps)
+     - 0.0
+     - 0
+     - +14.8
+     -
+     - 0
+     - 8,593
+     - `port clocks <port_clocks.rst>`_
+   * - top route 31, late port registers moved or fed (8a98fd7)
+     - spindle_top
+     - SIGNOFF PASS, release running
+     - 0.0
+     - 0
+     - +14.6
+     -
+     - 0
+     - 8,596
+     - `closure sign-off <closure_signoff.rst>`_
+   * - lane B, ECO round 1 on lane route 11 (8a98fd7)
+     - spindle_lane_b
+     - SIGNOFF PASS, release PASS
+     - +12.3
+     - 0
+     - +10.8
+     -
+     - 0
+     - 5,319
+     - `stepping B <stepping_b.rst>`_
+   * - top B, ECO round 1 on top route 31 (8a98fd7)
+     - spindle_top_b
+     - SIGNOFF PASS, release running
+     - 0.0
+     - 0
+     - +10.2
+     -
+     - 0
+     - 8,598
+     - `stepping B <stepping_b.rst>`_

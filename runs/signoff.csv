@@ -2,62 +2,62 @@ name,figure,value
 spindle_lane,bench_accept_permille,994
 spindle_lane,bench_cycles,53099
 spindle_lane,bench_latency_rows,31
-spindle_lane,cell_area_um2,5318.32
+spindle_lane,cell_area_um2,5319.15
 spindle_lane,core_area_um2,9191.17
 spindle_lane,die_area_um2,22253
 spindle_lane,excepted_endpoints,0
 spindle_lane,exceptions,4
-spindle_lane,hold_slack_ns,0.014099
+spindle_lane,hold_slack_ns,0.014168
 spindle_lane,period_ns,0.943
-spindle_lane,power_mw,56.9229
-spindle_lane,setup_slack_ns,0.005532
+spindle_lane,power_mw,56.9286
+spindle_lane,setup_slack_ns,0.01233
 spindle_lane,synth_cells,22970
 spindle_lane,timed_endpoints,34456
-spindle_lane,wire_length_um,252165
+spindle_lane,wire_length_um,252610
 spindle_lane_b,bench_accept_permille,994
 spindle_lane_b,bench_cycles,53099
 spindle_lane_b,bench_latency_rows,31
-spindle_lane_b,cell_area_um2,5318.81
+spindle_lane_b,cell_area_um2,5319.5
 spindle_lane_b,core_area_um2,9191.17
 spindle_lane_b,die_area_um2,22253
 spindle_lane_b,excepted_endpoints,0
 spindle_lane_b,exceptions,4
-spindle_lane_b,hold_slack_ns,0.010701
+spindle_lane_b,hold_slack_ns,0.010777
 spindle_lane_b,period_ns,0.943
-spindle_lane_b,power_mw,56.9232
-spindle_lane_b,setup_slack_ns,0.003096
+spindle_lane_b,power_mw,56.9288
+spindle_lane_b,setup_slack_ns,0.012333
 spindle_lane_b,synth_cells,22970
 spindle_lane_b,timed_endpoints,34456
-spindle_lane_b,wire_length_um,252182
+spindle_lane_b,wire_length_um,252613
 spindle_top,bench_accept_permille,994
 spindle_top,bench_cycles,53099
 spindle_top,bench_latency_rows,31
-spindle_top,cell_area_um2,8868.14
-spindle_top,core_area_um2,185514
+spindle_top,cell_area_um2,8595.92
+spindle_top,core_area_um2,185185
 spindle_top,die_area_um2,185514
 spindle_top,excepted_endpoints,352
 spindle_top,exceptions,18
-spindle_top,hold_slack_ns,0.0129
+spindle_top,hold_slack_ns,0.014613
 spindle_top,max_delays_ns,0.943
 spindle_top,period_ns,0.943
-spindle_top,power_mw,306.545
+spindle_top,power_mw,306.45
 spindle_top,setup_slack_ns,0
 spindle_top,synth_cells,42208
 spindle_top,timed_endpoints,41418
-spindle_top,wire_length_um,598852
+spindle_top,wire_length_um,584902
 spindle_top_b,bench_accept_permille,994
 spindle_top_b,bench_cycles,53099
 spindle_top_b,bench_latency_rows,31
-spindle_top_b,cell_area_um2,8887.62
-spindle_top_b,core_area_um2,185514
+spindle_top_b,cell_area_um2,8597.71
+spindle_top_b,core_area_um2,185185
 spindle_top_b,die_area_um2,185514
 spindle_top_b,excepted_endpoints,352
 spindle_top_b,exceptions,18
-spindle_top_b,hold_slack_ns,0.01057
+spindle_top_b,hold_slack_ns,0.010194
 spindle_top_b,max_delays_ns,0.943
 spindle_top_b,period_ns,0.943
-spindle_top_b,power_mw,306.564
+spindle_top_b,power_mw,306.452
 spindle_top_b,setup_slack_ns,0
 spindle_top_b,synth_cells,42208
 spindle_top_b,timed_endpoints,41418
-spindle_top_b,wire_length_um,599005
+spindle_top_b,wire_length_um,584852

@@ -45,8 +45,9 @@ Budget
 ------
 
 The statement of work allows 3% of a level's instances to be added or
-moved. Lane: 9 of 35,215, 0.03%. Top: 201 of 63,734, 0.32% (the run at
-27fe108). The check
+moved. Release 1.1 (the run at 8a98fd7): lane 6 of 35,211, 0.02%; top 25
+of 60,106, 0.04%. Release 1.0 (27fe108): lane 9 of 35,215, 0.03%; top 201
+of 63,734, 0.32%. The check
 reads sign-off's frozen figures (``make eco-budget-LEVEL_b``), and fails on
 a copy of the lane's report whose figures exceed the budget
 (``make checks-faults-b``).

@@ -22,84 +22,109 @@ in `runs/runs.rst`.
 
 Every figure below comes from one
 `make signoff SIGNOFF_OPTIONS="-j 8 --record"` run in a fresh clone with an
-empty build folder at commit 27fe108 (`runs/closure_signoff.rst`), followed
+empty build folder at commit 8a98fd7 (`runs/closure_signoff.rst`), followed
 by `signoff run --release` on each configuration: stepping A is lane route
-10 and top route 28, and stepping B is one ECO round on each. The bench
+11 and top route 31, and stepping B is one ECO round on each. The bench
 figures are from its workload run.
 
 | Target | Specification | Lane A | Top A | Lane B | Top B |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | 943 ps met | +5.5 ps | 0 ps at the lockup latches | +3.1 ps | 0 ps at the lockup latches |
-| Hold at SS and FF | A 5 ps, B 10 ps uncertainty | +14.1 ps | +12.9 ps | +10.7 ps | +10.6 ps |
-| Maximum transition, every net | A 100 ps, B 75 ps | 75.9 ps | 60.8 ps | 73.5 ps | 74.2 ps |
-| Port skew, func SS | 5% of the period (47.15 ps) | | 31.4 ps | | 31.6 ps |
-| Hold buffers | under 10% of cell area | 2.8% | 3.3% | 2.8% | 3.3% |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 943 ps met | +12.3 ps | 0 ps at the lockup latches | +12.3 ps | 0 ps at the lockup latches |
+| Hold at SS and FF | A 5 ps, B 10 ps uncertainty | +14.2 ps | +14.6 ps | +10.8 ps | +10.2 ps |
+| Maximum transition, every net | A 100 ps, B 75 ps | 73.2 ps | 77.0 ps | 66.3 ps | 67.8 ps |
+| Port skew, func SS | 5% of the period (47.15 ps) | 12.2 ps | 22.0 ps | 12.2 ps | 22.0 ps |
+| Lanes' flops from the top's, flat timing | within 10 ps at SS and FF | | -3.4 to +2.7 ps | | -3.4 to +2.7 ps |
+| Hold buffers | under 10% of cell area | 2.8% | 0.8% | 2.8% | 0.8% |
 | SLVT share | at most 32% of cells | 0% | 0% | 0% | 0% |
 | Static IR drop | 0.5% lane, 2.5% top | 0.46% | 2.28% | 0.46% | 2.28% |
-| Cells added or moved by the ECO | at most 3% | | | 9 of 35,215 (0.03%) | 201 of 63,734 (0.32%) |
+| Cells added or moved by the ECO | at most 3% | | | 6 of 35,211 (0.02%) | 25 of 60,106 (0.04%) |
+| Clock cells changed by the ECO | none (tree frozen) | | | 0 | 0 |
 | DRC, LVS | clean | clean | clean | clean | clean |
 | Input throughput (accept_permille) | at least 835 | 994 | 994 | 994 | 994 |
 | Latency (latency_rows) | at most 34 | 31 | 31 | 31 | 31 |
 | Lane utilization | 54% of the outline less macros | 54.8% routed | | | |
-| Outline | 2:1, lane at most 22,340 um2, top at most 186,600 um2 | 117.072 x 190.08 um | 609.12 x 304.56 um | same | same |
+| Outline | 2:1, lane at most 22,340 um2, top at most 186,600 um2 | 117.072 x 190.08 um | 609.12 x 304.56 um, nothing outside | same | same |
 | Macros | 39 | 8 a lane | 7, 39 in all | same | same |
-| Power, TT workload | (figure) | 56.9 mW | 306.5 mW | 56.9 mW | 306.6 mW |
+| Power, TT workload | (figure) | 56.9 mW | 306.5 mW | 56.9 mW | 306.5 mW |
 
 Sign-off's setup figure at the top stops at the scan lockup latches, which
 borrow time. By kind of endpoint, in mode func at SS, the lane's worst flop
-path has +3.4 ps, macro input +255.0 ps and output port +30.8 ps, and the
-top's +34.9 ps, +9.7 ps and +80.5 ps (`make setup-classes-LEVEL`,
-`runs/closure_signoff.rst`).
+path has +11.8 ps, macro input +245.4 ps and output port +42.2 ps, and the
+top's +21.6 ps, +144.9 ps (lane and SRAM inputs) and +151.2 ps
+(`make setup-classes-LEVEL`, `runs/closure_signoff.rst`). The clock reaches
+the top's flops at a mean of 588.0 ps at SS and 318.9 ps at FF in flat
+timing, of which the lane's own tree takes 290.3 and 162.4 ps.
 
 Cell counts are reported as figures, not targets (the plan, section Sizes):
-the lane synthesizes to 22,970 cells and routes at 35,207 (B 35,216), the
-top synthesizes to 42,208 and routes at 63,723 (B 63,918), and the chip
-with its four lanes at about 204,600 in A, where the statement of work
+the lane synthesizes to 22,970 cells and routes at 35,203 (B 35,209), the
+top synthesizes to 42,208 and routes at 60,095 (B 60,120), and the chip
+with its four lanes at about 200,900 in A, where the statement of work
 estimates 119,000. `runs/top_size.rst` says what layout adds.
 
 ## What is closed and what is open
 
-**Release 1.0 is commit 27fe108.** The sign-off run at that commit gives
+**Release 1.1 is commit 8a98fd7.** The sign-off run at that commit gives
 SIGNOFF PASS for all four configurations: the lane and the top of stepping
-A (27 and 28 checks) and of stepping B (28 and 29), and every own check
-passes on both steppings: scan shift through every chain, the four-state
-reset, flat timing across both levels in both modes at SS and FF, targets,
-setup by endpoint class, clock pins, floorplan and the ECO budget.
-`signoff run --release` then passes on all four (28, 29, 29 and 30
-checks, each with its record compared and nothing pending), and
-`make handoff` writes the views of both steppings. `signoff/pending` is
-empty. Later commits add records and documents only.
+A (27 and 28 checks) and of stepping B (28 and 29), and every own
+check passes on both steppings: scan shift through every chain, the
+four-state reset, flat timing across both levels in both modes at SS and
+FF, targets, setup by endpoint class, clock pins (with flat timing on
+sign-off's parasitics), floorplan and, for B, the ECO budget.
+`signoff run --release` passes on both lanes (28 and 29 checks, each with
+its record compared and nothing pending); the tops' release runs had not
+ended at the time of this text. DRC passes on two further draws of windows
+in the lane and one at the top, and `make handoff` writes the whole package
+of both steppings. `signoff/pending`
+is empty. Later commits add records and documents only. Release 1.0
+(commit 27fe108) stays buildable from its commit.
 
-Closed in the last runs (`runs/closure_signoff.rst`): the top's port
-skew (31.4 ps against 47.15, with the port registers held to the flops'
-mean, `runs/top_clock.rst`); the top's IR drop (2.28% against 2.5, with
-the bump columns inside the east edge); flat timing of A (boundary setup
-+59.3 ps at SS); DRC on two further draws of windows at each level on the
-final layouts; the lane at 54% utilization inside a 22,253 um2 outline
-with its grid and abstract inside it (`runs/outline.rst`); the design
-assertions behind a reset guard (`runs/assertions.rst`); stand-alone
-hand-off constraints; stepping B by ECO at both levels
-(`runs/stepping_b.rst`).
+Changed since 1.0:
+
+- Nothing of the top lies outside its outline: its edge rows go before the
+  taps and its M9 straps end at the die's edge; the floorplan check now
+  holds the top too and fails on 1.0's layout (`runs/outline.rst`).
+- The lane's clock pin drives a root buffer beside it, so the lane's views
+  allow 99.5 ps (A) and 74.5 ps (B) at the pin, where 1.0's allowed 66.6 and
+  41.6. B's ECO no longer changes any clock cell and the frozen check of B
+  has no exception (`runs/lane_clock.rst`, `runs/stepping_b.rst`).
+- The clock balance aims the lanes for sign-off's extraction, can change a
+  lane driver's size or threshold voltage, and moves late port registers to
+  earlier leaves or a shared feed (`runs/lane_clock.rst`,
+  `runs/port_clocks.rst`). The lanes now sit within 3.4 ps of the top's
+  flops in flat timing on sign-off's parasitics, where 1.0's sat 7.0 to
+  14.5 ps early in A and up to 31.8 ps early in B.
+- The top's insertion fell from about 690 to 588 ps at SS, and its hold
+  buffers from 3,629 to 892. A trunk on M6 and M7 cut another 111 ps but
+  could not keep the lanes balanced and was not kept (`runs/top_trunk.rst`).
+- The hand-off adds each level's routed database, DEF and GDS, timing
+  reports of both modes at SS and FF and IR reports at the workload's
+  activity (`doc/integration.rst`).
+- The surviving mutants are listed and answered: three new bench checks
+  catch four, eqcheck proves three change no output, and the rest stay with
+  their reasons (`runs/mutants.rst`). Sign-off's mutant figure at the top
+  rose from 86.7% / 80% to 93.3% / 85%.
 
 Open, none of them a failing check:
 
-- The top's supply rails and straps reach 9 to 23 nm past its outline
-  (468 shapes), so its GDS is larger than its abstract by that much. A
-  layout without them (top route 29, `runs/outline.rst`) lost the lane
-  clock balance and was not kept.
-- In flat timing the lanes' flops arrive 8.5 to 14.5 ps before the top's
-  at SS in A, where our clock-pin check, which reads the lane's insertion
-  from its timing view, puts them within 5 ps. In B they arrive 26.9 to
-  31.8 ps early at SS, since B's ECO gives the lane clock pads a BUFx8 for
-  the B view's 41.6 ps limit on the lane's clock pin. Flat timing passes at
-  both steppings (B: boundary setup +64.5 ps, hold +10.6 ps;
-  `runs/stepping_b.rst`).
+- The release runs of both tops and the top's second further DRC draw
+  were still running when this was written (`runs/closure_signoff.rst`).
+
+- Eighteen of the 25 survivors of two mutant draws stay: three proofs are
+  undecided (`make mutant-proofs-open` fails on them), and fifteen change
+  only what no port shows or need a scene not found (`runs/mutants.rst`).
+- The lanes' aim of 4 ps is a measured gap between the flow's extraction
+  and sign-off's, and a lane that is early at one corner and late at the
+  other by much more than the driver move covers (top route 29's u_lane2,
+  17 ps apart) would not be met (`runs/lane_clock.rst`).
+- The top's insertion is still 62% of the period; the trunk that shortened
+  it broke the lanes' balance between the corners (`runs/top_trunk.rst`).
+- The hand-off's own IR report reads the lane at 0.50%, 0.03 mV over its
+  share, on a different feed from sign-off's, which passes at 0.46%
+  (`doc/integration.rst`).
 - DRC is judged on sampled windows (three draws at each level, at most
   three fifths of the windows), and every figure on an SRAM path, and the
   SRAMs' share of power and IR drop, is an estimate, since the SRAM views
   are typical only.
-- The top's insertion delay is about 690 ps at SS; a trunk on the upper
-  layers was not tried.
 
 ## Building and testing
 
@@ -126,8 +151,8 @@ and for B the ECO budget) and `make signoff` rebuilds everything, A and B,
 and runs the whole sign-off of all four configurations and those checks.
 Each sign-off run takes `SIGNOFF_OPTIONS` (default `-j 8`). `make signoff`
 runs its steps as a graph, the lanes' sign-offs beside the top's build; in
-the run at 27fe108 the builds took 16 minutes, the lanes' sign-offs 13
-each and the tops' 44 and 47, most of it in DRC. `make excerpts` writes
+the run at 8a98fd7 the builds took 17 minutes, the lanes' sign-offs 13
+and 24 minutes and the tops' 58 and 60, most of it in DRC. `make excerpts` writes
 `runs/signoff_excerpts.rst` from the four sign-off reports.
 
 The project needs the installed `signoff` command, which is the project's

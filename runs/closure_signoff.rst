@@ -15,14 +15,16 @@ wrote the package of both steppings.
 Verdicts
 --------
 
-The tops' release runs and the top's draw with seed 5 had not ended when
-this record was written; their verdicts follow when they do.
+Top B's release run and the top's draw with seed 5 had not ended when
+this record was written; their verdicts follow when they do. The release
+runs compared 17 recorded figures of the lane and 18 of the top, all
+within 2%.
 
 ==============  ==================================  ==================================
 Configuration   make signoff (--record)             signoff run --release
 ==============  ==================================  ==================================
 spindle_lane    SIGNOFF PASS, 27 passed             SIGNOFF PASS, 28 passed
-spindle_top     SIGNOFF PASS, 28 passed             running (below)
+spindle_top     SIGNOFF PASS, 28 passed             SIGNOFF PASS, 29 passed
 spindle_lane_b  SIGNOFF PASS, 28 passed             SIGNOFF PASS, 29 passed
 spindle_top_b   SIGNOFF PASS, 29 passed             running (below)
 ==============  ==================================  ==================================

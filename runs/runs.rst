@@ -395,7 +395,7 @@ fill.
      - `port clocks <port_clocks.rst>`_
    * - top route 31, late port registers moved or fed (8a98fd7)
      - spindle_top
-     - SIGNOFF PASS, release running
+     - SIGNOFF PASS, release PASS
      - 0.0
      - 0
      - +14.6

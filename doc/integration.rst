@@ -198,18 +198,18 @@ our setup class check (flops, latches, macro inputs, output ports, clock
 gate enables and flop resets). Sign-off extracts its own parasitics for
 each corner, so these reports differ from it by a few picoseconds (on the
 lane of stepping A, setup at SS is +1.4 ps here against +5.5 ps in
-sign-off). The worst setup and hold lines of the functional mode at
-commit 27fe108:
+sign-off). The worst setup and hold lines of the functional mode in the
+release run at commit 8a98fd7:
 
 ============  ==========================================  ==========================================
 Level         Setup at SS                                 Hold at FF
 ============  ==========================================  ==========================================
-lane, A       +1.4 ps, ``cfg_addr[6]`` to                 +14.2 ps, ``u_weight.upper_4[0]`` to
-              ``u_table.address[6]``                      ``u_weight.rows[159]/SI``
-top, A        0.0 ps at the lockup latches; flops         +13.1 ps, ``u_collapse.u_store.data_macro[1]``
-              +27.3 ps, macro inputs +2.6 ps              to ``data_macro[0]/SI``
-lane, B       +3.2 ps                                     +11.0 ps
-top, B        0.0 ps at the lockup latches                +10.8 ps
+lane, A       +6.0 ps, ``u_weight.exposure_11[2]`` to     +14.1 ps, ``u_weight.middle_4[16]`` to
+              ``u_weight.high_12[15]``                    ``u_weight.middle_5[16]/SI``
+top, A        0.0 ps at the lockup latches; flops         +14.8 ps, ``u_collapse.u_store.u_fine_writer``
+              +19.0 ps, macro inputs +144.6 ps            ``.held[0][15]`` to ``held[2][18]/SI``
+lane, B       +6.0 ps                                     +11.1 ps
+top, B        0.0 ps at the lockup latches                +10.4 ps
 ============  ==========================================  ==========================================
 
 The IR report solves each rail on the final database at the conditions of
@@ -247,21 +247,22 @@ arrays (``leading`` in the store writers and ``window`` in the vertical
 filters), in which synthesis joins the index of the word and that of the
 bit into one, so their activity is propagated from their inputs. The simulator numbers every
 vector from bit 0, so a vector declared from another bit (27 registers in
-the lane, 2 at the top) is matched by shifting it down to that numbering. At commit 27fe108 the report of
-stepping A reads::
+the lane, 2 at the top) is matched by shifting it down to that numbering. In the release run at
+commit 8a98fd7 the report of stepping A reads::
 
     spindle_lane  VDD: worst drop 3.53 mV (0.50% of 0.700 V), fed at u_lane2
                   VSS: worst drop 3.36 mV (0.48% of 0.700 V), fed at u_lane2
                   power: 34.90 mW in all, as the analysis took it
-    spindle_top   VDD: worst drop 10.85 mV (1.55% of 0.700 V), fed at bumps
-                  VSS: worst drop 10.36 mV (1.48% of 0.700 V), fed at bumps
+    spindle_top   VDD: worst drop 9.24 mV (1.32% of 0.700 V), fed at bumps
+                  VSS: worst drop 9.42 mV (1.35% of 0.700 V), fed at bumps
                   power: 202.00 mW in all, as the analysis took it
 
 Stepping B reads the same to within 0.02 mV. Top and lane together drop
-2.05% of 0.7 V, within the specification's 3% a rail. Against the plan's
-shares the top has 0.95% to spare, and the lane's 3.53 mV is 0.03 mV over
+1.83% of 0.7 V at most, within the specification's 3% a rail. Against the plan's
+shares the top has 1.15% to spare, and the lane's 3.53 mV is 0.03 mV over
 its 0.5% (3.5 mV). Sign-off gives 2.28% for the top and 0.46% for the lane
-at the same commit. The top reads lower here because it takes less
+in the same run. On the build of release 1.0 (commit 27fe108) this report
+read 1.55% at the top. The top reads lower here because it takes less
 power. Sign-off's report counts 48.0 mW of macro power in each lane, where
 this report takes the specification's 3 mW for each of the lane's eight
 64x256 SRAMs, 24 mW in all, and so 202 mW at the top against sign-off's
@@ -270,12 +271,10 @@ higher here on less power. Its feed is the one input that we know differs,
 because this report feeds it only at the top's V6 vias and the lane's
 sign-off configuration gives no feed points.
 
-The timing files listed above were written from the build of commit
-27fe108 (release 1.0) by ``make handoff-reports`` and ``make handoff-sums``
-at commit 1d19ba6, whose flow scripts are those of 27fe108. The IR reports
-were remade on the same build by ``make handoff-ir-A handoff-ir-B`` and
-``make handoff-sums`` at commit 81ca6e5. The release run remakes them all
-with ``make handoff``. On the shared machine a timing session took 21 to
+The reports above come from ``make handoff`` in the clone of the release
+run at commit 8a98fd7, which wrote 37 files a stepping under SHA256SUMS
+(``sha256sum -c`` clean). The rules were first tried on the build of
+release 1.0, where on the shared machine a timing session took 21 to
 31 s at the lane and 43 to 72 s at the top, and ``make handoff-reports``
 took 642 s in all, with four threads. For the IR reports the testbench's
 build with the dump took 134 s, its workload run 9 s (a 13 MB SAIF

@@ -15,10 +15,10 @@ wrote the package of both steppings.
 Verdicts
 --------
 
-Top B's release run and the top's draw with seed 5 had not ended when
-this record was written; their verdicts follow when they do. The release
-runs compared 17 recorded figures of the lane and 18 of the top, all
-within 2%.
+The release runs compared 17 recorded figures of each lane and 18 of each
+top, all within 2%. Top A's release run ran beside top B's record run and
+took about 75 minutes, and top B's about 70, with the top's DRC draw of seed 5 beside
+it.
 
 ==============  ==================================  ==================================
 Configuration   make signoff (--record)             signoff run --release
@@ -26,7 +26,7 @@ Configuration   make signoff (--record)             signoff run --release
 spindle_lane    SIGNOFF PASS, 27 passed             SIGNOFF PASS, 28 passed
 spindle_top     SIGNOFF PASS, 28 passed             SIGNOFF PASS, 29 passed
 spindle_lane_b  SIGNOFF PASS, 28 passed             SIGNOFF PASS, 29 passed
-spindle_top_b   SIGNOFF PASS, 29 passed             running (below)
+spindle_top_b   SIGNOFF PASS, 29 passed             SIGNOFF PASS, 30 passed
 ==============  ==================================  ==================================
 
 The record runs wrote ``runs/signoff.csv``, and the release runs compare
@@ -133,7 +133,7 @@ spindle_lane  --seed 4, lane route 11             48 of 240    pass
 spindle_lane  --seed 5, lane route 11             48 of 240    pass
 spindle_top   make signoff (default draw)         379 of 1891  pass
 spindle_top   --seed 4, top route 31              379 of 1891  pass
-spindle_top   --seed 5, top route 31              running (below)
+spindle_top   --seed 5, top route 31              379 of 1891  pass
 ============  ==================================  ===========  ========
 
 The further draws ran on the working build of the same commits' flow

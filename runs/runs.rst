@@ -415,7 +415,7 @@ fill.
      - `stepping B <stepping_b.rst>`_
    * - top B, ECO round 1 on top route 31 (8a98fd7)
      - spindle_top_b
-     - SIGNOFF PASS, release running
+     - SIGNOFF PASS, release PASS
      - 0.0
      - 0
      - +10.2

@@ -70,10 +70,9 @@ check passes on both steppings: scan shift through every chain, the
 four-state reset, flat timing across both levels in both modes at SS and
 FF, targets, setup by endpoint class, clock pins (with flat timing on
 sign-off's parasitics), floorplan and, for B, the ECO budget.
-`signoff run --release` passes on both lanes and top A (28, 29 and 29
-checks, each with its record compared and nothing pending); top B's release
-run had not ended at the time of this text. DRC passes on two further draws
-of windows in the lane and one at the top, and `make handoff` writes the
+`signoff run --release` then passes on all four (28, 29, 29 and 30
+checks, each with its record compared and nothing pending), DRC passes on
+two further draws of windows at each level, and `make handoff` writes the
 whole package of both steppings. `signoff/pending`
 is empty. Later commits add records and documents only. Release 1.0
 (commit 27fe108) stays buildable from its commit.
@@ -106,8 +105,6 @@ Changed since 1.0:
 
 Open, none of them a failing check:
 
-- Top B's release run and the top's second further DRC draw were still
-  running when this was written (`runs/closure_signoff.rst`).
 
 - Eighteen of the 25 survivors of two mutant draws stay: three proofs are
   undecided (`make mutant-proofs-open` fails on them), and fifteen change

@@ -4,7 +4,7 @@
 # top's Liberty of one corner, and its abstract LEF with the slow one, in a
 # session of their own
 top_view_session = LEVEL_DIR=$(abspath $(BUILD))/$(3) HANDOFF_DIR=$(abspath $(5)) VIEW_CORNER=$(1) \
-  VIEW_LIBS="$(call corner_libs,$(2)) $(LIB_DIR)/fakeram7_256x256.lib $(abspath $(BUILD))/$(4)/views/spindle_lane_$(1).lib" \
+  VIEW_LIBS="$(call corner_libs,$(2),$(3)) $(LIB_DIR)/fakeram7_256x256.lib $(abspath $(BUILD))/$(4)/views/spindle_lane_$(1).lib" \
   $(OPENROAD_EXE) -no_init -threads $(BACKEND_THREADS) -exit flow/spindle_top/views.tcl
 
 # handoff_sdc_session BUILD_NAME,DESIGN,SDC,OUT,LIBS,CORNER writes a level's

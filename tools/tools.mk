@@ -36,9 +36,10 @@ REFERENCE_SCRIPT := tools/reference.tcl
 # level's CTS_MAX_SKEW and CTS_MAX_SLEW (ps), go to the flow's CTS_ARGS.
 LAYOUT_TOOL_VARS = CTS_ARGS='-max_skew $$(CTS_MAX_SKEW) -max_slew $$(CTS_MAX_SLEW)'
 
-# view_session CORNER,LIBERTY_CORNER writes the lane's Liberty of one corner,
-# and its abstract LEF with the slow one, in a session of their own
-view_session = LEVEL_DIR=$(abspath $(BUILD))/spindle_lane VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs,$(2))" \
+# view_session CORNER,LIBERTY_CORNER[,BUILD_NAME] writes the lane's Liberty
+# of one corner, and its abstract LEF with the slow one, in a session of
+# their own
+view_session = LEVEL_DIR=$(abspath $(BUILD))/$(or $(3),spindle_lane) VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs,$(2),$(3))" \
   $(OPENROAD_EXE) -no_init -threads $(BACKEND_THREADS) -exit flow/spindle_lane/views.tcl
 
 # equivalence LEVEL,WORK_DIR,REFERENCE,NETLIST,STAGES,LIBS,TEMPLATE

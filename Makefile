@@ -9,6 +9,9 @@ RTL_DIR ?= rtl
 CONSTRAINTS_DIR ?= constraints
 THREADS ?= 3
 LEVELS := spindle_lane spindle_top
+# The 1.2 GHz grade of both levels
+GRADE := 1200
+GRADE_LEVELS := $(addsuffix _$(GRADE),$(LEVELS))
 
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -56,6 +59,22 @@ MACROS.spindle_top := fakeram7_64x256 fakeram7_256x256
 LIBS.spindle_lane = $(SLOW_LIBS) $(foreach macro,$(MACROS.spindle_lane),$(LIB_DIR)/$(macro).lib)
 LIBS.spindle_top = $(SLOW_LIBS) $(foreach macro,$(MACROS.spindle_top),$(LIB_DIR)/$(macro).lib)
 
+# The 1.2 GHz grade: the same RTL and outlines at 833 ps, in build folders
+# and configurations of its own. Synthesis maps to LVT and SLVT, and layout
+# moves each cell to the flavour that its slack allows, RVT included.
+VT.spindle_lane_$(GRADE) := LVT SLVT RVT
+VT.spindle_top_$(GRADE) := LVT SLVT RVT
+SYNTH_VT.$(GRADE) ?= LVT SLVT RVT
+GRADE_SLOW_LIBS := $(foreach vt,$(SYNTH_VT.$(GRADE)),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+$(foreach level,$(LEVELS),$(eval SDC.$(level)_$(GRADE) = $(CONSTRAINTS_DIR)/$(level)_$(GRADE).func.sdc))
+$(foreach level,$(LEVELS),$(eval LIBS.$(level)_$(GRADE) = $(GRADE_SLOW_LIBS) $(foreach macro,$(MACROS.$(level)),$(LIB_DIR)/$(macro).lib)))
+$(foreach level,$(LEVELS),$(eval MACROS.$(level)_$(GRADE) := $(MACROS.$(level))))
+$(foreach level,$(LEVELS),$(eval CONFIG_BASE.$(level)_$(GRADE) := flow/$(level)/config.mk))
+# The RTL's own clock gates stay RVT.
+GRADE_DONT_USE ?= *_ASAP7_75t_R
+$(foreach level,$(GRADE_LEVELS),$(BUILD)/$(level)/synth/inputs.sha $(BUILD)/$(level)/synth/$(subst _$(GRADE),,$(level)).v): \
+  SYNTH_DONT_USE += $(GRADE_DONT_USE)
+
 # Stamps. A stamp holds a hash of its stage's inputs and is rewritten only
 # when that changes, so a stage reruns on new content, never on new dates:
 # build/ outlives the checkout, whose files all come with fresh dates.
@@ -93,83 +112,92 @@ define run_stage
 endef
 
 # Layout scripts and settings of each stage
-FLOORPLAN_FILES = flow/$(1)/config.mk flow/$(1)/macros.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl \
-  $(wildcard flow/$(1)/taps.tcl) flow/taps.tcl flow/scan_swap.tcl flow/floorplan_outputs.tcl
-PLACE_FILES = flow/$(1)/config.mk flow/scan_stitch.tcl flow/place_outputs.tcl
+# A grade's settings include its design's and change some of them.
+CONFIG_FILES = flow/$(1)/config.mk $(CONFIG_BASE.$(1))
+FLOORPLAN_FILES = $(CONFIG_FILES) flow/$(2)/macros.tcl flow/$(2)/pins.tcl flow/$(2)/pdn.tcl \
+  $(wildcard flow/$(2)/taps.tcl) flow/taps.tcl flow/scan_swap.tcl flow/floorplan_outputs.tcl
+PLACE_FILES = $(CONFIG_FILES) flow/scan_stitch.tcl flow/place_outputs.tcl
 
 # The top places each lane as a macro from the lane's views.
 TOP_LANE_LEF = $(BUILD)/spindle_lane/views/spindle_lane.lef
 FLOORPLAN_EXTRA.spindle_top = $(TOP_LANE_LEF) $(BUILD)/spindle_lane/views/spindle_lane_slow.lib
 # The clock balance reads the lane's clock figures.
 ROUTE_EXTRA.spindle_top = $(foreach corner,slow fast,$(BUILD)/spindle_lane/views/spindle_lane_$(corner).clock)
+FLOORPLAN_EXTRA.spindle_top_$(GRADE) = $(BUILD)/spindle_lane_$(GRADE)/views/spindle_lane.lef \
+  $(BUILD)/spindle_lane_$(GRADE)/views/spindle_lane_slow.lib
+ROUTE_EXTRA.spindle_top_$(GRADE) = $(foreach corner,slow fast,$(BUILD)/spindle_lane_$(GRADE)/views/spindle_lane_$(corner).clock)
 
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) equivalence-$(1) picture-$(1)
 
-synth-$(1): $(BUILD)/$(1)/synth/$(1).v
-floorplan-$(1): $(BUILD)/$(1)/floorplan/$(1).def
-place-$(1): $(BUILD)/$(1)/place/$(1).def
-picture-$(1): $(BUILD)/$(1)/place/$(1).png
+synth-$(1): $(BUILD)/$(1)/synth/$(2).v
+floorplan-$(1): $(BUILD)/$(1)/floorplan/$(2).def
+place-$(1): $(BUILD)/$(1)/place/$(2).def
+picture-$(1): $(BUILD)/$(1)/place/$(2).png
 equivalence-$(1): $(BUILD)/$(1)/equivalence/synth.pass $(BUILD)/$(1)/equivalence/placed.pass
 
 $(BUILD)/$(1)/synth/inputs.sha: FORCE | build
-	$$(call stamp,$$(RTL.$(1)) $$(SDC.$(1)) tools/synth.tcl tools/tools.mk,$$(LIBS.$(1)) $$(BLACKBOXES.$(1)) $$(SYNTH_DONT_USE) $$(SYNTH_EFFORT))
+	$$(call stamp,$$(RTL.$(2)) $$(SDC.$(1)) tools/synth.tcl tools/tools.mk,$$(LIBS.$(1)) $$(BLACKBOXES.$(2)) $$(SYNTH_DONT_USE) $$(SYNTH_EFFORT))
 
-$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
-	$$(call synthesize,$(1),$(BUILD)/$(1)/synth,$$(SDC.$(1)),$$(RTL.$(1)),$$(BLACKBOXES.$(1)),$$(LIBS.$(1)))
+$(BUILD)/$(1)/synth/$(2).v: $(BUILD)/$(1)/synth/inputs.sha
+	$$(call synthesize,$(2),$(BUILD)/$(1)/synth,$$(SDC.$(1)),$$(RTL.$(2)),$$(BLACKBOXES.$(2)),$$(LIBS.$(1)))
 	cat $(BUILD)/$(1)/synth/synth_vt.txt
 	test -s $$@
 
-$(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v $$(FLOORPLAN_EXTRA.$(1)) FORCE
-	$$(call stamp,$$< $$(SDC.$(1)) $$(call FLOORPLAN_FILES,$(1)) tools/tools.mk $$(FLOORPLAN_EXTRA.$(1)),$$(LAYOUT_DONT_USE) $$(FLOORPLAN_STEPS))
+$(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(2).v $$(FLOORPLAN_EXTRA.$(1)) FORCE
+	$$(call stamp,$$< $$(SDC.$(1)) $$(call FLOORPLAN_FILES,$(1),$(2)) tools/tools.mk $$(FLOORPLAN_EXTRA.$(1)),$$(LAYOUT_DONT_USE) $$(FLOORPLAN_STEPS))
 
-$(BUILD)/$(1)/floorplan/$(1).def: $(BUILD)/$(1)/floorplan/inputs.sha
-	rm -rf $(BUILD)/$(1)/orfs $(BUILD)/$(1)/floorplan/$(1).def $(BUILD)/$(1)/place
+$(BUILD)/$(1)/floorplan/$(2).def: $(BUILD)/$(1)/floorplan/inputs.sha
+	rm -rf $(BUILD)/$(1)/orfs $(BUILD)/$(1)/floorplan/$(2).def $(BUILD)/$(1)/place
 	$$(call run_stage,floorplan-$(1),$(BUILD)/$(1)/floorplan/flow.log,$$(call orfs,$(1),$$(FLOORPLAN_STEPS)))
 	test -s $$@
 
-$(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).def FORCE
+$(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/floorplan/$(2).def FORCE
 	$$(call stamp,$(BUILD)/$(1)/floorplan/inputs.sha $$(call PLACE_FILES,$(1)),$$(PLACE_STEPS))
 
-$(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
-	rm -f $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/3_* $(BUILD)/$(1)/place/$(1).*
+$(BUILD)/$(1)/place/$(2).def: $(BUILD)/$(1)/place/inputs.sha
+	rm -f $(BUILD)/$(1)/orfs/results/asap7/$(2)/base/3_* $(BUILD)/$(1)/place/$(2).*
 	$$(call run_stage,place-$(1),$(BUILD)/$(1)/place/flow.log,$$(call orfs,$(1),$$(PLACE_STEPS)))
 	grep -h "slack\|tns\|^utilization" $(BUILD)/$(1)/place/summary.txt
 	test -s $$@
 
-$(BUILD)/$(1)/picture/inputs.sha: $(BUILD)/$(1)/place/$(1).def FORCE
+$(BUILD)/$(1)/picture/inputs.sha: $(BUILD)/$(1)/place/$(2).def FORCE
 	$$(call stamp,$(BUILD)/$(1)/place/inputs.sha flow/picture.tcl,)
 
-$(BUILD)/$(1)/place/$(1).png: $(BUILD)/$(1)/picture/inputs.sha
-	LEVEL=$(1) LEVEL_DIR=$(abspath $(BUILD))/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+$(BUILD)/$(1)/place/$(2).png: $(BUILD)/$(1)/picture/inputs.sha
+	LEVEL=$(2) LEVEL_DIR=$(abspath $(BUILD))/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  EXTRA_LEFS="$$(PICTURE_LEFS.$(1))" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/place/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/place/picture.log; exit 1; }
 	test -s $$@
 
-$(BUILD)/$(1)/equivalence/synth.sha: $(BUILD)/$(1)/synth/$(1).v FORCE
-	$$(call stamp,$(BUILD)/$(1)/synth/inputs.sha $$(call equivalence_job,$(1),synth) tools/tools.mk,)
+$(BUILD)/$(1)/equivalence/synth.sha: $(BUILD)/$(1)/synth/$(2).v FORCE
+	$$(call stamp,$(BUILD)/$(1)/synth/inputs.sha $$(call equivalence_job,$(2),synth) tools/tools.mk,)
 
 $(BUILD)/$(1)/equivalence/synth.pass: $(BUILD)/$(1)/equivalence/synth.sha
-	$$(call equivalence,$(1),$(BUILD)/$(1)/equivalence/synth,$(BUILD)/$(1)/synth/reference/$(1).ref.v,$(BUILD)/$(1)/synth/$(1).v,$(BUILD)/$(1)/synth/stages,$$(LIBS.$(1)),$$(call equivalence_job,$(1),synth))
+	$$(call equivalence,$(2),$(BUILD)/$(1)/equivalence/synth,$(BUILD)/$(1)/synth/reference/$(2).ref.v,$(BUILD)/$(1)/synth/$(2).v,$(BUILD)/$(1)/synth/stages,$$(LIBS.$(1)),$$(call equivalence_job,$(2),synth))
 	touch $$@
 
 # The placed netlist is checked without the scan outputs, which the chains
 # now drive: they are taken off the reference and off a copy of the netlist.
-$(BUILD)/$(1)/equivalence/placed.sha: $(BUILD)/$(1)/place/$(1).def FORCE
-	$$(call stamp,$(BUILD)/$(1)/place/inputs.sha $$(call equivalence_job,$(1),placed) tools/tools.mk $$(REFERENCE_SCRIPT),)
+$(BUILD)/$(1)/equivalence/placed.sha: $(BUILD)/$(1)/place/$(2).def FORCE
+	$$(call stamp,$(BUILD)/$(1)/place/inputs.sha $$(call equivalence_job,$(2),placed) tools/tools.mk $$(REFERENCE_SCRIPT),)
 
 $(BUILD)/$(1)/equivalence/placed.pass: $(BUILD)/$(1)/equivalence/placed.sha
-	$$(call reference_without,$(1),$(BUILD)/$(1)/equivalence/reference/$(1).ref.v,$$(RTL.$(1)),$$(BLACKBOXES.$(1)),scan_out,$$(LIBS.$(1)))
-	perl -0pe 's/(module\s+$(1)\s*\([^;]*?),\s*scan_out\b/$$$$1/; s/\(\s*scan_out\s*,/(/; s/\boutput(\s+\[\d+:\d+\])?\s+scan_out;/wire$$$$1 scan_out;/' \
-	  $(BUILD)/$(1)/place/$(1).v > $(BUILD)/$(1)/equivalence/$(1).v
-	$$(call equivalence,$(1),$(BUILD)/$(1)/equivalence/placed,$(BUILD)/$(1)/equivalence/reference/$(1).ref.v,$(BUILD)/$(1)/equivalence/$(1).v,$(BUILD)/$(1)/synth/stages,$$(LIBS.$(1)),$$(call equivalence_job,$(1),placed))
+	$$(call reference_without,$(2),$(BUILD)/$(1)/equivalence/reference/$(2).ref.v,$$(RTL.$(2)),$$(BLACKBOXES.$(2)),scan_out,$$(LIBS.$(1)))
+	perl -0pe 's/(module\s+$(2)\s*\([^;]*?),\s*scan_out\b/$$$$1/; s/\(\s*scan_out\s*,/(/; s/\boutput(\s+\[\d+:\d+\])?\s+scan_out;/wire$$$$1 scan_out;/' \
+	  $(BUILD)/$(1)/place/$(2).v > $(BUILD)/$(1)/equivalence/$(2).v
+	$$(call equivalence,$(2),$(BUILD)/$(1)/equivalence/placed,$(BUILD)/$(1)/equivalence/reference/$(2).ref.v,$(BUILD)/$(1)/equivalence/$(2).v,$(BUILD)/$(1)/synth/stages,$$(LIBS.$(1)),$$(call equivalence_job,$(2),placed))
 	touch $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level),$(level))))
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level)_$(GRADE),$(level))))
 
 PICTURE_LEFS.spindle_lane = $(foreach macro,$(MACROS.spindle_lane),$(PLATFORM_DIR)/lef/$(macro).lef)
 PICTURE_LEFS.spindle_top = $(foreach macro,$(MACROS.spindle_top),$(PLATFORM_DIR)/lef/$(macro).lef) $(abspath $(TOP_LANE_LEF))
+PICTURE_LEFS.spindle_lane_$(GRADE) = $(PICTURE_LEFS.spindle_lane)
+PICTURE_LEFS.spindle_top_$(GRADE) = $(foreach macro,$(MACROS.spindle_top),$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(abspath $(BUILD)/spindle_lane_$(GRADE)/views/spindle_lane.lef)
 
 # Back end of a hardened level: clock tree, global and detailed routing,
 # fill, final report and GDS. The thread count is fixed, so that a rerun of
@@ -178,41 +206,46 @@ BACKEND_THREADS := 5
 # The top keeps to four threads, to share the machine.
 BACKEND_THREADS.spindle_lane := $(BACKEND_THREADS)
 BACKEND_THREADS.spindle_top := 4
+BACKEND_THREADS.spindle_lane_$(GRADE) := $(BACKEND_THREADS.spindle_lane)
+BACKEND_THREADS.spindle_top_$(GRADE) := $(BACKEND_THREADS.spindle_top)
 CTS_STEPS := do-4_1_cts do-4_cts
 GRT_STEPS := do-5_1_grt
 ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 FINAL_STEPS := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-CTS_FILES = flow/$(1)/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/test_nets.tcl $(CTS_EXTRA.$(1))
-GRT_FILES = flow/$(1)/config.mk flow/grt_finish.tcl flow/test_nets.tcl $(GRT_EXTRA.$(1))
-ROUTE_FILES = flow/$(1)/config.mk flow/clock_balance.tcl flow/port_holds.tcl tools/route_finish.tcl $(ROUTE_EXTRA.$(1))
-FINAL_FILES = flow/$(1)/config.mk flow/final_outputs.tcl $(FINAL_EXTRA.$(1))
+CTS_FILES = $(CONFIG_FILES) flow/cts_prepare.tcl flow/cts_finish.tcl flow/test_nets.tcl $(CTS_EXTRA.$(1))
+GRT_FILES = $(CONFIG_FILES) flow/grt_finish.tcl flow/test_nets.tcl $(GRT_EXTRA.$(1))
+ROUTE_FILES = $(CONFIG_FILES) flow/clock_balance.tcl flow/port_holds.tcl tools/route_finish.tcl $(ROUTE_EXTRA.$(1))
+FINAL_FILES = $(CONFIG_FILES) flow/final_outputs.tcl $(FINAL_EXTRA.$(1))
 
 # The top's own hooks around the clock tree, global route and final report
 CTS_EXTRA.spindle_top = flow/spindle_top/cts_prepare.tcl
 GRT_EXTRA.spindle_top = flow/spindle_top/grt_prepare.tcl
 FINAL_EXTRA.spindle_top = flow/spindle_top/final_prepare.tcl
+CTS_EXTRA.spindle_top_$(GRADE) = $(CTS_EXTRA.spindle_top)
+GRT_EXTRA.spindle_top_$(GRADE) = $(GRT_EXTRA.spindle_top)
+FINAL_EXTRA.spindle_top_$(GRADE) = $(FINAL_EXTRA.spindle_top)
 
 define backend_rules
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
-cts-$(1): $(BUILD)/$(1)/cts/$(1).def
+cts-$(1): $(BUILD)/$(1)/cts/$(2).def
 grt-$(1): $(BUILD)/$(1)/grt/summary.txt
 route-$(1): $(BUILD)/$(1)/route/drc.rpt
-final-$(1): $(BUILD)/$(1)/final/$(1).gds
+final-$(1): $(BUILD)/$(1)/final/$(2).gds
 
-$(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(1).def FORCE
+$(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(2).def FORCE
 	$$(call stamp,$(BUILD)/$(1)/place/inputs.sha $$(call CTS_FILES,$(1)),$$(CTS_STEPS) $$(BACKEND_THREADS.$(1)))
 
-$(BUILD)/$(1)/cts/$(1).def: $(BUILD)/$(1)/cts/inputs.sha
-	rm -f $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/[456]_* $(BUILD)/$(1)/cts/$(1).def
+$(BUILD)/$(1)/cts/$(2).def: $(BUILD)/$(1)/cts/inputs.sha
+	rm -f $(BUILD)/$(1)/orfs/results/asap7/$(2)/base/[456]_* $(BUILD)/$(1)/cts/$(2).def
 	$$(call run_stage,cts-$(1),$(BUILD)/$(1)/cts/flow.log,$$(call orfs,$(1),$$(CTS_STEPS) NUM_CORES=$$(BACKEND_THREADS.$(1)) $$(LAYOUT_TOOL_VARS)))
 	cat $(BUILD)/$(1)/cts/summary.txt $(BUILD)/$(1)/cts/macro_clocks.txt
 	test -s $$@
 
-$(BUILD)/$(1)/grt/inputs.sha: $(BUILD)/$(1)/cts/$(1).def FORCE
+$(BUILD)/$(1)/grt/inputs.sha: $(BUILD)/$(1)/cts/$(2).def FORCE
 	$$(call stamp,$(BUILD)/$(1)/cts/inputs.sha $$(call GRT_FILES,$(1)),$$(GRT_STEPS))
 
 $(BUILD)/$(1)/grt/summary.txt: $(BUILD)/$(1)/grt/inputs.sha
-	rm -f $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/5_* $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_* $$@
+	rm -f $(BUILD)/$(1)/orfs/results/asap7/$(2)/base/5_* $(BUILD)/$(1)/orfs/results/asap7/$(2)/base/6_* $$@
 	$$(call run_stage,grt-$(1),$(BUILD)/$(1)/grt/flow.log,$$(call orfs,$(1),$$(GRT_STEPS) NUM_CORES=$$(BACKEND_THREADS.$(1))))
 	cat $$@
 	test -s $$@
@@ -221,65 +254,74 @@ $(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/grt/summary.txt FORCE
 	$$(call stamp,$(BUILD)/$(1)/grt/inputs.sha $$(call ROUTE_FILES,$(1)),$$(ROUTE_STEPS))
 
 $(BUILD)/$(1)/route/drc.rpt: $(BUILD)/$(1)/route/inputs.sha
-	rm -f $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/5_[23]* $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/5_route* \
-	  $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_* $$@
+	rm -f $(BUILD)/$(1)/orfs/results/asap7/$(2)/base/5_[23]* $(BUILD)/$(1)/orfs/results/asap7/$(2)/base/5_route* \
+	  $(BUILD)/$(1)/orfs/results/asap7/$(2)/base/6_* $$@
 	$$(call run_stage,route-$(1),$(BUILD)/$(1)/route/flow.log,$$(call orfs,$(1),$$(ROUTE_STEPS) NUM_CORES=$$(BACKEND_THREADS.$(1))))
-	cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt $$@
+	cp $(BUILD)/$(1)/orfs/reports/asap7/$(2)/base/5_route_drc.rpt $$@
 	echo "router violations: $$$$(grep -c 'violation type' $$@ || true)"
 
 $(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/drc.rpt FORCE
 	$$(call stamp,$(BUILD)/$(1)/route/inputs.sha $$(call FINAL_FILES,$(1)),$$(FINAL_STEPS))
 
 # Sign-off reads the DEF; the .odb is the router's own database.
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/inputs.sha
-	rm -f $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_* $(BUILD)/$(1)/final/$(1).*
+$(BUILD)/$(1)/final/$(2).gds: $(BUILD)/$(1)/final/inputs.sha
+	rm -f $(BUILD)/$(1)/orfs/results/asap7/$(2)/base/6_* $(BUILD)/$(1)/final/$(2).*
 	$$(call run_stage,final-$(1),$(BUILD)/$(1)/final/flow.log,$$(call orfs,$(1),$$(FINAL_STEPS) NUM_CORES=$$(BACKEND_THREADS.$(1))))
-	for kind in def odb v spef; do cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.$$$$kind $(BUILD)/$(1)/final/$(1).$$$$kind; done
-	cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.gds $$@.next
+	for kind in def odb v spef; do cp $(BUILD)/$(1)/orfs/results/asap7/$(2)/base/6_final.$$$$kind $(BUILD)/$(1)/final/$(2).$$$$kind; done
+	cp $(BUILD)/$(1)/orfs/results/asap7/$(2)/base/6_final.gds $$@.next
 	cat $(BUILD)/$(1)/final/summary.txt
 	mv $$@.next $$@
-$(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/$(1).gds
+$(BUILD)/$(1)/final/$(2).def $(BUILD)/$(1)/final/$(2).odb: $(BUILD)/$(1)/final/$(2).gds
 endef
-$(eval $(call backend_rules,spindle_lane))
-$(eval $(call backend_rules,spindle_top))
+$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level),$(level))))
+$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level)_$(GRADE),$(level))))
 
 # Views of the routed lane for the top: abstract LEF, its GDS, and Liberty
 # at each corner, each written in a session with that corner alone. The
 # constraints come without their driving cells, which a view would count
 # into every arc.
-corner_libs = $(foreach vt,$(VT),$(foreach group,$(CELL_GROUPS),$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))) \
+# corner_libs CORNER[,NAME] takes the Vt flavours of the named build.
+corner_libs = $(foreach vt,$(or $(VT.$(2)),$(VT)),$(foreach group,$(CELL_GROUPS),$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))) \
   $(foreach macro,$(MACROS.spindle_lane),$(LIB_DIR)/$(macro).lib)
 LANE_VIEWS := $(BUILD)/spindle_lane/views
 
-.PHONY: views-spindle_lane $(addprefix picture-final-,$(LEVELS))
-views-spindle_lane: $(LANE_VIEWS)/spindle_lane.lef
+.PHONY: $(addprefix picture-final-,$(LEVELS) $(GRADE_LEVELS))
 
-$(LANE_VIEWS)/inputs.sha: $(BUILD)/spindle_lane/final/spindle_lane.gds FORCE
-	$(call stamp,$(BUILD)/spindle_lane/final/inputs.sha flow/spindle_lane/views.tcl $(SDC.spindle_lane) tools/tools.mk,$(call corner_libs,SS) $(call corner_libs,TT) $(call corner_libs,FF))
+# lane_views NAME: the views of the lane built in NAME
+define lane_views
+.PHONY: views-$(1)
+views-$(1): $(BUILD)/$(1)/views/spindle_lane.lef
 
-$(LANE_VIEWS)/spindle_lane.lef: $(LANE_VIEWS)/inputs.sha
-	rm -f $(@D)/spindle_lane*
-	grep -v set_driving_cell $(SDC.spindle_lane) > $(@D)/views.sdc
-	$(call run_stage,views-spindle_lane-slow,$(@D)/views_slow.log,$(call view_session,slow,SS))
-	$(call run_stage,views-spindle_lane-typical,$(@D)/views_typical.log,$(call view_session,typical,TT))
-	$(call run_stage,views-spindle_lane-fast,$(@D)/views_fast.log,$(call view_session,fast,FF))
-	cp $(BUILD)/spindle_lane/final/spindle_lane.gds $(@D)/spindle_lane.gds
-	for corner in slow typical fast; do test -s $(@D)/spindle_lane_$$corner.lib && test -s $(@D)/spindle_lane_$$corner.clock; done
-	test -s $@
-$(foreach corner,slow typical fast,$(LANE_VIEWS)/spindle_lane_$(corner).lib $(LANE_VIEWS)/spindle_lane_$(corner).clock) $(LANE_VIEWS)/spindle_lane.gds: $(LANE_VIEWS)/spindle_lane.lef
+$(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/final/spindle_lane.gds FORCE
+	$$(call stamp,$(BUILD)/$(1)/final/inputs.sha flow/spindle_lane/views.tcl $$(SDC.$(1)) tools/tools.mk,$$(call corner_libs,SS,$(1)) $$(call corner_libs,TT,$(1)) $$(call corner_libs,FF,$(1)))
+
+$(BUILD)/$(1)/views/spindle_lane.lef: $(BUILD)/$(1)/views/inputs.sha
+	rm -f $$(@D)/spindle_lane*
+	grep -v set_driving_cell $$(SDC.$(1)) > $$(@D)/views.sdc
+	$$(call run_stage,views-$(1)-slow,$$(@D)/views_slow.log,$$(call view_session,slow,SS,$(1)))
+	$$(call run_stage,views-$(1)-typical,$$(@D)/views_typical.log,$$(call view_session,typical,TT,$(1)))
+	$$(call run_stage,views-$(1)-fast,$$(@D)/views_fast.log,$$(call view_session,fast,FF,$(1)))
+	cp $(BUILD)/$(1)/final/spindle_lane.gds $$(@D)/spindle_lane.gds
+	for corner in slow typical fast; do test -s $$(@D)/spindle_lane_$$$$corner.lib && test -s $$(@D)/spindle_lane_$$$$corner.clock; done
+	test -s $$@
+$(foreach corner,slow typical fast,$(BUILD)/$(1)/views/spindle_lane_$(corner).lib $(BUILD)/$(1)/views/spindle_lane_$(corner).clock) $(BUILD)/$(1)/views/spindle_lane.gds: $(BUILD)/$(1)/views/spindle_lane.lef
+endef
+$(eval $(call lane_views,spindle_lane))
+$(eval $(call lane_views,spindle_lane_$(GRADE)))
 
 # Picture of each routed level
 define final_picture_rules
-picture-final-$(1): $(BUILD)/$(1)/final/$(1).png
+picture-final-$(1): $(BUILD)/$(1)/final/$(2).png
 
-$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).gds flow/final_picture.tcl
-	LEVEL=$(1) LEVEL_DIR=$(abspath $(BUILD))/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+$(BUILD)/$(1)/final/$(2).png: $(BUILD)/$(1)/final/$(2).gds flow/final_picture.tcl
+	LEVEL=$(2) LEVEL_DIR=$(abspath $(BUILD))/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  EXTRA_LEFS="$$(PICTURE_LEFS.$(1))" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/final_picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/final/picture.log; exit 1; }
 	test -s $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call final_picture_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call final_picture_rules,$(level),$(level))))
+$(foreach level,$(LEVELS),$(eval $(call final_picture_rules,$(level)_$(GRADE),$(level))))
 
 # Hand-off views for chip integration, for each stepping in a folder of its
 # own (A, B): the top's merged GDS, abstract LEF and Liberty at each corner
@@ -340,11 +382,12 @@ $(HANDOFF)/$(1)/spindle_top.lef: $(BUILD)/$(3)/final/spindle_top.gds $(BUILD)/$(
 $(foreach corner,slow typical fast,$(HANDOFF)/$(1)/spindle_top_$(corner).lib): $(HANDOFF)/$(1)/spindle_top.lef
 
 $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),
-$(call handoff_sdc_file,$(2),spindle_lane,$(mode),$(corner),$(call corner_libs,$(HANDOFF_LIBERTY.$(corner))),$(1))
-$(call handoff_sdc_file,$(3),spindle_top,$(mode),$(corner),$(call corner_libs,$(HANDOFF_LIBERTY.$(corner))) $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/$(2)/views/spindle_lane_$(corner).lib,$(1))))
+$(call handoff_sdc_file,$(2),spindle_lane,$(mode),$(corner),$(call corner_libs,$(HANDOFF_LIBERTY.$(corner)),$(2)),$(1))
+$(call handoff_sdc_file,$(3),spindle_top,$(mode),$(corner),$(call corner_libs,$(HANDOFF_LIBERTY.$(corner)),$(3)) $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/$(2)/views/spindle_lane_$(corner).lib,$(1))))
 endef
 $(eval $(call handoff_stepping,A,spindle_lane,spindle_top))
 $(eval $(call handoff_stepping,B,spindle_lane_b,spindle_top_b))
+$(eval $(call handoff_stepping,$(GRADE),spindle_lane_$(GRADE),spindle_top_$(GRADE)))
 
 # Routed databases, GDS, timing and IR reports of each level. These rules
 # read the built layouts' files by content and never start a layout stage,
@@ -357,7 +400,10 @@ HANDOFF_IR_VOLTS := 0.7
 HANDOFF_IR_CORNER := TT
 # The specification's SRAM power at full activity (W). A lane stands at the
 # top with the power that its own analysis took.
-HANDOFF_SRAM_POWER := fakeram7_64x256 0.003 fakeram7_256x256 0.006
+HANDOFF_SRAM_POWER.A := fakeram7_64x256 0.003 fakeram7_256x256 0.006
+HANDOFF_SRAM_POWER.B := $(HANDOFF_SRAM_POWER.A)
+# The grade's SRAMs at its clock, as its sign-off configurations give them
+HANDOFF_SRAM_POWER.$(GRADE) := fakeram7_64x256 0.0034 fakeram7_256x256 0.0068
 # Scopes of the design and of one lane in the bench's activity
 TOP_ACTIVITY_SCOPE := spindle_tb/dut
 LANE_ACTIVITY_SCOPE := spindle_tb/dut/u_lane0
@@ -430,8 +476,8 @@ $(HANDOFF)/$(1)/spindle_top.own.gds: $(BUILD)/$(3)/handoff/own_gds.sha
 	mv $$@.next $$@
 
 $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),
-$(call handoff_timing_file,$(2),spindle_lane,$(mode),$(corner),$(call corner_libs,$(HANDOFF_LIBERTY.$(corner))),$(1))
-$(call handoff_timing_file,$(3),spindle_top,$(mode),$(corner),$(call corner_libs,$(HANDOFF_LIBERTY.$(corner))) $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/$(2)/views/spindle_lane_$(corner).lib,$(1))))
+$(call handoff_timing_file,$(2),spindle_lane,$(mode),$(corner),$(call corner_libs,$(HANDOFF_LIBERTY.$(corner)),$(2)),$(1))
+$(call handoff_timing_file,$(3),spindle_top,$(mode),$(corner),$(call corner_libs,$(HANDOFF_LIBERTY.$(corner)),$(3)) $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/$(2)/views/spindle_lane_$(corner).lib,$(1))))
 
 handoff-timing-$(1): $$(filter %.timing.rpt,$$(HANDOFF_REPORTS.$(1)))
 
@@ -449,7 +495,7 @@ $(BUILD)/$(3)/handoff/lane_feeds.txt: $(BUILD)/$(3)/handoff/lane_feeds.sha
 $(BUILD)/$(2)/handoff/ir.sha: $(BUILD)/$(3)/handoff/lane_feeds.txt $(WORKLOAD_SAIF) FORCE
 	$$(call stamp,$(BUILD)/$(2)/final/spindle_lane.odb $(BUILD)/$(2)/final/spindle_lane.spef $(BUILD)/$(2)/final/spindle_lane.v \
 	  $(CONSTRAINTS_DIR)/$(2).func.sdc $(BUILD)/$(3)/handoff/lane_feeds.txt $(WORKLOAD_SAIF) flow/handoff_activity.py flow/handoff_ir.tcl, \
-	  $(call corner_libs,$(HANDOFF_IR_CORNER)) $(HANDOFF_SRAM_POWER) $(HANDOFF_IR_VOLTS) $(LANE_ACTIVITY_SCOPE))
+	  $(call corner_libs,$(HANDOFF_IR_CORNER),$(2)) $(HANDOFF_SRAM_POWER.$(1)) $(HANDOFF_IR_VOLTS) $(LANE_ACTIVITY_SCOPE))
 
 $(HANDOFF)/$(1)/spindle_lane.ir.rpt: $(BUILD)/$(2)/handoff/ir.sha
 	mkdir -p $$(@D)
@@ -457,7 +503,7 @@ $(HANDOFF)/$(1)/spindle_lane.ir.rpt: $(BUILD)/$(2)/handoff/ir.sha
 	$(PYTHON) flow/handoff_activity.py $(WORKLOAD_SAIF) $(LANE_ACTIVITY_SCOPE) $(BUILD)/$(2)/final/spindle_lane.v \
 	  $(BUILD)/$(2)/handoff/activity.saif > $(BUILD)/$(2)/handoff/activity.saif.log
 	head -1 $(BUILD)/$(2)/handoff/activity.saif.log
-	$$(call run_stage,handoff-ir-$(2),$(BUILD)/$(2)/handoff/ir.log,$$(call ir_session,$(2),spindle_lane,$(BUILD)/$(3)/handoff/lane_feeds.txt,$(HANDOFF_SRAM_POWER),$(call corner_libs,$(HANDOFF_IR_CORNER)),,$$@,$(BUILD)/$(2)/handoff/activity.saif,$(LANE_ACTIVITY_SCOPE)))
+	$$(call run_stage,handoff-ir-$(2),$(BUILD)/$(2)/handoff/ir.log,$$(call ir_session,$(2),spindle_lane,$(BUILD)/$(3)/handoff/lane_feeds.txt,$(HANDOFF_SRAM_POWER.$(1)),$(call corner_libs,$(HANDOFF_IR_CORNER),$(2)),,$$@,$(BUILD)/$(2)/handoff/activity.saif,$(LANE_ACTIVITY_SCOPE)))
 	$$(call check_sections,$$@,$(IR_SECTIONS))
 	grep -A3 "^== Summary" $$@ | tail -3
 
@@ -466,7 +512,7 @@ $(BUILD)/$(3)/handoff/ir.sha: $(HANDOFF)/$(1)/spindle_lane.ir.rpt $(WORKLOAD_SAI
 	$$(call stamp,$(BUILD)/$(3)/final/spindle_top.odb $(BUILD)/$(3)/final/spindle_top.spef $(BUILD)/$(3)/final/spindle_top.v \
 	  $(CONSTRAINTS_DIR)/$(3).func.sdc signoff/$(3).toml flow/spindle_top/final_prepare.tcl $(HANDOFF)/$(1)/spindle_lane.ir.rpt \
 	  $(BUILD)/$(2)/views/spindle_lane_typical.lib $(WORKLOAD_SAIF) flow/handoff_activity.py flow/handoff_ir.tcl, \
-	  $(call corner_libs,$(HANDOFF_IR_CORNER)) $(HANDOFF_SRAM_POWER) $(HANDOFF_IR_VOLTS) $(HANDOFF_BUMP_POINT) $(TOP_ACTIVITY_SCOPE))
+	  $(call corner_libs,$(HANDOFF_IR_CORNER),$(3)) $(HANDOFF_SRAM_POWER.$(1)) $(HANDOFF_IR_VOLTS) $(HANDOFF_BUMP_POINT) $(TOP_ACTIVITY_SCOPE))
 
 $(HANDOFF)/$(1)/spindle_top.ir.rpt: $(BUILD)/$(3)/handoff/ir.sha
 	rm -f $$@
@@ -474,7 +520,7 @@ $(HANDOFF)/$(1)/spindle_top.ir.rpt: $(BUILD)/$(3)/handoff/ir.sha
 	$(PYTHON) flow/handoff_activity.py $(WORKLOAD_SAIF) $(TOP_ACTIVITY_SCOPE) $(BUILD)/$(3)/final/spindle_top.v \
 	  $(BUILD)/$(3)/handoff/activity.saif > $(BUILD)/$(3)/handoff/activity.saif.log
 	head -1 $(BUILD)/$(3)/handoff/activity.saif.log
-	$$(call run_stage,handoff-ir-$(3),$(BUILD)/$(3)/handoff/ir.log,$$(call ir_session,$(3),spindle_top,signoff/$(3).toml,$(HANDOFF_SRAM_POWER) spindle_lane $$(call lane_watts,$(1)),$(call corner_libs,$(HANDOFF_IR_CORNER)) $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/$(2)/views/spindle_lane_typical.lib,flow/spindle_top/final_prepare.tcl,$$@,$(BUILD)/$(3)/handoff/activity.saif,$(TOP_ACTIVITY_SCOPE)))
+	$$(call run_stage,handoff-ir-$(3),$(BUILD)/$(3)/handoff/ir.log,$$(call ir_session,$(3),spindle_top,signoff/$(3).toml,$(HANDOFF_SRAM_POWER.$(1)) spindle_lane $$(call lane_watts,$(1)),$(call corner_libs,$(HANDOFF_IR_CORNER),$(3)) $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/$(2)/views/spindle_lane_typical.lib,flow/spindle_top/final_prepare.tcl,$$@,$(BUILD)/$(3)/handoff/activity.saif,$(TOP_ACTIVITY_SCOPE)))
 	$$(call check_sections,$$@,$(IR_SECTIONS))
 	grep -A3 "^== Summary" $$@ | tail -3
 
@@ -482,6 +528,7 @@ handoff-ir-$(1): $(HANDOFF)/$(1)/spindle_lane.ir.rpt $(HANDOFF)/$(1)/spindle_top
 endef
 $(eval $(call handoff_reports,A,spindle_lane,spindle_top))
 $(eval $(call handoff_reports,B,spindle_lane_b,spindle_top_b))
+$(eval $(call handoff_reports,$(GRADE),spindle_lane_$(GRADE),spindle_top_$(GRADE)))
 
 # handoff-sums writes each stepping's SHA256SUMS over every file that it
 # hands off, and fails on one that is missing.
@@ -526,7 +573,7 @@ handoff-faults:
 	  $(BUILD)/spindle_lane/final/spindle_lane.v $(HANDOFF_FAULTS)/wrong_scope.saif,"no nets under")
 	cp $(BUILD)/spindle_lane/handoff/activity.saif.log $(HANDOFF_FAULTS)/wrong_activity.saif.log
 	sed -E '/^ {4,}\((NET|T0)/!s/^( {4,})\((INSTANCE )?/\1(\2stale_/' $(BUILD)/spindle_lane/handoff/activity.saif > $(HANDOFF_FAULTS)/wrong_activity.saif
-	$(call fails_with,$(HANDOFF_FAULTS)/wrong_activity.log,$(call ir_session,spindle_lane,spindle_lane,$(BUILD)/spindle_top/handoff/lane_feeds.txt,$(HANDOFF_SRAM_POWER),$(call corner_libs,$(HANDOFF_IR_CORNER)),,$(HANDOFF_FAULTS)/wrong_activity.rpt,$(HANDOFF_FAULTS)/wrong_activity.saif,$(LANE_ACTIVITY_SCOPE)),"no pin took")
+	$(call fails_with,$(HANDOFF_FAULTS)/wrong_activity.log,$(call ir_session,spindle_lane,spindle_lane,$(BUILD)/spindle_top/handoff/lane_feeds.txt,$(HANDOFF_SRAM_POWER.A),$(call corner_libs,$(HANDOFF_IR_CORNER)),,$(HANDOFF_FAULTS)/wrong_activity.rpt,$(HANDOFF_FAULTS)/wrong_activity.saif,$(LANE_ACTIVITY_SCOPE)),"no pin took")
 
 # Trial synthesis at each accepted pyramid depth, from a run-time copy of
 # the package with the constant changed.

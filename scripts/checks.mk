@@ -61,8 +61,20 @@ SCAN_FLOPS.spindle_top_b = $$(( $(call count_flops,$(call eco_netlist,spindle_to
   + $$(awk '/^ spindle_lane / {count++} END {print count + 0}' $(call eco_netlist,spindle_top)) \
   * $(call count_flops,$(call eco_netlist,spindle_lane)) ))
 
-.PHONY: $(addprefix scan-shift-,$(LEVELS) $(ECO_LEVELS))
-$(addprefix scan-shift-,$(LEVELS) $(ECO_LEVELS)): scan-shift-%: $(CELL_MODELS)
+# The grade's layouts, from its own builds
+grade_netlist = $(BUILD)/$(1)_$(GRADE)/final/$(1).v
+grade_layout = $(BUILD)/$(1)_$(GRADE)/final/$(1).def
+SCAN_SOURCES.spindle_lane_$(GRADE) = model/fakeram7_64x256.sv $(call grade_netlist,spindle_lane)
+SCAN_SOURCES.spindle_top_$(GRADE) = model/fakeram7_64x256.sv model/fakeram7_256x256.sv \
+  $(call grade_netlist,spindle_lane) $(call grade_netlist,spindle_top)
+SCAN_DEFINES.spindle_top_$(GRADE) = SCAN_TOP
+SCAN_FLOPS.spindle_lane_$(GRADE) = $(call count_flops,$(call grade_netlist,spindle_lane))
+SCAN_FLOPS.spindle_top_$(GRADE) = $$(( $(call count_flops,$(call grade_netlist,spindle_top)) \
+  + $$(awk '/^ spindle_lane / {count++} END {print count + 0}' $(call grade_netlist,spindle_top)) \
+  * $(call count_flops,$(call grade_netlist,spindle_lane)) ))
+
+.PHONY: $(addprefix scan-shift-,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS))
+$(addprefix scan-shift-,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS)): scan-shift-%: $(CELL_MODELS)
 	@for file in $(filter $(BUILD)/%,$(SCAN_SOURCES.$*)); do $(call need,$$file,scan_shift); done
 	$(call logged,$(CHECKS_OUT)/scan_shift/$*.log,$(call simulate,scan_shift_tb,$(SCAN_DEFINES.$*),$(CELL_MODELS),$(SCAN_SOURCES.$*) scripts/scan_shift_tb.sv,+flops=$(SCAN_FLOPS.$*)))
 	$(call verdict,$(CHECKS_OUT)/scan_shift/$*.log)
@@ -78,7 +90,10 @@ RESET_DEFINES.spindle_lane = RESET_LANE
 RESET_SOURCES.spindle_lane_b = $(SCAN_SOURCES.spindle_lane_b)
 RESET_SOURCES.spindle_top_b = $(SCAN_SOURCES.spindle_top_b)
 RESET_DEFINES.spindle_lane_b = RESET_LANE
-RESET_RUNS := $(addprefix rtl-,$(LEVELS)) $(LEVELS) $(ECO_LEVELS)
+RESET_SOURCES.spindle_lane_$(GRADE) = $(SCAN_SOURCES.spindle_lane_$(GRADE))
+RESET_SOURCES.spindle_top_$(GRADE) = $(SCAN_SOURCES.spindle_top_$(GRADE))
+RESET_DEFINES.spindle_lane_$(GRADE) = RESET_LANE
+RESET_RUNS := $(addprefix rtl-,$(LEVELS)) $(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS)
 
 .PHONY: $(addprefix reset-x-,$(RESET_RUNS))
 $(addprefix reset-x-,$(RESET_RUNS)): reset-x-%: $(CELL_MODELS)
@@ -106,7 +121,7 @@ HOLD_PATTERN ?= hold*
 target_command = $(PYTHON) scripts/check_targets.py --level $(1) --def $(2) --netlist $(3) \
   $(foreach lef,$(TARGET_LEFS.$(1)$(4)),--lef $(lef)) --limits signoff/$(1)$(4).limits.toml $(TARGET_OPTIONS.$(1)$(4)) \
   --slvt-max-percent $(SLVT_MAX_PERCENT) --hold-max-percent $(HOLD_MAX_PERCENT) --hold-pattern '$(HOLD_PATTERN)' \
-  --synth-netlist $(BUILD)/$(1)/synth/$(1).v
+  --synth-netlist $(or $(SYNTH_NETLIST.$(1)$(4)),$(BUILD)/$(1)/synth/$(1).v)
 
 .PHONY: $(addprefix targets-,$(LEVELS) $(ECO_LEVELS))
 $(addprefix targets-,$(LEVELS)): targets-%:
@@ -129,6 +144,20 @@ $(addprefix targets-,$(ECO_LEVELS)): targets-%_b:
 ECO_BUDGET_PERCENT := 3
 eco_budget_command = $(PYTHON) scripts/check_eco_budget.py --level $(1) --report $(2) --start-def $(3) \
   $(foreach lef,$(TARGET_LEFS.$(1)),--lef $(lef)) --max-percent $(ECO_BUDGET_PERCENT)
+
+# The same on the grade's layouts, against its own synthesis
+TARGET_LEFS.spindle_lane_$(GRADE) = $(TARGET_LEFS.spindle_lane)
+TARGET_LEFS.spindle_top_$(GRADE) = $(TARGET_LEFS.spindle_lane) $(BUILD)/spindle_lane_$(GRADE)/views/spindle_lane.lef
+TARGET_OPTIONS.spindle_lane_$(GRADE) = $(TARGET_OPTIONS.spindle_lane)
+TARGET_OPTIONS.spindle_top_$(GRADE) = --macros fakeram7_256x256=5 fakeram7_64x256=2 spindle_lane=4 \
+  --block spindle_lane=$(call grade_layout,spindle_lane) --all-macros 39 --estimate 15000 --chip-estimate 119000
+SYNTH_NETLIST.spindle_lane_$(GRADE) = $(BUILD)/spindle_lane_$(GRADE)/synth/spindle_lane.v
+SYNTH_NETLIST.spindle_top_$(GRADE) = $(BUILD)/spindle_top_$(GRADE)/synth/spindle_top.v
+
+.PHONY: $(addprefix targets-,$(GRADE_LEVELS))
+$(addprefix targets-,$(GRADE_LEVELS)): targets-%_$(GRADE):
+	$(call logged,$(CHECKS_OUT)/targets/$*_$(GRADE).log,$(call target_command,$*,$(call grade_layout,$*),$(call grade_netlist,$*),_$(GRADE)))
+	$(call verdict,$(CHECKS_OUT)/targets/$*_$(GRADE).log)
 
 .PHONY: $(addprefix eco-budget-,$(ECO_LEVELS))
 $(addprefix eco-budget-,$(ECO_LEVELS)): eco-budget-%_b:
@@ -161,13 +190,17 @@ endef
 signoff_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
 signoff_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
 
-.PHONY: flat-timing flat-timing-b flat-timing-placed
+.PHONY: flat-timing flat-timing-b flat-timing-grade flat-timing-placed
 flat-timing:
 	$(call flat_sessions,$(CHECKS_OUT)/flat_timing,signoff_netlist,signoff_spef,1)
 
 # The B chip from the sign-off runs of B, with B's uncertainty
 flat-timing-b:
 	$(call flat_sessions,$(CHECKS_OUT)/flat_timing_b,signoff_netlist,signoff_spef,1,_b)
+
+# The grade's chip from its sign-off runs, with its own constraints
+flat-timing-grade:
+	$(call flat_sessions,$(CHECKS_OUT)/flat_timing_$(GRADE),signoff_netlist,signoff_spef,1,_$(GRADE))
 
 # Before routing: the placed netlists with parasitics estimated from
 # placement, and ideal clocks
@@ -224,11 +257,13 @@ define class_sessions
 	$(call verdict,$(CLASSES_OUT)/$(1)$(2)/all.log)
 endef
 
-.PHONY: $(addprefix setup-classes-,$(LEVELS) $(ECO_LEVELS))
+.PHONY: $(addprefix setup-classes-,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS))
 $(addprefix setup-classes-,$(LEVELS)): setup-classes-%:
 	$(call class_sessions,$*)
 $(addprefix setup-classes-,$(ECO_LEVELS)): setup-classes-%_b:
 	$(call class_sessions,$*,_b)
+$(addprefix setup-classes-,$(GRADE_LEVELS)): setup-classes-%_$(GRADE):
+	$(call class_sessions,$*,_$(GRADE))
 
 # Clock arrival on the routed level with the flow's SPEF, one session a
 # corner: the flops' mean, each SRAM clock pin against its lead on the
@@ -239,7 +274,7 @@ SRAM_CLOCK_AIM.SS := 60
 SRAM_CLOCK_AIM.FF := 33
 SRAM_CLOCK_WINDOW := 20
 LANE_CLOCK_WINDOW := 10
-clock_libs = $(call corner_libs,$(2)) $(foreach macro,$(filter-out $(MACROS.spindle_lane),$(MACROS.$(1))),$(LIB_DIR)/$(macro).lib)
+clock_libs = $(call corner_libs,$(2),$(1)$(3)) $(foreach macro,$(filter-out $(MACROS.spindle_lane),$(MACROS.$(1))),$(LIB_DIR)/$(macro).lib)
 
 # clock_session LEVEL,CORNER,TABLE,LIBS[,STEPPING]
 clock_session = LEVEL=$(1) CORNER=$(2) TABLE=$(3) LIBS="$(4)" LANE_VIEW=$(call level_view,$(1),$(2),$(5)) \
@@ -261,7 +296,7 @@ clock_flat_corners = $(if $(filter spindle_top,$(1)),$(CLOCK_CORNERS))
 define clock_sessions
 	@rm -f $(CLOCKS_OUT)/$(1)$(2)_*.txt $(CLOCKS_OUT)/$(1)$(2)_*.log
 	$(foreach corner,$(CLOCK_CORNERS),
-	$(call logged,$(CLOCKS_OUT)/$(1)$(2)_$(corner).log,$(call clock_session,$(1),$(corner),$(CLOCKS_OUT)/$(1)$(2)_$(corner).txt,$(call clock_libs,$(1),$(corner)),$(2))))
+	$(call logged,$(CLOCKS_OUT)/$(1)$(2)_$(corner).log,$(call clock_session,$(1),$(corner),$(CLOCKS_OUT)/$(1)$(2)_$(corner).txt,$(call clock_libs,$(1),$(corner),$(2)),$(2))))
 	$(foreach corner,$(call clock_flat_corners,$(1)),
 	$(call logged,$(CLOCKS_OUT)/$(1)$(2)_flat_$(corner).log,$(call flat_clock_session,$(corner),$(2))))
 	@cat $(foreach corner,$(CLOCK_CORNERS),$(CLOCKS_OUT)/$(1)$(2)_$(corner).log) \
@@ -269,11 +304,13 @@ define clock_sessions
 	$(call verdict,$(CLOCKS_OUT)/$(1)$(2)_all.log)
 endef
 
-.PHONY: $(addprefix clock-pins-,$(LEVELS) $(ECO_LEVELS))
+.PHONY: $(addprefix clock-pins-,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS))
 $(addprefix clock-pins-,$(LEVELS)): clock-pins-%:
 	$(call clock_sessions,$*)
 $(addprefix clock-pins-,$(ECO_LEVELS)): clock-pins-%_b:
 	$(call clock_sessions,$*,_b)
+$(addprefix clock-pins-,$(GRADE_LEVELS)): clock-pins-%_$(GRADE):
+	$(call clock_sessions,$*,_$(GRADE))
 
 # Floorplan, pins and scan chains of each level, on the layouts of
 # CHECK_STAGE. A routed level must bring its abstract: the lane's, which
@@ -285,8 +322,12 @@ FLOORPLAN_OPTIONS.spindle_lane_b = ABSTRACT_LEF=$(BUILD)/spindle_lane_b/views/sp
 FLOORPLAN_OPTIONS.spindle_top_b = EXTRA_LEFS=$(BUILD)/spindle_lane_b/views/spindle_lane.lef ABSTRACT_LEF=$(BUILD)/handoff/B/spindle_top.lef
 floorplan-check-spindle_top: $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/handoff/A/spindle_top.lef)
 floorplan-check-spindle_top_b: $(BUILD)/handoff/B/spindle_top.lef
+FLOORPLAN_OPTIONS.spindle_lane_$(GRADE) = ABSTRACT_LEF=$(BUILD)/spindle_lane_$(GRADE)/views/spindle_lane.lef
+FLOORPLAN_OPTIONS.spindle_top_$(GRADE) = EXTRA_LEFS=$(BUILD)/spindle_lane_$(GRADE)/views/spindle_lane.lef \
+  ABSTRACT_LEF=$(BUILD)/handoff/$(GRADE)/spindle_top.lef
+floorplan-check-spindle_top_$(GRADE): $(BUILD)/handoff/$(GRADE)/spindle_top.lef
 
-.PHONY: $(addprefix floorplan-check-,$(LEVELS) $(ECO_LEVELS))
+.PHONY: $(addprefix floorplan-check-,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS))
 $(addprefix floorplan-check-,$(LEVELS)): floorplan-check-%:
 	$(call logged,$(CHECKS_OUT)/floorplan/$*.log,LEVEL=$* PLACED_DEF=$(call check_layout,$*) \
 	  $(FLOORPLAN_OPTIONS.$*) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl)
@@ -295,6 +336,10 @@ $(addprefix floorplan-check-,$(ECO_LEVELS)): floorplan-check-%_b:
 	$(call logged,$(CHECKS_OUT)/floorplan/$*_b.log,LEVEL=$* PLACED_DEF=$(call eco_layout,$*) \
 	  $(FLOORPLAN_OPTIONS.$*_b) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl)
 	$(call verdict,$(CHECKS_OUT)/floorplan/$*_b.log)
+$(addprefix floorplan-check-,$(GRADE_LEVELS)): floorplan-check-%_$(GRADE):
+	$(call logged,$(CHECKS_OUT)/floorplan/$*_$(GRADE).log,LEVEL=$* PLACED_DEF=$(call grade_layout,$*) \
+	  $(FLOORPLAN_OPTIONS.$*_$(GRADE)) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl)
+	$(call verdict,$(CHECKS_OUT)/floorplan/$*_$(GRADE).log)
 
 # Every own check on the layouts of CHECK_STAGE
 OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) $(addprefix reset-x-,$(addprefix rtl-,$(LEVELS)) $(LEVELS)) \
@@ -306,6 +351,11 @@ ECO_CHECKS := $(addprefix scan-shift-,$(ECO_LEVELS)) $(addprefix reset-x-,$(ECO_
   $(addprefix targets-,$(ECO_LEVELS)) $(addprefix eco-budget-,$(ECO_LEVELS)) flat-timing-b \
   $(addprefix setup-classes-,$(ECO_LEVELS)) $(addprefix clock-pins-,$(ECO_LEVELS)) \
   $(addprefix floorplan-check-,$(ECO_LEVELS))
+
+# and on the grade's layouts
+GRADE_CHECKS := $(addprefix scan-shift-,$(GRADE_LEVELS)) $(addprefix reset-x-,$(GRADE_LEVELS)) \
+  $(addprefix targets-,$(GRADE_LEVELS)) flat-timing-grade $(addprefix setup-classes-,$(GRADE_LEVELS)) \
+  $(addprefix clock-pins-,$(GRADE_LEVELS)) $(addprefix floorplan-check-,$(GRADE_LEVELS))
 
 # run_steps FAILED_FILE,STEPS,MAKE_ARGUMENTS runs every step even after a
 # failure, lists each failure with its row in signoff/pending, if it has
@@ -324,7 +374,7 @@ failed=0; \
 	test $$failed -eq 0
 endef
 
-.PHONY: checks checks-b checks-faults checks-faults-b signoff $(REPORT_FAULTS)
+.PHONY: checks checks-b checks-grade checks-faults checks-faults-b signoff $(REPORT_FAULTS)
 checks: | build
 	@mkdir -p $(CHECKS_OUT) && rm -f $(CHECKS_OUT)/checks.failed
 	@$(call run_steps,$(CHECKS_OUT)/checks.failed,$(OWN_CHECKS),CHECK_STAGE=$(CHECK_STAGE)) \
@@ -334,6 +384,11 @@ checks-b: | build
 	@mkdir -p $(CHECKS_OUT) && rm -f $(CHECKS_OUT)/checks_b.failed
 	@$(call run_steps,$(CHECKS_OUT)/checks_b.failed,$(ECO_CHECKS),) \
 	  || { echo "== own checks of B failed"; cat $(CHECKS_OUT)/checks_b.failed; exit 1; }
+
+checks-grade: | build
+	@mkdir -p $(CHECKS_OUT) && rm -f $(CHECKS_OUT)/checks_grade.failed
+	@$(call run_steps,$(CHECKS_OUT)/checks_grade.failed,$(GRADE_CHECKS),) \
+	  || { echo "== own checks of the grade failed"; cat $(CHECKS_OUT)/checks_grade.failed; exit 1; }
 
 # expect_failure LOG,COMMAND,LINES: the check must fail on its bad input and
 # print every line named
@@ -391,24 +446,25 @@ checks-faults-b:
 	  $(ECO_BUDGET_PERCENT) $(FAULTS_OUT)/spindle_lane_b.report.json
 	$(call expect_failure,$(FAULTS_OUT)/eco_budget.log,$(call eco_budget_command,spindle_lane,$(FAULTS_OUT)/spindle_lane_b.report.json,$(BUILD)/spindle_lane/final/spindle_lane.def),"^FAIL changed")
 
-# Sign-off: every level from its sources to GDS, stepping A and then the
-# ECO of stepping B, the sign-off command on each of the four, and the own
-# checks on the final layouts. It passes only with SIGNOFF PASS in all four
-# and every own check passed. The steps run as a graph: the lanes'
-# sign-offs beside the top's build and ECO, the two tops' sign-offs one
-# after the other, and each stepping's own checks once both its sign-offs
-# are done. A build step that fails stops every step after it, so that no
+# Sign-off: every level from its sources to GDS, stepping A, the ECO of
+# stepping B and the 1.2 GHz grade, the sign-off command on each of the six,
+# and the own checks on the final layouts. It passes only with SIGNOFF PASS
+# in all six and every own check passed. The steps run as a graph: the
+# lanes' sign-offs beside the later builds, the tops' sign-offs one after
+# the other, and the own checks of each stepping or grade once both its
+# sign-offs are done. A build step that fails stops every step after it, so that no
 # stale layout is judged; a sign-off or check that fails is listed, and
 # the rest go on.
 SIGNOFF_BUILD := final-spindle_lane views-spindle_lane final-spindle_top \
-  eco-spindle_lane views-spindle_lane_b eco-spindle_top
-SIGNOFF_RUNS := $(addprefix signoff-run-,$(LEVELS) $(ECO_LEVELS))
+  eco-spindle_lane views-spindle_lane_b eco-spindle_top \
+  final-spindle_lane_$(GRADE) views-spindle_lane_$(GRADE) final-spindle_top_$(GRADE)
+SIGNOFF_RUNS := $(addprefix signoff-run-,$(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS))
 # The top's DRC windows and the other checks run this many at once; add
 # --record to write the figures to runs/signoff.csv.
 SIGNOFF_OPTIONS ?= -j 8
 # Steps at once: with a sign-off at 8 threads beside a layout run at 4
 SIGNOFF_JOBS := 3
-SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) checks-a checks-b
+SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(SIGNOFF_RUNS) checks-a checks-b checks-grade
 STEPS_DONE := $(CHECKS_OUT)/steps
 
 .PHONY: $(SIGNOFF_RUNS)
@@ -433,6 +489,14 @@ signoff-step-signoff-run-spindle_top_b: signoff-step-eco-spindle_top signoff-ste
   signoff-step-signoff-run-spindle_lane_b
 signoff-step-checks-a: signoff-step-eco-spindle_top signoff-step-signoff-run-spindle_lane signoff-step-signoff-run-spindle_top
 signoff-step-checks-b: signoff-step-signoff-run-spindle_lane_b signoff-step-signoff-run-spindle_top_b signoff-step-checks-a
+signoff-step-final-spindle_lane_$(GRADE): signoff-step-eco-spindle_top
+signoff-step-views-spindle_lane_$(GRADE): signoff-step-final-spindle_lane_$(GRADE)
+signoff-step-final-spindle_top_$(GRADE): signoff-step-views-spindle_lane_$(GRADE)
+signoff-step-signoff-run-spindle_lane_$(GRADE): signoff-step-views-spindle_lane_$(GRADE) signoff-step-signoff-run-spindle_lane_b
+signoff-step-signoff-run-spindle_top_$(GRADE): signoff-step-final-spindle_top_$(GRADE) signoff-step-signoff-run-spindle_top_b \
+  signoff-step-signoff-run-spindle_lane_$(GRADE)
+signoff-step-checks-grade: signoff-step-signoff-run-spindle_lane_$(GRADE) signoff-step-signoff-run-spindle_top_$(GRADE) \
+  signoff-step-checks-b
 
 # Each step runs alone in its own make (-j1: the flows' stages must not
 # overlap) and leaves a mark once it has run.
@@ -454,18 +518,21 @@ signoff-step-checks-a:
 signoff-step-checks-b:
 	@$(call run_steps,$(CHECKS_OUT)/signoff.failed,$(ECO_CHECKS),-j1 CHECK_STAGE=final) || true
 	@touch $(STEPS_DONE)/checks-b
+signoff-step-checks-grade:
+	@$(call run_steps,$(CHECKS_OUT)/signoff.failed,$(GRADE_CHECKS),-j1) || true
+	@touch $(STEPS_DONE)/checks-grade
 
 signoff: | build
 	@mkdir -p $(CHECKS_OUT) && rm -rf $(CHECKS_OUT)/signoff.failed $(STEPS_DONE) && mkdir -p $(STEPS_DONE)
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-step-checks-a signoff-step-checks-b || true
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-step-checks-a signoff-step-checks-b signoff-step-checks-grade || true
 	@for step in $(SIGNOFF_STEPS); do \
 	  test -e $(STEPS_DONE)/$$step || echo "$$step not run, since a build step before it failed" >> $(CHECKS_OUT)/signoff.failed; \
 	done; \
 	if [ -s $(CHECKS_OUT)/signoff.failed ]; then echo "== not signed off"; cat $(CHECKS_OUT)/signoff.failed; exit 1; fi; \
-	echo "== signed off: SIGNOFF PASS for A and B at both levels, and every own check passed"
+	echo "== signed off: SIGNOFF PASS for A, B and the 1.2 GHz grade at both levels, and every own check passed"
 
 # Excerpts of the four sign-off reports (timing and IR drop) for runs/
 .PHONY: excerpts
 excerpts:
 	$(PYTHON) scripts/report_excerpts.py $(SIGNOFF_OUT) $$(git rev-parse --short HEAD) \
-	  runs/signoff_excerpts.rst $(LEVELS) $(ECO_LEVELS)
+	  runs/signoff_excerpts.rst $(LEVELS) $(ECO_LEVELS) $(GRADE_LEVELS)

@@ -16,6 +16,14 @@ foreach layer {M5 M6} {
   set reach [expr {$layer eq "M5" ? "-extend_to_boundary" : ""}]
   add_pdn_stripe -grid lane -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$reach
 }
+# A grade may add a pair beside the west SRAM column, whose nearest pair
+# lies over the macro and meets no row: the rows east of its halo are
+# otherwise fed from one side only.
+if {[info exists ::env(STRAPS_M5_EDGE)]} {
+  lassign $::env(STRAPS_M5_EDGE) offset width spacing pitch count
+  add_pdn_stripe -grid lane -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset \
+    -number_of_straps $count -extend_to_boundary
+}
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}

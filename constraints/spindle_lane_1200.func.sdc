@@ -37,7 +37,7 @@ set outside [at_mean_arrival clk]
 
 # Exposure stream, south edge
 set stream_in [get_ports {in_tdata in_tuser in_tlast in_tvalid}]
-set_input_delay {*}$outside -max 585 $stream_in
+set_input_delay {*}$outside -max 560 $stream_in
 set_input_delay {*}$outside -min 0 $stream_in
 set_output_delay {*}$outside -max 555 [get_ports in_tready]
 set_output_delay {*}$outside -min 0 [get_ports in_tready]
@@ -48,7 +48,7 @@ set_input_delay {*}$outside -max 500 $control
 set_input_delay {*}$outside -min 0 $control
 
 # Table writes from the west end of the top, north edge
-set_input_delay {*}$outside -max 605 [get_ports cfg_*]
+set_input_delay {*}$outside -max 510 [get_ports cfg_*]
 set_input_delay {*}$outside -min 0 [get_ports cfg_*]
 
 # Bands to the blend slices, status to the join and STATUS, north edge

@@ -3,11 +3,11 @@ design = "designs/spindle_lane.json"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/spindle_lane.func.sdc"]
+sdc = ["constraints/spindle_lane_1200.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/spindle_lane.shift.sdc"]
+sdc = ["constraints/spindle_lane_1200.shift.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -18,15 +18,15 @@ model = ["model/fakeram7_64x256.sv"]
 # Drivers and loads are no easier than the top's own ports.
 [[timing.port]]
 name = ["in_tdata", "in_tuser", "in_tlast", "in_tvalid", "in_tready"]
-input_ns = [0.0, 0.585]
+input_ns = [0.0, 0.560]
 output_ns = [0.0, 0.555]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 0.605]
-output_ns = [0.0, 0.605]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

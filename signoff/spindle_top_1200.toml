@@ -3,11 +3,11 @@ design = "design.json"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/spindle_top.func.sdc"]
+sdc = ["constraints/spindle_top_1200.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/spindle_top.shift.sdc"]
+sdc = ["constraints/spindle_top_1200.shift.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -1,9 +1,10 @@
 # spindle_top, 1.2 GHz grade: the released top's settings, with these changes
 include $(FLOW_DIR)/spindle_top/config.mk
 
-# LVT first, so that flops, clock buffers, taps and fill are LVT. Repair may
-# take SLVT where LVT is too slow. RVT stays loaded for the port drivers
-# that the constraints name.
+# LVT first, for taps, fill and ties. Layout moves each cell to the flavour
+# that its slack allows, RVT where there is room and SLVT where LVT is too
+# slow. The released clock pads and drivers are RVT, whose delay scales
+# between the corners as the trees' own buffers do.
 export ASAP7_USE_VT = LVT SLVT RVT
 
 # The grade's lanes
@@ -15,17 +16,21 @@ export LANE_VIEWS = $(LEVEL_DIR)/../spindle_lane_1200/views
 export STRAPS_M8 = 5.0 2.0 1.2 12.5
 export STRAPS_M9 = 5.0 1.6 1.6 12.5
 
-# clock tree
-export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-
 # detailed route
-export PORT_FEED_BUFFER = BUFx8_ASAP7_75t_L
-export CLOCK_DRIVER_SWAPS = BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL \
-  BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-export CLOCK_PADS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx3_ASAP7_75t_L \
-  BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L+BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L+BUFx4_ASAP7_75t_L \
-  BUFx4_ASAP7_75t_L+BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L+BUFx6f_ASAP7_75t_L \
-  BUFx4_ASAP7_75t_L+BUFx4_ASAP7_75t_L+BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L+BUFx4_ASAP7_75t_L+BUFx4_ASAP7_75t_L \
-  TAP+BUFx4_ASAP7_75t_L TAP+BUFx5_ASAP7_75t_L TAP+BUFx3_ASAP7_75t_L TAP+BUFx6f_ASAP7_75t_L \
-  TAP+BUFx4_ASAP7_75t_L+BUFx12f_ASAP7_75t_L TAP+BUFx4_ASAP7_75t_L+BUFx4_ASAP7_75t_L \
-  UP+BUFx4_ASAP7_75t_L UP+BUFx6f_ASAP7_75t_L
+# The delay that a lane's clock pin lacks scales between SS and FF by 1.2 to
+# 2.8 from one layout to the next, as the top's tree and the lane's own
+# change, where an RVT buffer scales by about 1.9 and an SLVT one by less.
+# The pads and drivers come in all three flavours, so that the balance can
+# meet both corners.
+export CLOCK_PADS = BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL \
+  BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_SL \
+  BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL \
+  BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_R+BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL \
+  BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL \
+  BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL \
+  TAP+BUFx4_ASAP7_75t_R TAP+BUFx4_ASAP7_75t_SL TAP+BUFx3_ASAP7_75t_R TAP+BUFx6f_ASAP7_75t_SL \
+  TAP+BUFx4_ASAP7_75t_R+BUFx12f_ASAP7_75t_R TAP+BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL \
+  UP+BUFx4_ASAP7_75t_R UP+BUFx6f_ASAP7_75t_SL
+export CLOCK_DRIVER_SWAPS = BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_R BUFx5_ASAP7_75t_L \
+  BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_R \
+  BUFx8_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_SL

@@ -25,6 +25,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 -include tools/mutants.mk
 -include eco/eco.mk
 -include scripts/checks.mk
+-include scripts/grade_trial.mk
 
 help:
 	@echo "make synth-LEVEL floorplan-LEVEL place-LEVEL equivalence-LEVEL picture-LEVEL"

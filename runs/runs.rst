@@ -423,3 +423,23 @@ fill.
      - 0
      - 8,598
      - `stepping B <stepping_b.rst>`_
+   * - grade trial: release 1.1's layouts at 833 ps (66e662e)
+     - both
+     - sign-off layouts, timed only
+     - -97.7 lane, -92.4 top
+     -
+     -
+     -
+     -
+     -
+     - `grade trial <grade_trial.rst>`_
+   * - grade trial: the grade's first placements (66e662e)
+     - spindle_lane_1200, spindle_top_1200
+     - placed (estimate)
+     - +17.7 lane, -56.7 top without crossings
+     -
+     -
+     -
+     -
+     -
+     - `grade trial <grade_trial.rst>`_

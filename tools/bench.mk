@@ -116,3 +116,15 @@ $(WORKLOAD_SAIF): $(ACTIVITY_OUT)/Vspindle_tb
 	test "$$(grep -v '^- ' $(ACTIVITY_OUT)/workload.log | tail -n 1)" = "BENCH PASS"
 	grep '^FIGURE' $(ACTIVITY_OUT)/workload.log
 	mv $@.next $@
+
+# The same run at the 1.2 GHz grade's period
+GRADE_PERIOD_NS ?= 0.833
+WORKLOAD_SAIF_GRADE = $(ACTIVITY_OUT)/workload_grade.saif
+
+$(WORKLOAD_SAIF_GRADE): $(ACTIVITY_OUT)/Vspindle_tb
+	rm -f $@ $@.next
+	$< +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED) +test=workload +period_ns=$(GRADE_PERIOD_NS) \
+	  +activity=$@.next > $(ACTIVITY_OUT)/workload_grade.log 2>&1 || { tail -20 $(ACTIVITY_OUT)/workload_grade.log; exit 1; }
+	test "$$(grep -v '^- ' $(ACTIVITY_OUT)/workload_grade.log | tail -n 1)" = "BENCH PASS"
+	grep '^FIGURE' $(ACTIVITY_OUT)/workload_grade.log
+	mv $@.next $@

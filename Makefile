@@ -405,6 +405,10 @@ HANDOFF_SRAM_POWER.A := fakeram7_64x256 0.003 fakeram7_256x256 0.006
 HANDOFF_SRAM_POWER.B := $(HANDOFF_SRAM_POWER.A)
 # The grade's SRAMs at its clock, as its sign-off configurations give them
 HANDOFF_SRAM_POWER.$(GRADE) := fakeram7_64x256 0.0034 fakeram7_256x256 0.0068
+# The workload's activity, at each part's own period
+WORKLOAD_SAIF.A = $(WORKLOAD_SAIF)
+WORKLOAD_SAIF.B = $(WORKLOAD_SAIF)
+WORKLOAD_SAIF.$(GRADE) = $(WORKLOAD_SAIF_GRADE)
 # Scopes of the design and of one lane in the bench's activity
 TOP_ACTIVITY_SCOPE := spindle_tb/dut
 LANE_ACTIVITY_SCOPE := spindle_tb/dut/u_lane0
@@ -493,15 +497,15 @@ $(BUILD)/$(3)/handoff/lane_feeds.txt: $(BUILD)/$(3)/handoff/lane_feeds.sha
 
 # The workload's activity is renamed to each level's final netlist. The
 # lane takes that of one lane instance, which the other three match.
-$(BUILD)/$(2)/handoff/ir.sha: $(BUILD)/$(3)/handoff/lane_feeds.txt $(WORKLOAD_SAIF) FORCE
+$(BUILD)/$(2)/handoff/ir.sha: $(BUILD)/$(3)/handoff/lane_feeds.txt $(WORKLOAD_SAIF.$(1)) FORCE
 	$$(call stamp,$(BUILD)/$(2)/final/spindle_lane.odb $(BUILD)/$(2)/final/spindle_lane.spef $(BUILD)/$(2)/final/spindle_lane.v \
-	  $(CONSTRAINTS_DIR)/$(2).func.sdc $(BUILD)/$(3)/handoff/lane_feeds.txt $(WORKLOAD_SAIF) flow/handoff_activity.py flow/handoff_ir.tcl, \
+	  $(CONSTRAINTS_DIR)/$(2).func.sdc $(BUILD)/$(3)/handoff/lane_feeds.txt $(WORKLOAD_SAIF.$(1)) flow/handoff_activity.py flow/handoff_ir.tcl, \
 	  $(call corner_libs,$(HANDOFF_IR_CORNER),$(2)) $(HANDOFF_SRAM_POWER.$(1)) $(HANDOFF_IR_VOLTS) $(LANE_ACTIVITY_SCOPE))
 
 $(HANDOFF)/$(1)/spindle_lane.ir.rpt: $(BUILD)/$(2)/handoff/ir.sha
 	mkdir -p $$(@D)
 	rm -f $$@
-	$(PYTHON) flow/handoff_activity.py $(WORKLOAD_SAIF) $(LANE_ACTIVITY_SCOPE) $(BUILD)/$(2)/final/spindle_lane.v \
+	$(PYTHON) flow/handoff_activity.py $(WORKLOAD_SAIF.$(1)) $(LANE_ACTIVITY_SCOPE) $(BUILD)/$(2)/final/spindle_lane.v \
 	  $(BUILD)/$(2)/handoff/activity.saif > $(BUILD)/$(2)/handoff/activity.saif.log
 	head -1 $(BUILD)/$(2)/handoff/activity.saif.log
 	$$(call run_stage,handoff-ir-$(2),$(BUILD)/$(2)/handoff/ir.log,$$(call ir_session,$(2),spindle_lane,$(BUILD)/$(3)/handoff/lane_feeds.txt,$(HANDOFF_SRAM_POWER.$(1)),$(call corner_libs,$(HANDOFF_IR_CORNER),$(2)),,$$@,$(BUILD)/$(2)/handoff/activity.saif,$(LANE_ACTIVITY_SCOPE)))
@@ -509,16 +513,16 @@ $(HANDOFF)/$(1)/spindle_lane.ir.rpt: $(BUILD)/$(2)/handoff/ir.sha
 	grep -A3 "^== Summary" $$@ | tail -3
 
 # The top is fed at its bumps, as its sign-off configuration gives them.
-$(BUILD)/$(3)/handoff/ir.sha: $(HANDOFF)/$(1)/spindle_lane.ir.rpt $(WORKLOAD_SAIF) FORCE
+$(BUILD)/$(3)/handoff/ir.sha: $(HANDOFF)/$(1)/spindle_lane.ir.rpt $(WORKLOAD_SAIF.$(1)) FORCE
 	$$(call stamp,$(BUILD)/$(3)/final/spindle_top.odb $(BUILD)/$(3)/final/spindle_top.spef $(BUILD)/$(3)/final/spindle_top.v \
 	  $(CONSTRAINTS_DIR)/$(3).func.sdc signoff/$(3).toml flow/spindle_top/final_prepare.tcl $(HANDOFF)/$(1)/spindle_lane.ir.rpt \
-	  $(BUILD)/$(2)/views/spindle_lane_typical.lib $(WORKLOAD_SAIF) flow/handoff_activity.py flow/handoff_ir.tcl, \
+	  $(BUILD)/$(2)/views/spindle_lane_typical.lib $(WORKLOAD_SAIF.$(1)) flow/handoff_activity.py flow/handoff_ir.tcl, \
 	  $(call corner_libs,$(HANDOFF_IR_CORNER),$(3)) $(HANDOFF_SRAM_POWER.$(1)) $(HANDOFF_IR_VOLTS) $(HANDOFF_BUMP_POINT) $(TOP_ACTIVITY_SCOPE))
 
 $(HANDOFF)/$(1)/spindle_top.ir.rpt: $(BUILD)/$(3)/handoff/ir.sha
 	rm -f $$@
 	test -n "$$(call lane_watts,$(1))"
-	$(PYTHON) flow/handoff_activity.py $(WORKLOAD_SAIF) $(TOP_ACTIVITY_SCOPE) $(BUILD)/$(3)/final/spindle_top.v \
+	$(PYTHON) flow/handoff_activity.py $(WORKLOAD_SAIF.$(1)) $(TOP_ACTIVITY_SCOPE) $(BUILD)/$(3)/final/spindle_top.v \
 	  $(BUILD)/$(3)/handoff/activity.saif > $(BUILD)/$(3)/handoff/activity.saif.log
 	head -1 $(BUILD)/$(3)/handoff/activity.saif.log
 	$$(call run_stage,handoff-ir-$(3),$(BUILD)/$(3)/handoff/ir.log,$$(call ir_session,$(3),spindle_top,signoff/$(3).toml,$(HANDOFF_SRAM_POWER.$(1)) spindle_lane $$(call lane_watts,$(1)),$(call corner_libs,$(HANDOFF_IR_CORNER),$(3)) $(LIB_DIR)/fakeram7_256x256.lib $(BUILD)/$(2)/views/spindle_lane_typical.lib,flow/spindle_top/final_prepare.tcl,$$@,$(BUILD)/$(3)/handoff/activity.saif,$(TOP_ACTIVITY_SCOPE)))

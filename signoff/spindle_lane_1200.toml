@@ -1,5 +1,5 @@
 include = "signoff/spindle_lane_1200.limits.toml"
-design = "designs/spindle_lane.json"
+design = "designs/spindle_lane_1200.json"
 
 [[mode]]
 name = "func"

@@ -1,5 +1,5 @@
 include = "signoff/spindle_top_1200.limits.toml"
-design = "design.json"
+design = "designs/spindle_top_1200.json"
 
 [[mode]]
 name = "func"

@@ -72,6 +72,13 @@ $(foreach level,$(LEVELS),$(eval LIBS.$(level)_$(GRADE) = $(GRADE_SLOW_LIBS) $(f
 $(foreach level,$(LEVELS),$(eval MACROS.$(level)_$(GRADE) := $(MACROS.$(level))))
 $(foreach level,$(LEVELS),$(eval CONFIG_BASE.$(level)_$(GRADE) := flow/$(level)/config.mk))
 # The RTL's own clock gates stay RVT.
+# The grade has no RVT buffers or delay cells. Their delay grows 2.2 times
+# from FF to SS, so each ps of hold that they add at FF costs 2.2 at SS, and
+# the top's port paths, whose clocks share nothing with the port budgets'
+# reference, are left windows of a few ps between the two. Both levels'
+# trees are then LVT, so that a lane's tree and the top's scale alike
+# between the corners.
+$(foreach level,$(GRADE_LEVELS),$(eval LAYOUT_DONT_USE.$(level) := BUF*_ASAP7_75t_R HB*_ASAP7_75t_R))
 GRADE_DONT_USE ?= *_ASAP7_75t_R
 $(foreach level,$(GRADE_LEVELS),$(BUILD)/$(level)/synth/inputs.sha $(BUILD)/$(level)/synth/$(subst _$(GRADE),,$(level)).v): \
   SYNTH_DONT_USE += $(GRADE_DONT_USE)
@@ -95,7 +102,7 @@ orfs_vars = DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   LEVEL_SDC=$(abspath $(SDC.$(1))) \
   FLOW_DIR=$(CURDIR)/flow \
   NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+  DONT_USE_CELLS='$(strip $(LAYOUT_DONT_USE) $(LAYOUT_DONT_USE.$(1)))'
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(call orfs_vars,$(1)) $(2)
 
 FLOORPLAN_STEPS := do-yosys do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
@@ -146,7 +153,7 @@ $(BUILD)/$(1)/synth/$(2).v: $(BUILD)/$(1)/synth/inputs.sha
 	test -s $$@
 
 $(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(2).v $$(FLOORPLAN_EXTRA.$(1)) FORCE
-	$$(call stamp,$$< $$(SDC.$(1)) $$(call FLOORPLAN_FILES,$(1),$(2)) tools/tools.mk $$(FLOORPLAN_EXTRA.$(1)),$$(LAYOUT_DONT_USE) $$(FLOORPLAN_STEPS))
+	$$(call stamp,$$< $$(SDC.$(1)) $$(call FLOORPLAN_FILES,$(1),$(2)) tools/tools.mk $$(FLOORPLAN_EXTRA.$(1)),$$(LAYOUT_DONT_USE) $$(LAYOUT_DONT_USE.$(1)) $$(FLOORPLAN_STEPS))
 
 $(BUILD)/$(1)/floorplan/$(2).def: $(BUILD)/$(1)/floorplan/inputs.sha
 	rm -rf $(BUILD)/$(1)/orfs $(BUILD)/$(1)/floorplan/$(2).def $(BUILD)/$(1)/place

@@ -4,7 +4,8 @@ spindle-hdr design review
 The plan was reviewed before design work, and a second read found R12 to R14.
 Each row gives the failing case, the plan's change and the run that covers it.
 Rows V1 to V5 are gaps of the testbench that mutants surviving the release's
-sign-off showed (the run record Mutant survivors of the release).
+sign-off showed (the run record Mutant survivors of the release). Rows G1 to
+G5 are the review of the 1.2 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +238,43 @@ sign-off showed (the run record Mutant survivors of the release).
      - None. The lane's behaviour for other inputs is not reachable from
        the top's ports.
      - none
+   * - G1
+     - The grade draws about 13% more power into the released grids, which
+       would give 0.53% in the lane and 2.58% at the top, 3.1% together.
+     - high
+     - One more M5 pair beside the lane's west SRAM column, whose rows were
+       fed from one side only, and the top's M8 and M9 mesh at half the
+       pitch (the plan, section The 1.2 GHz grade).
+     - grid study; sign-off's drop at both levels of the grade; hand-off IR
+       reports
+   * - G2
+     - At 833 ps every slack of the released layout falls by 110 ps. The
+       clock returns about a tenth of any insertion that it saves, because
+       the derate falls on what launch and capture don't share.
+     - high
+     - Synthesis maps to LVT and SLVT and layout takes each cell's flavour
+       from its slack. At the top, RVT buffers and delay cells are barred,
+       which shortens the tree and keeps hold padding from costing 2.2
+       times its FF delay at SS.
+     - the grade's trial; the grade's attempts
+   * - G3
+     - The lane's port budgets were shares of 943 ps and left 143 to 373 ps
+       inside the lane at 833 ps. ``cfg_data[5]`` needs about 210 ps.
+     - high
+     - Each crossing's budget comes from both sides' measured parts (the
+       plan, section Lane port budgets at 833 ps).
+     - flat timing of the grade at SS and FF in both modes
+   * - G4
+     - The throughput goal was rounded down to 917 from 83%, where 8K at
+       30 fps needs 921.2 per 1000 cycles at 833 ps.
+     - medium
+     - The goal is 922. The workload run accepts 994.
+     - sign-off's goals of the grade's top
+   * - G5
+     - The SRAM paths rest on typical-only views, and a 10% derate is
+       likely kind at SS.
+     - medium
+     - The limit stays the 1.06 GHz part's. The records give each SRAM
+       read and write class with a 30% derate too, and call the SRAM
+       figures estimates.
+     - the grade's trial and setup classes

@@ -877,6 +877,88 @@ add or move about 1,050 of them; the top has about 63,700 and 11, so about
 budget is checked from sign-off's own count of added and moved cells
 (``make eco-budget-LEVEL_b``).
 
+The 1.2 GHz grade
+-----------------
+
+The grade is a new build of the released RTL at 833 ps, into the released
+outlines, pins, pin order, macros and layers, so that it takes the 1.06 GHz
+part's place in the chip's floorplan. Its configurations are
+``spindle_lane_1200`` and ``spindle_top_1200``, built into folders of their
+own from the same scripts, with their own constraints and a few settings of
+their own (``flow/spindle_lane_1200/config.mk``,
+``flow/spindle_top_1200/config.mk``).
+
+===========================  =====================  ======================
+Figure                       1.06 GHz (A, B)        1.2 GHz grade
+===========================  =====================  ======================
+clk period at SS             943 ps                 833 ps
+Hold uncertainty             5 ps (A), 10 ps (B)    10 ps
+Transition limit             100 ps (A), 75 ps (B)  75 ps
+SRAM power, full activity    3 and 6 mW             3.4 and 6.8 mW
+Throughput goal              835 per 1000 cycles    922 per 1000 cycles
+===========================  =====================  ======================
+
+Setup uncertainty, derates, the top's port budgets, pclk, scan shift, the
+Vt caps and the IR shares are the 1.06 GHz part's.
+
+Rate
+~~~~
+
+8K at 30 fps is 30 stripes of 320 x 3840 pixels 30 times a second, or
+1.106 G pixels a second on each input. At 1.2005 GHz that is 921.2 pixels
+per 1000 cycles, so the goal is 922. The workload run accepts 994, the
+same as at 943 ps, since the engine's cycle counts do not depend on the
+period.
+
+Cells and Vt
+~~~~~~~~~~~~
+
+Synthesis maps to LVT and SLVT (the RTL's own clock gates stay RVT). Layout
+then moves each cell to the flavour that its slack allows: about 85% of the
+lane and 69% of the top end as RVT, and SLVT stays under 10% and 20% of the
+cells, well inside the cap of 32%. The taps, fill and ties are LVT, and the
+clock trees and their pads are mostly RVT as in the 1.06 GHz part.
+
+Lane port budgets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A crossing now has 833 - 30 = 803 ps to share. Each side's part was
+measured on release 1.1's signed-off layouts in flat timing at SS, with the
+clock arrivals of launch and capture charged to the side that owns them,
+and each group's budget set from those parts and the grade's own lane
+layout. The top's stream, cfg and control parts include the 1.06 GHz
+layout's hold buffers, which the grade's lane does not need on the top's
+side, so those groups give the lane more than an even split.
+
+==========================  ====  ==========  ==========  ==========  ======
+Ports                       Dir   Top part    Lane part   1.06 GHz    833
+==========================  ====  ==========  ==========  ==========  ======
+``in_tdata`` and the rest   in    538         237         640         560
+``in_tready``               out   590         186         610         555
+``rst_n``, ``ctl_*``        in    454         252         555         500
+``cfg_*``                   in    464         243         660         510
+``fine_*``, ``coarse_*``    out   518         308         430         375
+``sts_*``                   out   602         203         605         550
+==========================  ====  ==========  ==========  ==========  ======
+
+Parts are in ps, each the worst over every pin of the group. The scan ports
+keep 30% of the period (250 ps). The totals are checked in flat timing of
+the grade at SS and FF in both modes (``make flat-timing-grade``).
+
+Power grids
+~~~~~~~~~~~
+
+The grade draws about 15% more power into the same outlines, so both grids
+are stronger, with the split of 0.5% and 2.5% kept. In the lane the rows
+east of the west SRAM column were fed from one side only, because the
+nearest M5 pair lies over the macro and meets no row. One more M5 pair
+beside the column's halo (``STRAPS_M5_EDGE``) feeds them from both sides,
+at a cost of about 8 of the lane's 2,440 M5 tracks. The released pairs, and
+the pins that are placed between them, stay where they are. At the top the
+M8 and M9 mesh goes to half the pitch (12.5 um, M8 at 2.0 um), which costs
+no signal track. The released straps are kept, so the bumps land where they
+do on the 1.06 GHz part.
+
 Verification
 ------------
 

@@ -27,6 +27,18 @@ if {[info exists ::env(PORT_HOLD_TRIM)]} {
         continue
       }
       set inst [$driver getInst]
+      # A grade may name port buffers (PORT_HOLD_TRIM_THROUGH) that stand
+      # between the port and its hold buffers; the trim looks through them.
+      if {[info exists ::env(PORT_HOLD_TRIM_THROUGH)]} {
+        while {[string match $::env(PORT_HOLD_TRIM_THROUGH) [$inst getName]]} {
+          set net [[$inst findITerm A] getNet]
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+            break
+          }
+          set inst [$driver getInst]
+        }
+      }
       if {![string match hold* [$inst getName]] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         continue
       }

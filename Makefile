@@ -552,6 +552,15 @@ handoff: $(foreach stepping,$(HANDOFF_STEPPINGS),$(HANDOFF_VIEWS.$(stepping))) $
 	$(MAKE) --no-print-directory handoff-sums
 	@echo "hand-off views of $(HANDOFF_STEPPINGS) in $(HANDOFF)"
 
+# One stepping's or grade's package alone, for example make handoff-1200
+define handoff_one
+.PHONY: handoff-$(1)
+handoff-$(1): $$(HANDOFF_VIEWS.$(1)) $$(foreach check,$$(HANDOFF_CHECKS),$$(if $$(findstring _$(2)/,$$(check)),$$(check)))
+	$$(MAKE) --no-print-directory handoff-layouts-$(1) handoff-timing-$(1) handoff-ir-$(1)
+	$$(MAKE) --no-print-directory handoff-sums HANDOFF_STEPPINGS=$(1)
+endef
+$(eval $(call handoff_one,$(GRADE),$(GRADE)))
+
 handoff-sums:
 	$(foreach stepping,$(HANDOFF_STEPPINGS),cp $(HANDOFF_COPIES.$(stepping)) $(HANDOFF)/$(stepping)/ && \
 	  (cd $(HANDOFF)/$(stepping) && sha256sum $(notdir $(HANDOFF_COPIES.$(stepping)) $(HANDOFF_VIEWS.$(stepping)) $(HANDOFF_SDC.$(stepping)) \

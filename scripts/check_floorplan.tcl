@@ -187,6 +187,11 @@ if {$level eq "spindle_lane"} {
     set free_area [expr {$free_area - [um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}]
   }
   set band [expr {$routed ? {53 55} : {50 53}}]
+  # A grade keeps the released outline, so its utilization is an outcome
+  # that only has to leave the placer room.
+  if {[info exists ::env(UTILIZATION_BAND)]} {
+    set band $::env(UTILIZATION_BAND)
+  }
   set utilization [expr {100.0 * $cell_area / $free_area}]
   lassign $band low high
   report utilization [expr {$utilization >= $low && $utilization <= $high}] \

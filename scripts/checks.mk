@@ -322,7 +322,10 @@ FLOORPLAN_OPTIONS.spindle_lane_b = ABSTRACT_LEF=$(BUILD)/spindle_lane_b/views/sp
 FLOORPLAN_OPTIONS.spindle_top_b = EXTRA_LEFS=$(BUILD)/spindle_lane_b/views/spindle_lane.lef ABSTRACT_LEF=$(BUILD)/handoff/B/spindle_top.lef
 floorplan-check-spindle_top: $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/handoff/A/spindle_top.lef)
 floorplan-check-spindle_top_b: $(BUILD)/handoff/B/spindle_top.lef
-FLOORPLAN_OPTIONS.spindle_lane_$(GRADE) = ABSTRACT_LEF=$(BUILD)/spindle_lane_$(GRADE)/views/spindle_lane.lef
+# The grade's lane is held between the released band's floor and the
+# placer's target density (PLACE_DENSITY 0.62), above which its cells would
+# leave the placer no room.
+FLOORPLAN_OPTIONS.spindle_lane_$(GRADE) = ABSTRACT_LEF=$(BUILD)/spindle_lane_$(GRADE)/views/spindle_lane.lef UTILIZATION_BAND="53 62"
 FLOORPLAN_OPTIONS.spindle_top_$(GRADE) = EXTRA_LEFS=$(BUILD)/spindle_lane_$(GRADE)/views/spindle_lane.lef \
   ABSTRACT_LEF=$(BUILD)/handoff/$(GRADE)/spindle_top.lef
 floorplan-check-spindle_top_$(GRADE): $(BUILD)/handoff/$(GRADE)/spindle_top.lef
@@ -341,6 +344,18 @@ $(addprefix floorplan-check-,$(GRADE_LEVELS)): floorplan-check-%_$(GRADE):
 	  $(FLOORPLAN_OPTIONS.$*_$(GRADE)) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl)
 	$(call verdict,$(CHECKS_OUT)/floorplan/$*_$(GRADE).log)
 
+# The grade's outline and signal pins against the released abstract of the
+# same level, so that it takes the 1.06 GHz part's place
+PINS_RELEASED.spindle_lane = $(LANE_VIEWS)/spindle_lane.lef
+PINS_RELEASED.spindle_top = $(BUILD)/handoff/A/spindle_top.lef
+PINS_GRADE.spindle_lane = $(BUILD)/spindle_lane_$(GRADE)/views/spindle_lane.lef
+PINS_GRADE.spindle_top = $(BUILD)/handoff/$(GRADE)/spindle_top.lef
+
+.PHONY: $(addprefix pins-match-,$(GRADE_LEVELS))
+$(addprefix pins-match-,$(GRADE_LEVELS)): pins-match-%_$(GRADE):
+	$(call logged,$(CHECKS_OUT)/pins/$*_$(GRADE).log,$(PYTHON) scripts/compare_pins.py $(PINS_RELEASED.$*) $(PINS_GRADE.$*))
+	$(call verdict,$(CHECKS_OUT)/pins/$*_$(GRADE).log)
+
 # Every own check on the layouts of CHECK_STAGE
 OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) $(addprefix reset-x-,$(addprefix rtl-,$(LEVELS)) $(LEVELS)) \
   $(addprefix targets-,$(LEVELS)) flat-timing $(addprefix setup-classes-,$(LEVELS)) \
@@ -355,7 +370,8 @@ ECO_CHECKS := $(addprefix scan-shift-,$(ECO_LEVELS)) $(addprefix reset-x-,$(ECO_
 # and on the grade's layouts
 GRADE_CHECKS := $(addprefix scan-shift-,$(GRADE_LEVELS)) $(addprefix reset-x-,$(GRADE_LEVELS)) \
   $(addprefix targets-,$(GRADE_LEVELS)) flat-timing-grade $(addprefix setup-classes-,$(GRADE_LEVELS)) \
-  $(addprefix clock-pins-,$(GRADE_LEVELS)) $(addprefix floorplan-check-,$(GRADE_LEVELS))
+  $(addprefix clock-pins-,$(GRADE_LEVELS)) $(addprefix floorplan-check-,$(GRADE_LEVELS)) \
+  $(addprefix pins-match-,$(GRADE_LEVELS))
 
 # run_steps FAILED_FILE,STEPS,MAKE_ARGUMENTS runs every step even after a
 # failure, lists each failure with its row in signoff/pending, if it has
@@ -404,7 +420,7 @@ endef
 # Each own check on a broken copy of the placed lane, its parasitics or
 # the RTL
 FAULTS_OUT = $(CHECKS_OUT)/faults
-REPORT_FAULTS := faults-setup-classes faults-clock-pins
+REPORT_FAULTS := faults-setup-classes faults-clock-pins faults-pins-match
 FAULT_RTL = $(patsubst $(RTL_DIR)/%,$(FAULTS_OUT)/rtl/%,$(RTL.spindle_top))
 
 checks-faults: $(CELL_MODELS) $(REPORT_FAULTS)
@@ -434,6 +450,13 @@ faults-setup-classes:
 	  SIGNOFF_REPORT=$(SIGNOFF_OUT)/spindle_lane/report.json LIBS="$(call flat_libs,SS)" MACRO_CELLS="$(CLASS_CELLS.spindle_lane)" \
 	  NETLIST=$(call signoff_netlist,spindle_lane) SPEF=$(call signoff_spef,spindle_lane,SS) SDC=$(FAULTS_OUT)/spindle_lane.short.sdc \
 	  $(STA) -no_init -threads $(THREADS) -exit scripts/setup_classes.tcl,"^FAIL setup_flop" "^FAIL setup_macro")
+
+# The grade's lane abstract with one pin moved by a track
+faults-pins-match:
+	@mkdir -p $(FAULTS_OUT)
+	awk '/^  PIN cfg_addr\[0\]/ {pin = 1} pin && /RECT/ {$$2 += 0.048; $$4 += 0.048; pin = 0} {print}' \
+	  $(PINS_GRADE.spindle_lane) > $(FAULTS_OUT)/spindle_lane_grade.lef
+	$(call expect_failure,$(FAULTS_OUT)/pins_match.log,$(PYTHON) scripts/compare_pins.py $(PINS_RELEASED.spindle_lane) $(FAULTS_OUT)/spindle_lane_grade.lef,"^FAIL pin_shapes")
 
 faults-clock-pins:
 	$(call expect_failure,$(FAULTS_OUT)/clock_pins.log,$(call clock_session,spindle_lane,SS,$(FAULTS_OUT)/clock_pins.txt,$(call corner_libs,FF)),"^FAIL sram_clock")

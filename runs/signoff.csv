@@ -14,6 +14,21 @@ spindle_lane,setup_slack_ns,0.01233
 spindle_lane,synth_cells,22970
 spindle_lane,timed_endpoints,34456
 spindle_lane,wire_length_um,252610
+spindle_lane_1200,bench_accept_permille,994
+spindle_lane_1200,bench_cycles,53923
+spindle_lane_1200,bench_latency_rows,31
+spindle_lane_1200,cell_area_um2,5872.91
+spindle_lane_1200,core_area_um2,9191.17
+spindle_lane_1200,die_area_um2,22253
+spindle_lane_1200,excepted_endpoints,0
+spindle_lane_1200,exceptions,4
+spindle_lane_1200,hold_slack_ns,0.011976
+spindle_lane_1200,period_ns,0.833
+spindle_lane_1200,power_mw,64.7881
+spindle_lane_1200,setup_slack_ns,0.00723
+spindle_lane_1200,synth_cells,23055
+spindle_lane_1200,timed_endpoints,34456
+spindle_lane_1200,wire_length_um,260595
 spindle_lane_b,bench_accept_permille,994
 spindle_lane_b,bench_cycles,53099
 spindle_lane_b,bench_latency_rows,31

@@ -69,3 +69,12 @@ $(addprefix grade-trial-placed-,$(LEVELS)): grade-trial-placed-%: $(call TRIAL_D
 grade-trial-release-period:
 	$(call released_session,spindle_lane,release,constraints/spindle_lane.func.sdc)
 	$(call released_session,spindle_top,release,constraints/spindle_top.func.sdc)
+
+# The grade's own signed-off layouts, the top over the grade's lane view
+signed_view.spindle_top = $(BUILD)/spindle_lane_$(GRADE)/views/spindle_lane_slow.lib
+signed_session = $(call trial_session,signed_$(1)_$(2),$(1),$(call signoff_netlist,$(1)_$(GRADE)),$(call signoff_spef,$(1)_$(GRADE),SS),$(3),1,$(signed_view.$(1)))
+
+.PHONY: $(addprefix grade-trial-signed-,$(LEVELS))
+$(addprefix grade-trial-signed-,$(LEVELS)): grade-trial-signed-%: $(call TRIAL_DERATED_SDC,%)
+	$(call signed_session,$*,func,$(call TRIAL_SDC,$*))
+	$(call signed_session,$*,sram$(TRIAL_SRAM_DERATE),$(call TRIAL_DERATED_SDC,$*))

@@ -914,21 +914,28 @@ Cells and Vt
 ~~~~~~~~~~~~
 
 Synthesis maps to LVT and SLVT (the RTL's own clock gates stay RVT). Layout
-then moves each cell to the flavour that its slack allows: about 85% of the
-lane and 69% of the top end as RVT, and SLVT stays under 10% and 20% of the
-cells, well inside the cap of 32%. The taps, fill and ties are LVT, and the
-clock trees and their pads are mostly RVT as in the 1.06 GHz part.
+then moves each cell to the flavour that its slack allows, so about three
+quarters of the lane's cells and half of the top's end as RVT, and SLVT
+stays at about 10% and 14%, well inside the cap of 32%. RVT buffers and
+delay cells are barred at both levels. Their delay grows about 2.2 times
+from FF to SS, so hold padding in RVT costs twice its FF delay again at SS,
+where the top's port paths have no room for it. The clock trees, taps,
+fill and ties are therefore LVT, and the lane's tree and the top's scale
+alike between the corners.
 
 Lane port budgets at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A crossing now has 833 - 30 = 803 ps to share. Each side's part was
 measured on release 1.1's signed-off layouts in flat timing at SS, with the
-clock arrivals of launch and capture charged to the side that owns them,
-and each group's budget set from those parts and the grade's own lane
-layout. The top's stream, cfg and control parts include the 1.06 GHz
-layout's hold buffers, which the grade's lane does not need on the top's
-side, so those groups give the lane more than an even split.
+clock arrivals of launch and capture charged to the side that owns them.
+Most budgets are the released ones less 55 ps, half of the 110 ps that the
+period loses. The ``cfg_*`` and stream inputs get more inside the lane,
+because their registers are clocked after the lane's mean, and a 0 ps
+minimum input delay then needs about 50 ps of hold padding at FF. At 605 ps
+for ``cfg_*`` the lane missed hold by 0.9 ps. The top's parts of those two
+groups include hold buffers of the 1.06 GHz layout that the grade's top
+does not need, so the top keeps room for them.
 
 ==========================  ====  ==========  ==========  ==========  ======
 Ports                       Dir   Top part    Lane part   1.06 GHz    833

@@ -443,3 +443,93 @@ fill.
      -
      -
      - `grade trial <grade_trial.rst>`_
+   * - grade attempt 1: provisional budgets, LVT pads (de545f8)
+     - spindle_lane_1200
+     - routed, sign-off timing
+     - +2.7
+     - 0
+     - -0.9
+     -
+     - 0
+     - 5,828
+     - `1.2 GHz grade <grade.rst>`_
+   * - grade attempt 1 (de545f8)
+     - spindle_top_1200
+     - routed, sign-off timing
+     - -1.2
+     - -3.4
+     - +10.5
+     -
+     - 0
+     - 9,658
+     - `1.2 GHz grade <grade.rst>`_
+   * - grade attempt 2: cfg 560, RVT pads (c729602)
+     - spindle_top_1200
+     - routed, sign-off timing
+     - 0 at the latches
+     - 0
+     - +7.9
+     -
+     - 0
+     - 9,761
+     - `1.2 GHz grade <grade.rst>`_
+   * - grade attempt 3: cfg 510, stream 560 (c729602)
+     - spindle_lane_1200
+     - routed, sign-off timing
+     - +9.7
+     - 0
+     - +12.0
+     -
+     - 0
+     - 5,917
+     - `1.2 GHz grade <grade.rst>`_
+   * - grade attempt 3: pads of all flavours (c729602)
+     - spindle_top_1200
+     - routed, flow's report
+     - -207.3
+     - -358.2
+     - +3.5
+     -
+     - 0
+     - 9,790
+     - `1.2 GHz grade <grade.rst>`_
+   * - grade attempt 4: four-deep pads, trim through port buffers
+     - spindle_top_1200
+     - routed, sign-off timing
+     - -12.9
+     - -233.1
+     - +10.6
+     -
+     - 0
+     -
+     - `1.2 GHz grade <grade.rst>`_
+   * - grade attempt 5: no RVT buffers at the top
+     - spindle_top_1200
+     - routed, sign-off timing
+     - -8.3
+     - -8.3
+     - +10.7
+     -
+     - 0
+     - 9,802
+     - `1.2 GHz grade <grade.rst>`_
+   * - grade attempt 6: LVT trees at both levels (53653e3)
+     - spindle_lane_1200
+     - signed off (SIGNOFF PASS)
+     - +7.2
+     - 0
+     - +12.0
+     -
+     - 0
+     - 5,873
+     - `1.2 GHz grade <grade.rst>`_
+   * - grade attempt 6 (53653e3)
+     - spindle_top_1200
+     - routed, sign-off timing
+     - 0 at the latches
+     - 0
+     - +11.6
+     -
+     - 0
+     - 9,404
+     - `1.2 GHz grade <grade.rst>`_

@@ -1,0 +1,157 @@
+1.2 GHz grade: closing 833 ps
+=============================
+
+The grade builds the released RTL into the released outlines at an 833 ps
+clock (the plan, section The 1.2 GHz grade). The trial (`grade trial
+<grade_trial.rst>`_) put the released layout's lane weight datapath at
+-97.7 ps and the top's worst path at -92.4 ps, as the design review's G2
+expected, while the grade's first placement of the lane met the clock on
+estimated parasitics. Six layouts of the top and four of the lane followed.
+Each paragraph below gives one cause and its fix. Figures are sign-off's
+(``signoff run --only slack,electrical``, each with its own output folder)
+unless they are marked as the flow's final report.
+
+Attempts
+--------
+
+**1. Provisional budgets, LVT clock pads (de545f8).** The lane's port
+budgets were the released ones less 55 ps each, half of the 110 ps. Sign-off
+of the lane read setup +2.7 ps and hold -0.9 ps::
+
+   fail hold/func/FF: -0.000868 ns, cfg_data[0] to u_table.data[0]$_DFF_P_/D
+
+The table's registers sit behind clock gates and are clocked 34 ps after
+the mean at FF, so a ``cfg_*`` input with 0 ps minimum delay needs about
+50 ps of padding, and 198 ps inside the lane left no room for it at SS. At
+the top the lane clock pads were LVT, as were the rest of the grade's
+cells. They left the lanes 7 ps early at SS and 12 to 17 ps late at FF, and
+the top padded ``exp2_tdata`` with an 86 ps hold buffer on its way to the
+late lane::
+
+   fail setup/func/SS: -0.001244 ns, exp2_tdata[11] to u_lane2/in_tdata[11]
+
+**2. Budgets from measured parts, RVT pads (c729602).** The budgets were set
+from both sides' parts measured in flat timing of release 1.1 (the plan,
+section Lane port budgets at 833 ps). With ``cfg_*`` at 560 ps the lane still
+missed by 3.7 ps at ``cfg_addr[5]`` in the flow. At 510 ps, and 560 ps for
+the stream, it has room to pad hold, and it met sign-off at +9.7 ps and
++12.0 ps; the top's attempts 3 to 5 read that lane. With the released RVT
+pads, over the 560 ps lane, the top's timing passed, but the lanes
+moved to 6 to 15 ps late at SS and 4 to 10 ps early at FF. The delay that a
+lane's pin lacks before the balance scaled between the corners by 2.8 in
+the first layout and by 1.2 in the second, where any one buffer scales by
+1.5 to 2.
+
+**3. Pads of all flavours (c729602).** The balance got RVT, LVT and SLVT
+pads, but in the next layout the lanes came out of the tree 92 to 132 ps
+early at SS and the three-deep pads could not reach them. The top's earlier
+hold repair had put eleven buffers between ``u_lane3/in_tready`` and
+``exp3_tready``, behind the port's own buffer, where the trim of surplus
+hold buffers did not look (flow's final report)::
+
+   -207.3 u_lane3 exp3_tready
+
+**4. Four-deep pads, trim through port buffers (53653e3).** The lanes
+landed within 8 ps of the top's flops, but the ``fused_tready`` paths
+missed::
+
+   fail setup/func/SS: -0.012875 ns, fused_tready to u_output.port_data[16]$_DFFE_PP_/D; 38 of 20582 endpoints miss
+
+In the flow these paths had 0.4 ps of setup and 0.6 ps of hold, a window
+of about 1 ps that the routed repair could not widen. The port budgets
+count from a register at the mean clock arrival, whose clock path shares
+nothing with the capturing register's, so the 5% derate takes about 10% of
+the top's 670 ps insertion at SS. On top of that, every ps of hold padding
+at FF costs 2.2 ps at SS in RVT buffers. Sign-off's extraction also read
+the reference register 14.6 ps later than the flow did (682.0 against
+667.4 ps), while the mean of all the top's flops moved only 5 ps.
+
+**5. No RVT buffers or delay cells at the top (53653e3).** Barred from use,
+the tree and the hold padding became LVT and SLVT. The top's flops came to
+565 ps at SS and one endpoint missed by 8.3 ps::
+
+   fail setup/func/SS: -0.008346 ns, fused_tready to u_output.last_taken$_SDFF_PP0_/D; 1 of 20582 endpoints miss
+
+The lanes, whose own trees were still RVT, were now 5 to 12 ps late at SS
+and 7 to 13 ps early at FF, since the two trees no longer scaled alike.
+
+**6. LVT trees at both levels (53653e3).** The lane's buffers and delay
+cells are barred too, its root buffer and SRAM pads are LVT, and the top's
+long clock wires, whose buffers the clock-net repair picks without regard
+to the cells barred from use, are swapped to LVT in place. The lane's
+insertion fell from 328 to 280 ps at SS and the top's flops to 515 ps.
+Sign-off passed the timing of both levels::
+
+   spindle_lane_1200: figures: period_ns=0.833 setup_slack_ns=0.00723 hold_slack_ns=0.011976
+   spindle_top_1200:  figures: period_ns=0.833 setup_slack_ns=0 hold_slack_ns=0.011556
+
+The top's setup slack of 0 is at the scan lockup latches, which borrow
+time, as in release 1.1. The lanes sit 6 to 10 ps after the top's flops at
+SS and 6 ps before to 2 ps after at FF in the flow's balance.
+
+=======  ==================  ==================  ===========  ==============
+Attempt  Lane setup / hold   Top setup / hold    Top flops    Lanes to top
+         (ps)                (ps)                at SS (ps)   flops SS, FF
+=======  ==================  ==================  ===========  ==============
+1        +2.7 / -0.9         -1.2 / +10.5        689          -9..-5, +12..+17
+2        -3.7 (flow)         0 / +7.9            615          +6..+15, -10..-4
+3        +9.7 / +12.0        -207.3 (flow)       671          -28..+9, -23..-4
+4        same lane           -12.9 / +10.6       678          -2..+8, -6..+1
+5        same lane           -8.3 / +10.7        565          +5..+12, -13..-7
+6        +7.2 / +12.0        0 / +11.6           515          +6..+10, -6..+2
+=======  ==================  ==================  ===========  ==============
+
+The top's flop mean and the lanes' offsets are the flow's, after its clock
+balance, at SS (the lanes' against the top's flop mean, the released 4 ps
+aim included). Attempt 4's mean comes from an OpenSTA session on the flow's
+parasitics, which leaves out clock gates as the flow's report does.
+
+Cells, Vt and hold buffers
+--------------------------
+
+Synthesis maps to LVT and SLVT, and layout moves cells to RVT wherever
+slack allows, so most of each level ends as RVT. From the targets check on
+the grade's final layouts (``make targets-spindle_lane_1200
+targets-spindle_top_1200`` at 53653e3):
+
+==========  ==============  =============  ====================  ====================
+Level       Cells           SLVT           LVT / RVT             Hold buffers
+==========  ==============  =============  ====================  ====================
+lane A      35,203          0%             11.3% / 88.7%         released, under 10%
+lane 1200   46,303          10.3%          13.4% / 76.3%         3,258, 3.94% of area
+top A       60,095          0%             released mix          892, 0.8% of area
+top 1200    66,679          13.5%          36.1% / 50.5%         2,232, 1.78% of area
+==========  ==============  =============  ====================  ====================
+
+The top's synthesized count is 43,131 at 833 ps (40,321 LVT, 2,807 SLVT and
+the RTL's 3 RVT clock gates), against 42,208 at 943 ps and sign-off's size
+bar of 45,000. Nothing was padded or cut for it.
+
+Grids and power
+---------------
+
+The grid study (`grade grid <grade_grid.rst>`_) found the lane's rows east
+of the west SRAM column fed from one side only. With one more M5 pair there
+and the top's M8 and M9 at half the pitch, sign-off's drop of the grade's
+lane is 0.36% (0.46% in release 1.1) at 64.8 mW (56.9 mW), from its run at
+commit 6a0d3e6 recorded in ``runs/signoff.csv``. The hand-off reports, at
+the workload's activity at 833 ps and on their own feeds, give 0.42% in the
+lane and 1.23% at the top (``make handoff-1200``), against 0.50% and 1.32%
+for release 1.1.
+
+SRAM paths
+----------
+
+The SRAM views are typical only, so these figures are estimates. On the
+grade's signed-off lane (``make grade-trial-signed-spindle_lane``), reads
+have 438.2 ps of setup slack and writes 176.4 ps. With a 30% late derate
+on the SRAMs in place of 10%, reads keep 394.6 ps. The derate does not
+move the writes, since it scales the SRAM's delays and not its setup check.
+
+What is not checked here
+------------------------
+
+The grade's flat timing, clock pins and setup classes at the top need the
+top's sign-off outputs and are recorded with its sign-off run. The first
+four attempts were judged on sign-off's timing checks alone, not on whole
+sign-offs.

@@ -371,3 +371,45 @@ every corner with a 10% derate, and they have no layout, so the GDS holds
 empty cells in their place. Every SRAM figure in the timing and power
 results is therefore an estimate, and the SRAMs must be replaced by real
 views and layouts before tape-out.
+
+The 1.2 GHz grade
+-----------------
+
+The grade (``spindle_lane_1200``, ``spindle_top_1200``) is the same engine
+closed at 833 ps, for 8K at 30 fps. It has the released outline, pins, pin
+order, macros and layers, which ``make pins-match-spindle_top_1200`` holds
+against release 1.1's abstract, so it takes the 1.06 GHz part's place in
+the chip's floorplan without change. Its port budgets, drivers, loads,
+pclk, reset and scan figures are those of the tables above, with clk at
+833 ps, 10 ps of hold uncertainty and 75 ps of transition, as for stepping
+B. ``make handoff-1200`` writes its package to ``build/handoff/1200``, with
+the same 37 files as A and B under ``SHA256SUMS``.
+
+What differs from the 1.06 GHz part:
+
+- The clock arrives earlier. The lane's own tree takes 268 ps at SS and
+  164 ps at FF from its pin to the flops' mean (its timing views), where
+  release 1.1's took 290 and 162 ps, and the top's flops sit at about
+  515 ps at SS and 317 ps at FF after the top's clock pin, against 588 and
+  319 ps. Both trees are LVT.
+- The lanes are built from different cells, so the grade's lane views and
+  GDS are its own. A grade's top must not be combined with 1.06 GHz lanes.
+- Power at the workload is higher. The IR reports take the SRAMs at 3.4 and
+  6.8 mW, and the workload's activity at 833 ps from a run of its own
+  (``workload_grade.saif``).
+
+The hand-off reports of the grade, from ``make handoff-1200`` at commit
+6a0d3e6 on the layouts that sign-off passed::
+
+    spindle_lane  setup at SS +7.0 ps, hold at FF +12.3 ps
+    spindle_top   setup at SS 0.0 ps at the lockup latches, hold at FF +11.6 ps
+    spindle_lane  VDD: worst drop 2.97 mV (0.42% of 0.700 V), fed at u_lane0
+                  power: 40.20 mW in all, as the analysis took it
+    spindle_top   VDD: worst drop 8.64 mV (1.23% of 0.700 V), fed at bumps
+                  power: 234.00 mW in all, as the analysis took it
+
+Top and lane together drop 1.65% at most, within the specification's 3% a
+rail and each within its share, on more power than release 1.1's 34.9 and
+202.0 mW, since the lane has one more M5 pair beside its west SRAM column
+and the top's M8 and M9 mesh has half the pitch (the plan, section The
+1.2 GHz grade). The feed is the same bump assumption as above.

@@ -134,7 +134,7 @@ The grid study (`grade grid <grade_grid.rst>`_) found the lane's rows east
 of the west SRAM column fed from one side only. With one more M5 pair there
 and the top's M8 and M9 at half the pitch, sign-off's drop of the grade's
 lane is 0.36% (0.46% in release 1.1) at 64.8 mW (56.9 mW), from its run at
-commit 6a0d3e6 recorded in ``runs/signoff.csv``. The hand-off reports, at
+commit 53653e3 recorded in ``runs/signoff.csv``. The hand-off reports, at
 the workload's activity at 833 ps and on their own feeds, give 0.42% in the
 lane and 1.23% at the top (``make handoff-1200``), against 0.50% and 1.32%
 for release 1.1.

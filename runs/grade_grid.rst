@@ -60,10 +60,10 @@ unchanged.
   spindle_lane VDD worst 2.694 mV (0.385%) at clkbuf_leaf_26_clk (72.198, 45.900)                                                   edge pair, 1.15x
   spindle_lane VSS worst 2.635 mV (0.376%) at clkbuf_leaf_0__09556_ (58.158, 155.250)                                               edge pair, 1.15x
 
-The pair is added to ``flow/spindle_lane/pdn.tcl``'s lane grid as::
-
-  lassign $::env(STRAPS_M5_EDGE) offset width spacing
-  add_pdn_stripe -grid lane -layer M5 -width $width -spacing $spacing -pitch 50.0 -offset $offset -number_of_straps 2 -extend_to_boundary
+The grade's configuration sets ``STRAPS_M5_EDGE = 34.4 0.12 0.072 50.0 2``
+(offset, width, spacing, pitch and count), and ``flow/spindle_lane/pdn.tcl``
+adds the pair to the lane grid where that is set, with the same
+``add_pdn_stripe`` options as the runs above.
 
 Its second pair, at 84.4 um, lies over the east SRAM column, where there
 are no rows and no pins, and joins the SRAMs' M4 rails there. The runs
@@ -114,7 +114,7 @@ Proposed settings for the grade::
 
   spindle_lane  STRAPS_M5 = 0.3 0.12 0.072 5.4   (unchanged, pins follow it)
                 STRAPS_M6 = 0.513 0.288 0.096 5.4 (unchanged)
-                STRAPS_M5_EDGE = 34.4 0.12 0.072  (new pair, with the pdn.tcl lines above)
+                STRAPS_M5_EDGE = 34.4 0.12 0.072 50.0 2  (new pair)
   spindle_top   STRAPS_M8 = 5.0 2.0 1.2 12.5
                 STRAPS_M9 = 5.0 1.6 1.6 12.5
                 others unchanged

@@ -148,10 +148,70 @@ have 438.2 ps of setup slack and writes 176.4 ps. With a 30% late derate
 on the SRAMs in place of 10%, reads keep 394.6 ps. The derate does not
 move the writes, since it scales the SRAM's delays and not its setup check.
 
-What is not checked here
-------------------------
+Whole sign-off of attempt 6
+---------------------------
 
-The grade's flat timing, clock pins and setup classes at the top need the
-top's sign-off outputs and are recorded with its sign-off run. The first
-four attempts were judged on sign-off's timing checks alone, not on whole
-sign-offs.
+The lane signs off (``signoff run signoff/spindle_lane_1200.toml -j 6
+--record``, started at 53653e3)::
+
+   SIGNOFF PASS spindle_lane_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top passes 28 checks and fails one item (``-j 8 --record``, started at
+6a0d3e6 on the same layout)::
+
+   fail port_skew/func/SS/clk: 0.060454 ns (at most 0.04165), u_reset.g_exposure[2].u_port_sync.sync_rst_n$_DFF_PN0_/CLK at 0.5529, mean 0.4924; 1 of 41 port registers over
+   SIGNOFF FAIL spindle_top_1200 (not signed off): 28 passed; failed: clocks
+
+The reset synchronizer of exposure 2 clears on ``rst_n``, so sign-off counts
+it as a port register. The flow's balance of port registers covers the
+stream ports only, and the grade's tree leaves this one 60 ps late at SS.
+Two trial builds added ``rst_n`` to the balanced ports, the second with a
+rehang distance of 120 um and three stronger pads from an earlier tap. The
+balance moved the synchronizer to other leaves, but every pad that landed
+it within the limit (+34.3 to +45.4 ps in the balance's rounds) broke the
+70 ps clock net slew limit, and the one it kept left it 60.5 ps late. The
+item stays open in ``signoff/pending``.
+
+Own checks on the grade's final layouts (``make checks-grade`` steps, on the
+layout of attempt 6, which a rebuild at 53653e3 reproduced exactly, DEF
+hash dfc63a7c):
+
+============================  ======================================================
+Check                         Result
+============================  ======================================================
+scan shift, both levels       pass, every chain
+four-state reset, both        pass
+targets, both                 pass (SLVT 10.3% and 13.5%, hold buffers 3.9% and 1.8%)
+flat timing, func and shift   pass: setup 0 at the latches (flops met), hold +9.9 ps
+at SS and FF                  at FF, crossings +23.4 ps setup and +18.1 ps hold
+setup classes, both levels    pass; top flops +12.5 ps, macro inputs +52.6 ps,
+                              output ports +65.9 ps at SS
+clock pins, lane              pass
+clock pins, top               fail: SRAMs ``g_fine[0]`` and ``g_fine[3]`` 39 ps late
+                              and 0.2 ps early against an aim of 60 +/- 20 ps early,
+                              and ``u_lane1`` 11.0 ps early at FF in flat timing
+floorplan, both levels        pass (the lane at 60.4% of its core)
+pins match, both levels       pass, every signal pin where release 1.1 has it
+============================  ======================================================
+
+The lanes' flops sit +0.7 to +5.1 ps from the top's at SS and -11.0 to
+-1.8 ps at FF in flat timing on sign-off's parasitics, with the released
+aim of 4 ps. Measured again on this layout, sign-off's extraction reads
+the lanes 4 to 6 ps earlier against the top's flops than the flow's balance
+does (+6.4 to +10.0 ps at SS and -5.6 to +1.6 ps at FF there), so the aim
+of 4 ps holds; ``u_lane1`` misses because the balance left it 9.6 ps from
+its aim at FF. The two SRAMs were hung early and were not brought to
+their aim by the balance, which kept pads for the lanes and the port
+registers first. Their paths meet timing (SRAM writes +52.6 ps, reads
++130.0 ps at SS), so the miss is one of the plan's clock structure, not of
+timing.
+
+By path class on the signed-off top (``make grade-trial-signed-spindle_top``):
+blend +12.5 ps, normalization +13.7 ps (coarse) and +15.5 ps (fine),
+collapse +16.3 ps, output +100.5 ps, ports +44.2 ps, crossings +65.9 ps,
+SRAM writes +52.6 ps and SRAM reads +130.0 ps, +86.4 ps with a 30% derate.
+
+Power at TT on the workload, from sign-off: the lane 64.8 mW (56.9 mW in
+release 1.1) and the top with its four lanes 349.4 mW (306.5 mW), 14% more.
+Sign-off's drop is 0.36% in the lane and 1.80% at the top (0.46% and 2.28%
+in release 1.1).

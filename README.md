@@ -8,7 +8,9 @@ each exposure, blends the pyramids level by level and collapses them into
 one 10-bit RGB stream for the encoder. Four identical exposure lanes
 (`spindle_lane`, a hardened partition placed four times) feed the top
 (`spindle_top`), which holds the blend, the band stores, the collapse, the
-APB registers and the clock-domain crossings.
+APB registers and the clock-domain crossings. A 1.2 GHz grade of the same
+RTL in the same outlines (`spindle_lane_1200`, `spindle_top_1200`) carries
+8K at 30 fps.
 
 ![spindle_top, routed](runs/spindle_top_routed.png)
 
@@ -74,7 +76,11 @@ sign-off's parasitics), floorplan and, for B, the ECO budget.
 checks, each with its record compared and nothing pending), DRC passes on
 two further draws of windows at each level, and `make handoff` writes the
 whole package of both steppings. `signoff/pending`
-is empty. Later commits add records and documents only. Release 1.0
+was empty at that commit; it now holds the two open items of the 1.2 GHz
+grade. Commits after 8a98fd7 add the grade in build folders and
+configurations of its own. Where they touch A's and B's layout scripts, a
+setting that A and B leave unset selects the grade's behaviour, so A and B
+should build as before; no rebuild of A or B has checked that yet. Release 1.0
 (commit 27fe108) stays buildable from its commit.
 
 Changed since 1.0:
@@ -123,6 +129,56 @@ Open, none of them a failing check:
   SRAMs' share of power and IR drop, is an estimate, since the SRAM views
   are typical only.
 
+## The 1.2 GHz grade (release 1.2, open)
+
+The grade builds the released RTL into the released outlines, pins,
+macros and layers at 833 ps (the plan, section The 1.2 GHz grade; the
+record `runs/grade.rst`). Its figures below come from `signoff run` on each
+level of the grade in the working build, at commit 53653e3, with
+`--record` (`runs/signoff.csv`); they are not yet from one `make signoff`
+in a fresh clone.
+
+| Target | Specification | Lane 1200 | Top 1200 |
+|---|---|---|---|
+| Setup at SS, 5% OCV, 30 ps uncertainty | 833 ps met | +7.2 ps | 0 ps at the lockup latches, flops +12.5 ps |
+| Hold at SS and FF, 10 ps uncertainty | met | +12.0 ps | +11.6 ps |
+| Maximum transition, every net | 75 ps | 68.0 ps | 68.1 ps |
+| Port skew, func SS | 5% of the period (41.65 ps) | 9.8 ps | **60.5 ps, fails** (one reset synchronizer) |
+| Hold buffers | under 10% of cell area | 3.9% | 1.8% |
+| SLVT share | at most 32% of cells | 10.3% | 13.5% |
+| Static IR drop | 0.5% lane, 2.5% top | 0.36% | 1.80% |
+| DRC, LVS | clean | clean | clean |
+| Input throughput (accept_permille) | at least 922 | 994 | 994 |
+| Latency (latency_rows) | at most 34 | 31 | 31 |
+| Outline, pins | release 1.1's | the same (`make pins-match-spindle_lane_1200`) | the same (`make pins-match-spindle_top_1200`) |
+| Cells (synthesis / routed) | figures | 23,055 / 46,303 | 43,131 / 66,679 |
+| Power, TT workload | (figure) | 64.8 mW | 349.4 mW |
+
+The grade's lane signs off (SIGNOFF PASS, 28 checks). The grade's top
+passes 28 checks and fails one item: the clock reaches the reset
+synchronizer of exposure 2, which sign-off counts as a port register,
+60.5 ps after the port registers' mean, over 5% of the period. Our clock
+pin check of the top fails too, on two SRAM clock pins that the balance left
+off their aim and one lane 11.0 ps early at FF in flat timing; timing meets
+at both levels and in flat timing in both modes at SS and FF. Both items
+stand in `signoff/pending`. What it took is in
+`runs/grade.rst`: budgets of the lane's crossings from measured parts, no
+RVT buffers or delay cells at either level so that hold padding does not
+cost 2.2 times its FF delay at SS, LVT clock trees that scale alike at
+both levels, clock pads of all three flavours and up to four deep for the
+lanes, and stronger grids (`runs/grade_grid.rst`).
+
+Open for release 1.2:
+
+- The top's port skew item and our clock pin check of the top, above.
+- One `make signoff` of all six configurations from a fresh clone, then
+  `signoff run --release` on each and DRC on two further draws of windows
+  at each level of the grade. None of these has been run for 1.2.
+- The grade's hand-off package (`make handoff-1200`) was written from the
+  working build (`doc/integration.rst`), not from a release run.
+- The grade's mutant figures are 1.1's (90% / 95% in the lane, 93.3% / 85%
+  at the top), since the RTL and bench are unchanged.
+
 ## Building and testing
 
 The test command, which CI runs (`.ci/run`), is
@@ -140,12 +196,17 @@ database, GDS, timing and IR reports (`make handoff-reports` alone, on a
 finished build, and `make handoff-faults` for their checks on bad
 inputs), `make eco-spindle_lane`,
 `make views-spindle_lane_b` and `make eco-spindle_top` build stepping B,
+`make final-spindle_lane_1200`, `make views-spindle_lane_1200` and
+`make final-spindle_top_1200` build the 1.2 GHz grade, `make checks-grade`
+runs our checks on it (with `make pins-match-LEVEL_1200` against the
+released abstracts) and `make handoff-1200` writes its package alone,
 `make bench` runs the testbench, `make bench-faults` runs it on copies of
 the RTL with one fault each, which must each trip their design assertion,
 `make checks` and `make checks-b` run our own checks (scan shift, four-state
 reset, targets, flat timing, setup by endpoint class, clock pins, floorplan,
-and for B the ECO budget) and `make signoff` rebuilds everything, A and B,
-and runs the whole sign-off of all four configurations and those checks.
+and for B the ECO budget) and `make signoff` rebuilds everything, A, B and
+the grade, and runs the whole sign-off of all six configurations and those
+checks.
 Each sign-off run takes `SIGNOFF_OPTIONS` (default `-j 8`). `make signoff`
 runs its steps as a graph, the lanes' sign-offs beside the top's build; in
 the run at 8a98fd7 the builds took 17 minutes, the lanes' sign-offs 13

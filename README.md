@@ -79,8 +79,10 @@ whole package of both steppings. `signoff/pending`
 was empty at that commit; it now holds the two open items of the 1.2 GHz
 grade. Commits after 8a98fd7 add the grade in build folders and
 configurations of its own. Where they touch A's and B's layout scripts, a
-setting that A and B leave unset selects the grade's behaviour, so A and B
-should build as before; no rebuild of A or B has checked that yet. Release 1.0
+setting that A and B leave unset selects the grade's behaviour. A rebuild
+of stepping A from an empty build folder at commit d185d32 gave the lane's
+and the top's routed DEF, and the lane's abstract, byte for byte as in the
+release run at 8a98fd7; B was not rebuilt. Release 1.0
 (commit 27fe108) stays buildable from its commit.
 
 Changed since 1.0:

@@ -200,9 +200,12 @@ aim of 4 ps. Measured again on this layout, sign-off's extraction reads
 the lanes 4 to 6 ps earlier against the top's flops than the flow's balance
 does (+6.4 to +10.0 ps at SS and -5.6 to +1.6 ps at FF there), so the aim
 of 4 ps holds; ``u_lane1`` misses because the balance left it 9.6 ps from
-its aim at FF. The two SRAMs were hung early and were not brought to
-their aim by the balance, which kept pads for the lanes and the port
-registers first. Their paths meet timing (SRAM writes +52.6 ps, reads
+its aim at FF. The SRAM ``g_fine[0]`` came out of the tree 116 ps after
+its aim at SS, although it was hung 120 ps ahead of the flops' mean that the
+tree builder estimated. A late pin can only move to an earlier tap, and
+every such pad (+66.4 to +144.5 ps in the balance's rounds) either stayed
+late or broke the 70 ps clock net slew limit, the same limit that held the
+reset synchronizer above. Their paths meet timing (SRAM writes +52.6 ps, reads
 +130.0 ps at SS), so the miss is one of the plan's clock structure, not of
 timing.
 

@@ -205,7 +205,11 @@ its aim at SS, although it was hung 120 ps ahead of the flops' mean that the
 tree builder estimated. A late pin can only move to an earlier tap, and
 every such pad (+66.4 to +144.5 ps in the balance's rounds) either stayed
 late or broke the 70 ps clock net slew limit, the same limit that held the
-reset synchronizer above. Their paths meet timing (SRAM writes +52.6 ps, reads
+reset synchronizer above. The tree step had hung ``g_fine[0]`` only 29 ps
+ahead of the estimated mean, for an aim of 120 ps. A trial with an aim of
+240 ps (``MACRO_CLOCK_RESERVE`` 180, not kept) hung it 50 ps ahead and
+``g_fine[3]`` 13 ps behind: the tree has no early tap within the hanging
+step's reach of those two SRAMs, so the next fix belongs in that step. Their paths meet timing (SRAM writes +52.6 ps, reads
 +130.0 ps at SS), so the miss is one of the plan's clock structure, not of
 timing.
 

@@ -632,6 +632,20 @@ proc rehang_late_registers {phase means limit report} {
 # the taps nearest in arrival is tried, and the feed keeps the one that
 # lands the registers nearest the flops' mean at both corners within the
 # slew limits; a group that no tap serves goes back to its leaves.
+#
+# Where MACRO_CLOCK_FEED is set, an SRAM that is late gets a feed of its
+# own in the same way, into its macro clock buffer, aimed that buffer's
+# delay ahead of its own aim. It keeps the feed only where that lands it
+# nearer its aims than it was.
+proc feed_load {entry} {
+  lassign $entry kind name pin offset buffer
+  if {$kind eq "sram"} {
+    set inst [$::block findInst $buffer]
+    return [list $inst [$inst findITerm A]]
+  }
+  set inst [$::block findInst $name]
+  return [list $inst [$inst findITerm [lindex [split $pin /] end]]]
+}
 proc feed_chain {name tap x y} {
   set block $::block
   set master [[ord::get_db] findMaster $::env(PORT_FEED_BUFFER)]
@@ -678,7 +692,7 @@ proc feed_late_registers {phase means limit report} {
   # groups of registers within PORT_FEED_SPAN um of the first
   set groups {}
   foreach entry $late {
-    lassign [[$::block findInst [lindex $entry 1]] getLocation] x y
+    lassign [[lindex [feed_load $entry] 0] getLocation] x y
     set placed 0
     for {set i 0} {$i < [llength $groups]} {incr i} {
       lassign [lindex $groups $i] group_x group_y members
@@ -698,17 +712,24 @@ proc feed_late_registers {phase means limit report} {
     set sum_x 0.0
     set sum_y 0.0
     set leaves {}
+    set original 0.0
     foreach entry $members {
-      lassign $entry kind register pin
-      set inst [$::block findInst $register]
+      lassign [feed_load $entry] inst iterm
       lassign [$inst getLocation] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
-      set iterm [$inst findITerm [lindex [split $pin /] end]]
       lappend leaves [list $iterm [$iterm getNet]]
+      set original [expr {max($original, [score $entry [errors_of $entry $means]])}]
     }
     set x [expr {round($sum_x / [llength $members])}]
     set y [expr {round($sum_y / [llength $members])}]
+    # an SRAM's feed ends at its macro clock buffer, a BUFx12f and its short
+    # wire to the pin (about 30 ps at SS)
+    set target [dict get $means slow]
+    set kind [lindex $members 0 0]
+    if {$kind eq "sram"} {
+      set target [expr {$target - $::env(MACRO_CLOCK_EARLY) - 30.0}]
+    }
     # taps by arrival plus about 30 ps a stage and 0.3 ps a micron at SS
     set ranked {}
     foreach tap [even_taps] {
@@ -719,18 +740,25 @@ proc feed_late_registers {phase means limit report} {
       set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $::dbu}]
       set stages [expr {max(2, int(ceil($distance / $::env(PORT_FEED_REACH))) + 1)}]
       set arrival [rise_arrival [get_pins [$tap getName]] slow]
-      lappend ranked [list [expr {abs($arrival + 30.0 * $stages + 0.3 * $distance - [dict get $means slow])}] $tap]
+      lappend ranked [list [expr {abs($arrival + 30.0 * $stages + 0.3 * $distance - $target)}] $tap]
     }
     set ranked [lrange [lsort -real -index 0 $ranked] 0 7]
+    # macro clock buffers are held; they are let go while their input moves
+    if {$kind eq "sram"} {
+      foreach entry $members {
+        unset_dont_touch [get_cells [lindex $entry 4]]
+      }
+    }
     set best ""
     set trial 0
     foreach candidate [concat $ranked [list {}]] {
       # Every trial names its cells and nets anew, since the router keeps the
       # guides of a removed net under its name.
-      set name port_clock_feed_${index}_[incr trial]
+      set name ${kind}_clock_feed_${index}_[incr trial]
       # the last pass builds the best chain again, or restores the leaves
       if {$candidate eq ""} {
-        if {$best eq ""} {
+        if {$best eq "" || ($kind eq "sram" && [lindex $best 0] >= $original)} {
+          set best ""
           break
         }
         set candidate [list 0 [lindex $best 1]]
@@ -764,7 +792,8 @@ proc feed_late_registers {phase means limit report} {
         lappend errors $error
         set score [expr {max($score, abs($error), abs($error_fast))}]
       }
-      puts $report [format "feed: %s, %d registers, %d stages from %s: %+.1f to %+.1f ps at SS%s" $name [llength $members] \
+      puts $report [format "feed: %s, %d %s, %d stages from %s: %+.1f to %+.1f ps at SS%s" $name [llength $members] \
+        [expr {$kind eq "sram" ? "SRAMs" : "registers"}] \
         [llength $names] [$tap getName] [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] \
         [expr {$over ? ", over its slew limit" : ""}]]
       if {!$over && ($best eq "" || $score < [lindex $best 0])} {
@@ -784,9 +813,15 @@ proc feed_late_registers {phase means limit report} {
       extract
     }
     incr index
+    if {$kind eq "sram"} {
+      foreach entry $members {
+        set_dont_touch [get_cells [lindex $entry 4]]
+      }
+    }
     if {$best eq ""} {
-      puts $report [format "feed: %s, no tap keeps its nets within the slew limit; its %d registers stay on their leaves" \
-        $name [llength $members]]
+      puts $report [format "feed: %s, no tap keeps its nets within the slew limit%s; its %d %s stay on their leaves" \
+        $name [expr {$kind eq "sram" ? " and lands them nearer" : ""}] [llength $members] \
+        [expr {$kind eq "sram" ? "SRAMs" : "registers"}]]
       continue
     }
     set_dont_touch [get_cells $names]
@@ -807,6 +842,10 @@ foreach kind {sram lane port} {
     set limit $::env(PORT_CLOCK_SPREAD)
   }
   set means [flop_means]
+  if {$kind eq "sram" && [info exists ::env(MACRO_CLOCK_FEED)]} {
+    feed_late_registers $phase $means $limit $report
+    set means [flop_means]
+  }
   if {$kind eq "port"} {
     rehang_late_registers $phase $means $limit $report
     set means [flop_means]

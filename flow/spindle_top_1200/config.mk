@@ -28,9 +28,11 @@ export STRAPS_M9 = 5.0 1.6 1.6 12.5
 # change, where an RVT buffer scales by about 1.9 and an SLVT one by less.
 # The pads and drivers come in all three flavours, so that the balance can
 # meet both corners, and up to four deep, since the lanes can come out of
-# the tree 130 ps early at SS.
+# the tree 130 ps early at SS. An SLVT pad's delay scales least between the
+# corners, so the two-stage SLVT pads come in steps of one size.
 export CLOCK_PADS = BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_SL \
   BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL \
+  BUFx3_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL+BUFx3_ASAP7_75t_SL \
   BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_R+BUFx4_ASAP7_75t_R \
   BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL \
   BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_SL+BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R+BUFx4_ASAP7_75t_R \
@@ -40,6 +42,13 @@ export CLOCK_PADS = BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_R BUFx
 export CLOCK_DRIVER_SWAPS = BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_R BUFx5_ASAP7_75t_L \
   BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_R \
   BUFx8_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_SL
+# A late SRAM clock pin, which the tree step could hang on no early tap near
+# its SRAM, gets a feed of buffers from an earlier tap, as late port
+# registers do. The feeds' buffers are SLVT, since the released RVT ones
+# take about 10 ps a stage more at SS and left the reset synchronizer of
+# exposure 2 late from every tap within reach.
+export MACRO_CLOCK_FEED = 1
+export PORT_FEED_BUFFER = BUFx8_ASAP7_75t_SL
 # The lanes' early clocks before the balance leave hold buffers on their
 # paths to the exp*_tready ports, behind the ports' own buffers, which the
 # trim looks through.

@@ -89,6 +89,44 @@ The top's setup slack of 0 is at the scan lockup latches, which borrow
 time, as in release 1.1. The lanes sit 6 to 10 ps after the top's flops at
 SS and 6 ps before to 2 ps after at FF in the flow's balance.
 
+**7. Feeds for late SRAMs, SLVT feed buffers (5244f27).** Attempt 6 left
+two items open (below): the reset synchronizer of exposure 2, which
+sign-off counts as a port register, 60.5 ps after the port registers' mean,
+and the SRAMs ``g_fine[0]`` and ``g_fine[3]`` late of their aim. Both had
+the same cause: the tree had no early tap near them, and every pad fed
+from an earlier tap drove one long wire and broke the 70 ps clock net slew
+limit. Late port registers already had a way round that, a feed: a chain
+of BUFx8 from a strong tap, one stage every 100 um, so that no stage drives
+a long wire. For the synchronizer, all eight taps tried gave +70 to +140 ps
+with the released RVT BUFx8, which take about 10 ps a stage more at SS
+than SLVT ones. The grade's feeds are SLVT, and late SRAMs get a feed of
+their own into their macro clock buffer (``MACRO_CLOCK_FEED``, unset for A
+and B), kept only where it lands them nearer their aim. From the balance's
+report::
+
+   feed: sram_clock_feed_0_3, 2 SRAMs, 3 stages from clkbuf_5_3_0_clk/Y: +7.5 to +7.8 ps at SS
+   feed: port_clock_feed_0_3, 1 registers, 4 stages from clkbuf_8_3_0_clk/Y: +0.0 to +0.0 ps at SS
+
+The same rebuild gave the lanes two-stage SLVT pads in steps of one size,
+since an SLVT pad's delay scales least between the corners: ``u_lane1``,
+which one RVT pad had left 9.6 ps from its aim at FF, took
+BUFx3+BUFx4 SLVT.
+
+==============================  ==================  ==================
+Flow's balance, after routing   Attempt 6           Attempt 7
+==============================  ==================  ==================
+``g_fine[0]``, ahead of mean    -39.1 ps            51.6 ps
+``g_fine[3]``, ahead of mean    0.2 ps              51.0 ps
+other SRAMs, ahead of mean      51.6 to 53.6 ps     52.3 to 54.0 ps
+synchronizer, exposure 2        +53.9 ps            -0.5 ps
+lanes from aim at SS            +2.4 to +6.0 ps     +2.3 to +5.7 ps
+lanes from aim at FF            -9.6 to -2.4 ps     -6.1 to -1.8 ps
+top setup / hold, flow final    0 / +11.6 ps        0 / +11.6 ps
+==============================  ==================  ==================
+
+SRAM aims are 60 ps ahead at SS and 33 ps at FF, within 20 ps; the
+lanes' aim is +4 ps at both corners.
+
 =======  ==================  ==================  ===========  ==============
 Attempt  Lane setup / hold   Top setup / hold    Top flops    Lanes to top
          (ps)                (ps)                at SS (ps)   flops SS, FF

@@ -399,8 +399,9 @@ What differs from the 1.06 GHz part:
   (``workload_grade.saif``).
 
 The hand-off reports of the grade, from ``make handoff-1200`` at commit
-6a0d3e6 on the layouts of its sign-off runs (the lane passes, and the top
-fails one port skew item, see the README)::
+a87f849 on the layouts that sign off (the lane of attempt 6 and the top of
+attempt 7 in the grade's run record), read the same to the 0.1 ps and
+0.01 mV as on attempt 6's top::
 
     spindle_lane  setup at SS +7.0 ps, hold at FF +12.3 ps
     spindle_top   setup at SS 0.0 ps at the lockup latches, hold at FF +11.6 ps

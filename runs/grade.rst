@@ -137,6 +137,7 @@ Attempt  Lane setup / hold   Top setup / hold    Top flops    Lanes to top
 4        same lane           -12.9 / +10.6       678          -2..+8, -6..+1
 5        same lane           -8.3 / +10.7        565          +5..+12, -13..-7
 6        +7.2 / +12.0        0 / +11.6           515          +6..+10, -6..+2
+7        same lane           0 / +11.6           515          +6..+10, -2..+2
 =======  ==================  ==================  ===========  ==============
 
 The top's flop mean and the lanes' offsets are the flow's, after its clock
@@ -251,7 +252,37 @@ step's reach of those two SRAMs, so the next fix belongs in that step. Their pat
 +130.0 ps at SS), so the miss is one of the plan's clock structure, not of
 timing.
 
-By path class on the signed-off top (``make grade-trial-signed-spindle_top``):
+Whole sign-off of attempt 7
+---------------------------
+
+The grade's lane, whose routed DEF attempt 7 left as it was, signed off
+again with the release bars on the working build's GDS, and then the top
+(``signoff run signoff/spindle_top_1200.toml -j 8 --record`` at a87f849)::
+
+   SIGNOFF PASS spindle_lane_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   pass port_skew/func/SS/clk 0.0091975 ns (at most 0.04165), u_output.port_data[20]$_DFFE_PP_/CLK at 0.5015, mean 0.4923; 0 of 41 port registers over
+   SIGNOFF PASS spindle_top_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Our clock pin check of the top passes on the record run's parasitics: the
+SRAMs sit 51.0 to 54.2 ps ahead of the flops at SS, and the lanes' flops
++1.6 to +4.9 ps from the top's at SS and -6.7 to -1.5 ps at FF in flat
+timing. Both rows of ``signoff/pending`` are gone. The release runs and
+the rest of the own checks are in `release 1.2 <release_1_2.rst>`_.
+
+==========================  ===================  ===================
+Top 1200, sign-off          Attempt 6            Attempt 7
+==========================  ===================  ===================
+verdict                     FAIL (clocks)        PASS, 29 checks
+port skew, func SS          60.5 ps              9.2 ps
+setup / hold                0 / +11.6 ps         0 / +11.6 ps
+flops' setup at SS          +12.5 ps             +11.9 ps
+worst transition            68.1 ps              67.9 ps
+IR drop                     1.80%                1.80%
+power, TT workload          349.4 mW             349.4 mW
+cells                       66,679               66,582
+==========================  ===================  ===================
+
+By path class on attempt 6's signed-off top (``make grade-trial-signed-spindle_top``):
 blend +12.5 ps, normalization +13.7 ps (coarse) and +15.5 ps (fine),
 collapse +16.3 ps, output +100.5 ps, ports +44.2 ps, crossings +65.9 ps,
 SRAM writes +52.6 ps and SRAM reads +130.0 ps, +86.4 ps with a 30% derate.

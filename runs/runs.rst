@@ -533,3 +533,13 @@ fill.
      - 0
      - 9,404
      - `1.2 GHz grade <grade.rst>`_
+   * - grade attempt 7: feeds for late SRAMs, SLVT feed buffers (5244f27)
+     - spindle_top_1200
+     - routed, sign-off timing
+     - 0 at the latches
+     - 0
+     - +11.6
+     -
+     - 0
+     - 9,398
+     - `1.2 GHz grade <grade.rst>`_

@@ -27,7 +27,10 @@ Every figure below comes from one
 empty build folder at commit 8a98fd7 (`runs/closure_signoff.rst`), followed
 by `signoff run --release` on each configuration: stepping A is lane route
 11 and top route 31, and stepping B is one ECO round on each. The bench
-figures are from its workload run.
+figures are from its workload run. Release 1.2's
+`make signoff SIGNOFF_OPTIONS="-j 8 --release"` in a fresh clone at commit
+6093784 rebuilt all four and gave the same figures, each within 2% of its
+record (`runs/release_1_2.rst`).
 
 | Target | Specification | Lane A | Top A | Lane B | Top B |
 |---|---|---|---|---|---|
@@ -65,6 +68,17 @@ estimates 119,000. `runs/top_size.rst` says what layout adds.
 
 ## What is closed and what is open
 
+**Release 1.2 candidate: commit a87f849.** It adds the 1.2 GHz grade
+beside steppings A and B, and all six configurations pass sign-off with
+the release bars (SIGNOFF PASS, nothing pending): A, B and the grade's lane
+in the fresh clone's `make signoff` at 6093784, and the grade's lane and
+top again, on attempt 7 of the grade's top, in the working build at
+a87f849. Every own check passes at each level of each configuration, and
+`signoff/pending` is empty. It is not yet release 1.2: one `make signoff`
+of all six in a fresh clone at the candidate commit, about four hours, has
+not been run. The grade is described below; what stays open is listed
+there and under release 1.1.
+
 **Release 1.1 is commit 8a98fd7.** The sign-off run at that commit gives
 SIGNOFF PASS for all four configurations: the lane and the top of stepping
 A (27 and 28 checks) and of stepping B (28 and 29), and every own
@@ -76,13 +90,14 @@ sign-off's parasitics), floorplan and, for B, the ECO budget.
 checks, each with its record compared and nothing pending), DRC passes on
 two further draws of windows at each level, and `make handoff` writes the
 whole package of both steppings. `signoff/pending`
-was empty at that commit; it now holds the two open items of the 1.2 GHz
-grade. Commits after 8a98fd7 add the grade in build folders and
-configurations of its own. Where they touch A's and B's layout scripts, a
-setting that A and B leave unset selects the grade's behaviour. A rebuild
-of stepping A from an empty build folder at commit d185d32 gave the lane's
-and the top's routed DEF, and the lane's abstract, byte for byte as in the
-release run at 8a98fd7; B was not rebuilt. Release 1.0
+was empty at that commit, as it is again. Commits after 8a98fd7 add the
+grade in build folders and configurations of its own. Where they touch A's
+and B's layout scripts, a setting that A and B leave unset selects the
+grade's behaviour. A rebuild of stepping A from an empty build folder at
+commit d185d32 gave the lane's and the top's routed DEF byte for byte as in
+the release run at 8a98fd7. The release runs of A and B at 6093784 give
+their recorded figures within 2%, and A's and B's routed DEFs rebuilt at
+5244f27 are byte for byte those of that run. Release 1.0
 (commit 27fe108) stays buildable from its commit.
 
 Changed since 1.0:
@@ -131,55 +146,67 @@ Open, none of them a failing check:
   SRAMs' share of power and IR drop, is an estimate, since the SRAM views
   are typical only.
 
-## The 1.2 GHz grade (release 1.2, open)
+## The 1.2 GHz grade (release 1.2 candidate)
 
 The grade builds the released RTL into the released outlines, pins,
 macros and layers at 833 ps (the plan, section The 1.2 GHz grade; the
-record `runs/grade.rst`). Its figures below come from `signoff run` on each
-level of the grade in the working build, at commit 53653e3, with
-`--record` (`runs/signoff.csv`); they are not yet from one `make signoff`
-in a fresh clone.
+record `runs/grade.rst`). Its figures below come from the release runs
+(`signoff run --release`) of its two levels in the working build at
+commit a87f849, on the lane of attempt 6 and the top of attempt 7
+(`runs/release_1_2.rst`); the lane's figures are also those of its release
+run in the fresh clone at 6093784.
 
 | Target | Specification | Lane 1200 | Top 1200 |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | 833 ps met | +7.2 ps | 0 ps at the lockup latches, flops +12.5 ps |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 833 ps met | +7.2 ps | 0 ps at the lockup latches, flops +11.9 ps |
 | Hold at SS and FF, 10 ps uncertainty | met | +12.0 ps | +11.6 ps |
-| Maximum transition, every net | 75 ps | 68.0 ps | 68.1 ps |
-| Port skew, func SS | 5% of the period (41.65 ps) | 9.8 ps | **60.5 ps, fails** (one reset synchronizer) |
-| Hold buffers | under 10% of cell area | 3.9% | 1.8% |
+| Maximum transition, every net | 75 ps | 68.0 ps | 67.9 ps |
+| Port skew, func SS | 5% of the period (41.65 ps) | 9.8 ps | 9.2 ps |
+| Lanes' flops from the top's, flat timing | within 10 ps at SS and FF | | +1.6 to +4.9 ps at SS, -6.7 to -1.5 ps at FF |
+| SRAM clock pins ahead of the top's flops, SS | 60 +/- 20 ps | | 51.0 to 54.2 ps |
+| Hold buffers | under 10% of cell area | 3.9% | 1.7% |
 | SLVT share | at most 32% of cells | 10.3% | 13.5% |
 | Static IR drop | 0.5% lane, 2.5% top | 0.36% | 1.80% |
 | DRC, LVS | clean | clean | clean |
 | Input throughput (accept_permille) | at least 922 | 994 | 994 |
 | Latency (latency_rows) | at most 34 | 31 | 31 |
 | Outline, pins | release 1.1's | the same (`make pins-match-spindle_lane_1200`) | the same (`make pins-match-spindle_top_1200`) |
-| Cells (synthesis / routed) | figures | 23,055 / 46,303 | 43,131 / 66,679 |
+| Cells (synthesis / routed) | figures | 23,055 / 46,303 | 43,131 / 66,582 |
 | Power, TT workload | (figure) | 64.8 mW | 349.4 mW |
 
-The grade's lane signs off (SIGNOFF PASS, 28 checks). The grade's top
-passes 28 checks and fails one item: the clock reaches the reset
-synchronizer of exposure 2, which sign-off counts as a port register,
-60.5 ps after the port registers' mean, over 5% of the period. Our clock
-pin check of the top fails too, on two SRAM clock pins that the balance left
-off their aim and one lane 11.0 ps early at FF in flat timing; timing meets
-at both levels and in flat timing in both modes at SS and FF. Both items
-stand in `signoff/pending`. What it took is in
-`runs/grade.rst`: budgets of the lane's crossings from measured parts, no
-RVT buffers or delay cells at either level so that hold padding does not
-cost 2.2 times its FF delay at SS, LVT clock trees that scale alike at
-both levels, clock pads of all three flavours and up to four deep for the
-lanes, and stronger grids (`runs/grade_grid.rst`).
+Both levels of the grade sign off with the release bars (SIGNOFF PASS,
+29 checks at the lane and 30 at the top, the record compared), DRC passes
+on two further draws of windows at each level, and every own check of the
+grade passes: scan shift,
+four-state reset, targets, flat timing across both levels in both modes at
+SS and FF, setup by endpoint class, clock pins, floorplan and the pins
+against release 1.1's abstracts. `signoff/pending` is empty. What it took
+is in `runs/grade.rst`: budgets of the lane's crossings from measured
+parts, no RVT buffers or delay cells at either level so that hold padding
+does not cost 2.2 times its FF delay at SS, LVT clock trees that scale
+alike at both levels, clock pads of all three flavours for the lanes,
+stronger grids (`runs/grade_grid.rst`), and feeds of SLVT buffers from an
+earlier tap for the SRAM clock pins and the reset synchronizer that the
+tree had left late (attempt 7).
 
-Open for release 1.2:
+Open for the grade:
 
-- The top's port skew item and our clock pin check of the top, above.
-- One `make signoff` of all six configurations from a fresh clone, then
-  `signoff run --release` on each and DRC on two further draws of windows
-  at each level of the grade. None of these has been run for 1.2.
-- The grade's hand-off package (`make handoff-1200`) was written from the
-  working build (`doc/integration.rst`), not from a release run.
-- The grade's mutant figures are 1.1's (90% / 95% in the lane, 93.3% / 85%
-  at the top), since the RTL and bench are unchanged.
+- The top's sign-off and release runs ran in the working build, not in the
+  fresh clone, whose run started at 6093784, before attempt 7; the clone's
+  top of the grade was attempt 6 and its sign-off was stopped. Commit
+  5244f27 changes a script of every level's route stage, and each of the
+  other five routed DEFs rebuilt at it is byte for byte the clone's
+  (`runs/release_1_2.rst`). No `make signoff` has run at a87f849 or later,
+  so the candidate is not yet release 1.2.
+- The GDS files differ from build to build in their time stamps, so a
+  top's sign-off needs its lane signed off again after any rebuild of the
+  lane, even one that gives the same DEF.
+- The top's SRAM clock pins sit 51 to 54 ps ahead of the flops at SS, at
+  the low side of their 60 +/- 20 ps aim, and the lanes up to 6.7 ps before
+  the top's flops at FF in flat timing, 3.3 ps inside the window.
+- The grade's mutant and coverage figures are those of its sign-off runs
+  (90% / 95% in the lane and 93.3% / 85% at the top), the same as 1.1's,
+  since the RTL and bench are unchanged.
 
 ## Building and testing
 
@@ -212,8 +239,13 @@ checks.
 Each sign-off run takes `SIGNOFF_OPTIONS` (default `-j 8`). `make signoff`
 runs its steps as a graph, the lanes' sign-offs beside the top's build; in
 the run at 8a98fd7 the builds took 17 minutes, the lanes' sign-offs 13
-and 24 minutes and the tops' 58 and 60, most of it in DRC. `make excerpts` writes
-`runs/signoff_excerpts.rst` from the four sign-off reports.
+and 24 minutes and the tops' 58 and 60, most of it in DRC. In the run at
+6093784 the six builds took 48 minutes, the lanes' sign-offs 16 to 19
+minutes and the tops' 55 and 59; the three tops' sign-offs run one after
+another, about four hours in all. Two top sign-offs side by side with a
+DRC draw ran out of the machine's 48 GB. `make excerpts` writes
+`runs/signoff_excerpts.rst` from the six sign-off reports of the working
+build.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off and is not part of this repository, and the tools listed in

@@ -286,6 +286,14 @@ By path class on attempt 6's signed-off top (``make grade-trial-signed-spindle_t
 blend +12.5 ps, normalization +13.7 ps (coarse) and +15.5 ps (fine),
 collapse +16.3 ps, output +100.5 ps, ports +44.2 ps, crossings +65.9 ps,
 SRAM writes +52.6 ps and SRAM reads +130.0 ps, +86.4 ps with a 30% derate.
+On attempt 7's top, from release 1.2's run at dc3fe50 (the same session
+on that run's parasitics): SRAM writes +110.0 ps, since the feeds bring
+the late SRAM clock pins earlier, SRAM reads +130.3 ps, +86.7 ps with a
+30% derate, crossings +68.8 ps, ports +44.4 ps and the flops as before
+(blend +11.9 ps, normalization +13.7 and +15.5 ps, collapse +16.3 ps). The
+lane's figures in that run are those above: writes +176.4 ps, reads
++438.2 ps (+394.6 ps at 30%), ports +6.7 ps. The SRAM figures are
+estimates, since the SRAM views are typical only.
 
 Power at TT on the workload, from sign-off: the lane 64.8 mW (56.9 mW in
 release 1.1) and the top with its four lanes 349.4 mW (306.5 mW), 14% more.

@@ -3,8 +3,81 @@ Sign-off of release 1.2
 
 Release 1.2 adds the 1.2 GHz grade (``spindle_lane_1200``,
 ``spindle_top_1200``) beside steppings A and B, which stay as released.
-Its sign-off came in two parts, since the fix of the grade's top (attempt 7
-in `grade <grade.rst>`_) landed while the first part ran.
+Release 1.2 is commit dc3fe50, and its release run is the first section
+below: one ``make signoff`` of all six configurations in a fresh clone at
+that commit. The sections after it are the two earlier parts that led to
+it, since the fix of the grade's top (attempt 7 in `grade <grade.rst>`_)
+landed while the first of them ran.
+
+Release run: fresh clone at dc3fe50
+-----------------------------------
+
+``make signoff SIGNOFF_OPTIONS="-j 8 --release"`` ran in a fresh clone of
+commit dc3fe50 with an empty build folder, from 12:25 to 15:23. Commit
+dc3fe50 differs from a87f849, where the grade's top was recorded, only in
+records, the README and a comment of ``scripts/report_excerpts.py``. The
+six builds took 46 minutes; then the lanes' sign-offs ran one after
+another beside the tops' three, and our own checks of A, B and the grade
+ran once their sign-offs were done.
+
+=================  ==============================  =============  =============
+Configuration      Verdict                         Sign-off time  Record check
+=================  ==============================  =============  =============
+spindle_lane       SIGNOFF PASS, 28 passed         14 min         15 of 15 equal
+spindle_top        SIGNOFF PASS, 29 passed         56 min         16 of 16 equal
+spindle_lane_b     SIGNOFF PASS, 29 passed         20 min         15 of 15 equal
+spindle_top_b      SIGNOFF PASS, 30 passed         49 min         16 of 16 equal
+spindle_lane_1200  SIGNOFF PASS, 28 passed         17 min         15 of 15 equal
+spindle_top_1200   SIGNOFF PASS, 29 passed         47 min         16 of 16 equal
+=================  ==============================  =============  =============
+
+The record check of each run compares its measured figures with
+``runs/signoff.csv``; every one of them (bench cycles, throughput and
+latency, slacks, transition, IR drop, power, cells, area, wire) came out
+equal to its recorded value, and none was missing on either side. Lock is
+not applicable in the clone, which has no copy of the specification's lock
+beside it; frozen is not applicable to A and the grade, which have no
+ECO. The run ended with "signed off: SIGNOFF PASS for A, B and the 1.2 GHz
+grade at both levels, and every own check passed": ``checks-a``,
+``checks-b`` and ``checks-grade`` (scan shift, four-state reset, targets,
+flat timing in both modes at SS and FF, setup classes, clock pins,
+floorplan, the ECO budget for B and the pins against release 1.1's
+abstracts for the grade): 800 lines of the log read PASS and none FAIL.
+
+Each routed DEF is byte for byte the one recorded below:
+
+==================  ==================================
+Level               Routed DEF (md5)
+==================  ==================================
+spindle_lane        ff1797134552fc23ee7e330782a75d30
+spindle_top         c6c53ea9c2216d75768dbf14cecf1934
+spindle_lane_b      1e48d5e60ed05780272b17a6927bb9c0
+spindle_top_b       678151ea68c012c23ac167dcfde932ec
+spindle_lane_1200   8dfb5049839637e9b5cd167c359b56c3
+spindle_top_1200    103d6005c676f4e7dca61176ee4a070b
+==================  ==================================
+
+The grade's top, from this run::
+
+   pass port_skew/func/SS/clk 0.0091975 ns (at most 0.04165), u_output.port_data[20]$_DFFE_PP_/CLK at 0.5015, mean 0.4923; 0 of 41 port registers over
+   pass hold/func/FF: 0.011556 ns (at least 0), u_join.column[5]$_DFFE_PP_/QN to u_join.column[2]$_DFFE_PP_/SI
+   pass slew/func/SS: 0 pins over; worst load_slew28546/A 0.06785 ns (at most 0.075)
+   pass drop/VSS: 1.802 % (at most 2.5), 12.6 mV at u_lane2 (320.202, 105.444)
+
+and our clock pin check of it::
+
+   PASS flops spindle_top SS: 9205 flops on clk, mean 519.3 ps, min 457.0, max 597.0
+   PASS sram_clock spindle_top SS: u_collapse.u_store.g_fine[3].u_sram.u_macro/clk at 468.3 ps, 51.0 ps ahead of the flops (aim 60 +/- 20)
+   PASS lane_clock spindle_top SS: u_lane2/clk at 257.7 ps plus 271.4 ps inside the lane: its flops at 529.1 ps, +9.7 ps from the top flops' mean (within 10)
+
+The line for u_lane2 is the check's view-based reading (the lane's
+arrival from its own timing view); the flat timing on sign-off's
+parasitics, which the same check also runs, gives the +1.6 to +4.9 ps at
+SS and -6.7 to -1.5 ps at FF of the grade's table.
+
+``runs/signoff_excerpts.rst`` holds the timing and IR items of all six
+reports of this run, written by ``scripts/report_excerpts.py``; they are
+the figures of the README's tables.
 
 Fresh clone at 6093784
 ----------------------
@@ -25,12 +98,12 @@ spindle_top        SIGNOFF PASS, 29 passed                    55 min
 spindle_lane_b     SIGNOFF PASS, 29 passed                    19 min
 spindle_top_b      SIGNOFF PASS, 30 passed                    59 min
 spindle_lane_1200  SIGNOFF PASS, 28 passed                    18 min
-spindle_top_1200   stopped: attempt 6's layout, replaced below
+spindle_top_1200   stopped (attempt 6's layout, see below)
 =================  =========================================  =====================
 
 Lock is not applicable in the clone, which has no copy of the
-specification's lock beside it. Each record check compared 17 figures of a
-lane and 18 of a top with the recorded ones, all within 2%, and the
+specification's lock beside it. Each record check compared 15 figures of a
+lane and 16 of a top with the recorded ones, all within 2%, and the
 figures are those of the README's tables. The grade's lane is attempt 6's
 layout (routed DEF md5 8dfb5049, as in the working build). The own checks
 of A and B (``checks-a``, ``checks-b``: scan shift, four-state reset,
@@ -79,7 +152,7 @@ spindle_top_1200     SIGNOFF PASS, 30 passed (``--release``)     54 min
 ===================  ==========================================  ===============
 
 Lock passes in the working checkout, and the top's release run compared
-its 18 figures with the record run's, all within 2%. The top's first
+its 16 figures with the record run's, all within 2%. The top's first
 release run, beside its record run and a DRC draw, was killed by the
 kernel's out-of-memory killer 55 minutes in (exit 137, a 16 GB sign-off
 process) and ran again alone; the counts above are the second run's. The
@@ -111,9 +184,8 @@ The routed top of attempt 7 (``make picture-final-spindle_top_1200``):
 
 .. image:: spindle_top_1200.png
 
-``runs/signoff_excerpts.rst`` holds the timing and IR items of the clone's
-five reports, and ``runs/signoff_excerpts_grade.rst`` those of the grade's
-two release runs at a87f849, both written by ``scripts/report_excerpts.py``.
+The excerpts of these runs were replaced by those of the release run
+above, whose figures are the same.
 
 Own checks of the grade
 -----------------------

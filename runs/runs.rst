@@ -543,3 +543,13 @@ fill.
      - 0
      - 9,398
      - `1.2 GHz grade <grade.rst>`_
+   * - release 1.2: make signoff in a fresh clone (dc3fe50)
+     - all six
+     - SIGNOFF PASS with --release
+     - as recorded
+     - 0
+     - as recorded
+     -
+     - 0
+     - as recorded
+     - `release 1.2 <release_1_2.rst>`_

@@ -22,41 +22,49 @@ in `runs/runs.rst`.
 
 ## Targets and results
 
-Every figure below comes from one
-`make signoff SIGNOFF_OPTIONS="-j 8 --record"` run in a fresh clone with an
-empty build folder at commit 8a98fd7 (`runs/closure_signoff.rst`), followed
-by `signoff run --release` on each configuration: stepping A is lane route
-11 and top route 31, and stepping B is one ECO round on each. The bench
-figures are from its workload run. Release 1.2's
-`make signoff SIGNOFF_OPTIONS="-j 8 --release"` in a fresh clone at commit
-6093784 rebuilt all four and gave the same figures, each within 2% of its
-record (`runs/release_1_2.rst`).
+Every figure below comes from release 1.2's
+`make signoff SIGNOFF_OPTIONS="-j 8 --release"` in a fresh clone with an
+empty build folder at commit dc3fe50 (`runs/release_1_2.rst`): its sign-off
+runs, with the release bars, and our own checks after them. Each sign-off
+figure equals its record in `runs/signoff.csv`, made for A and B in the
+run at 8a98fd7 (`runs/closure_signoff.rst`) and for the grade at a87f849
+(`runs/grade.rst`). Stepping A is lane route 11 and top route 31, B is one
+ECO round on each, and the 1.2 GHz grade is the lane of attempt 6 and the
+top of attempt 7. The bench figures are from its workload run.
 
-| Target | Specification | Lane A | Top A | Lane B | Top B |
-|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | 943 ps met | +12.3 ps | 0 ps at the lockup latches | +12.3 ps | 0 ps at the lockup latches |
-| Hold at SS and FF | A 5 ps, B 10 ps uncertainty | +14.2 ps | +14.6 ps | +10.8 ps | +10.2 ps |
-| Maximum transition, every net | A 100 ps, B 75 ps | 73.2 ps | 77.0 ps | 66.3 ps | 67.8 ps |
-| Port skew, func SS | 5% of the period (47.15 ps) | 12.2 ps | 22.0 ps | 12.2 ps | 22.0 ps |
-| Lanes' flops from the top's, flat timing | within 10 ps at SS and FF | | -3.4 to +2.7 ps | | -3.4 to +2.7 ps |
-| Hold buffers | under 10% of cell area | 2.8% | 0.8% | 2.8% | 0.8% |
-| SLVT share | at most 32% of cells | 0% | 0% | 0% | 0% |
-| Static IR drop | 0.5% lane, 2.5% top | 0.46% | 2.28% | 0.46% | 2.28% |
-| Cells added or moved by the ECO | at most 3% | | | 6 of 35,211 (0.02%) | 25 of 60,106 (0.04%) |
-| Clock cells changed by the ECO | none (tree frozen) | | | 0 | 0 |
-| DRC, LVS | clean | clean | clean | clean | clean |
-| Input throughput (accept_permille) | at least 835 | 994 | 994 | 994 | 994 |
-| Latency (latency_rows) | at most 34 | 31 | 31 | 31 | 31 |
-| Lane utilization | 54% of the outline less macros | 54.8% routed | | | |
-| Outline | 2:1, lane at most 22,340 um2, top at most 186,600 um2 | 117.072 x 190.08 um | 609.12 x 304.56 um, nothing outside | same | same |
-| Macros | 39 | 8 a lane | 7, 39 in all | same | same |
-| Power, TT workload | (figure) | 56.9 mW | 306.5 mW | 56.9 mW | 306.5 mW |
+| Target | Specification | Lane A | Top A | Lane B | Top B | Lane 1200 | Top 1200 |
+|---|---|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, 30 ps uncertainty | 943 ps met, grade 833 ps | +12.3 ps | 0 ps at the lockup latches | +12.3 ps | 0 ps at the lockup latches | +7.2 ps | 0 ps at the lockup latches |
+| Hold at SS and FF | A 5 ps, B and grade 10 ps uncertainty | +14.2 ps | +14.6 ps | +10.8 ps | +10.2 ps | +12.0 ps | +11.6 ps |
+| Maximum transition, every net | A 100 ps, B and grade 75 ps | 73.2 ps | 77.0 ps | 66.3 ps | 67.8 ps | 68.0 ps | 67.9 ps |
+| Port skew, func SS | 5% of the period (47.15 ps, grade 41.65 ps) | 12.2 ps | 22.0 ps | 12.2 ps | 22.0 ps | 9.8 ps | 9.2 ps |
+| Lanes' flops from the top's, flat timing | within 10 ps at SS and FF | | -3.4 to +2.7 ps | | -3.4 to +2.7 ps | | -6.7 to +4.9 ps |
+| SRAM clock pins ahead of the top's flops, SS | grade: 60 +/- 20 ps | | | | | | 51.0 to 54.2 ps |
+| Hold buffers | under 10% of cell area | 2.8% | 0.8% | 2.8% | 0.8% | 3.9% | 1.7% |
+| SLVT share | at most 32% of cells | 0% | 0% | 0% | 0% | 10.3% | 13.5% |
+| Static IR drop | 0.5% lane, 2.5% top | 0.46% | 2.28% | 0.46% | 2.28% | 0.36% | 1.80% |
+| Cells added or moved by the ECO | at most 3% | | | 6 of 35,211 (0.02%) | 25 of 60,106 (0.04%) | | |
+| Clock cells changed by the ECO | none (tree frozen) | | | 0 | 0 | | |
+| DRC, LVS | clean | clean | clean | clean | clean | clean | clean |
+| Input throughput (accept_permille) | at least 835, grade 922 | 994 | 994 | 994 | 994 | 994 | 994 |
+| Latency (latency_rows) | at most 34 | 31 | 31 | 31 | 31 | 31 | 31 |
+| Lane utilization | 54% of the outline less macros | 54.8% routed | | | | | |
+| Outline | 2:1, lane at most 22,340 um2, top at most 186,600 um2 | 117.072 x 190.08 um | 609.12 x 304.56 um, nothing outside | same | same | same, pins as 1.1 | same, pins as 1.1 |
+| Macros | 39 | 8 a lane | 7, 39 in all | same | same | same | same |
+| Cells, synthesis / routed | (figure) | 22,970 / 35,203 | 42,208 / 60,095 | 22,970 / 35,209 | 42,208 / 60,120 | 23,055 / 46,303 | 43,131 / 66,582 |
+| Power, TT workload | (figure) | 56.9 mW | 306.5 mW | 56.9 mW | 306.5 mW | 64.8 mW | 349.4 mW |
+
+The grade's lanes sit +1.6 to +4.9 ps from the top's flops at SS and -6.7
+to -1.5 ps at FF. Its pins and outline are checked against release 1.1's
+abstracts (`make pins-match-LEVEL_1200`).
 
 Sign-off's setup figure at the top stops at the scan lockup latches, which
 borrow time. By kind of endpoint, in mode func at SS, the lane's worst flop
 path has +11.8 ps, macro input +245.4 ps and output port +42.2 ps, and the
 top's +21.6 ps, +144.9 ps (lane and SRAM inputs) and +151.2 ps
-(`make setup-classes-LEVEL`, `runs/closure_signoff.rst`). The clock reaches
+(`make setup-classes-LEVEL`, `runs/closure_signoff.rst`); in the grade
+the lane's flops have +6.7 ps, and the top's flops +11.9 ps, macro inputs
++96.0 ps and output ports +81.6 ps (`runs/grade.rst`). The clock reaches
 the top's flops at a mean of 588.0 ps at SS and 318.9 ps at FF in flat
 timing, of which the lane's own tree takes 290.3 and 162.4 ps.
 
@@ -68,16 +76,36 @@ estimates 119,000. `runs/top_size.rst` says what layout adds.
 
 ## What is closed and what is open
 
-**Release 1.2 candidate: commit a87f849.** It adds the 1.2 GHz grade
-beside steppings A and B, and all six configurations pass sign-off with
-the release bars (SIGNOFF PASS, nothing pending): A, B and the grade's lane
-in the fresh clone's `make signoff` at 6093784, and the grade's lane and
-top again, on attempt 7 of the grade's top, in the working build at
-a87f849. Every own check passes at each level of each configuration, and
-`signoff/pending` is empty. It is not yet release 1.2: one `make signoff`
-of all six in a fresh clone at the candidate commit, about four hours, has
-not been run. The grade is described below; what stays open is listed
-there and under release 1.1.
+**Release 1.2 is commit dc3fe50.** It adds the 1.2 GHz grade beside
+steppings A and B. One `make signoff SIGNOFF_OPTIONS="-j 8 --release"` in
+a fresh clone of that commit with an empty build folder (three hours)
+built all six configurations from the RTL and gave SIGNOFF PASS with the
+release bars for each: spindle_lane 28 checks, spindle_top 29,
+spindle_lane_b 29, spindle_top_b 30, spindle_lane_1200 28 and
+spindle_top_1200 29, every figure of each record check equal to its
+recorded value and nothing pending. Every own check then passed on A, B
+and the grade (`runs/release_1_2.rst`). `signoff/pending` is empty. What
+stays open is listed below, for the grade and under release 1.1.
+
+Changed since 1.1:
+
+- The 1.2 GHz grade: configurations `spindle_lane_1200` and
+  `spindle_top_1200`, constraints at 833 ps with the lane's crossings
+  budgeted again from measured parts, build folders and flow settings of
+  its own, stronger grids, and its hand-off package (`make handoff-1200`,
+  `doc/integration.rst`, section The 1.2 GHz grade). The RTL, the bench,
+  the outlines, pins and macros are release 1.1's.
+- The clock balance can feed late SRAM clock pins from an earlier tap, as
+  it feeds late port registers; only the grade's top sets it. A's and B's
+  sign-off figures in release 1.2's run equal release 1.1's records, and
+  A's routed DEFs are byte for byte release 1.1's.
+- `make signoff` builds and signs off all six configurations and runs
+  `checks-a`, `checks-b` and `checks-grade`; `make pins-match-LEVEL_1200`
+  holds the grade's pins and outlines to release 1.1's abstracts, and
+  `make grade-trial-*` gives setup by path class at SS.
+- The review table has rows G1 to G5 for the grade (`doc/design_review.rst`).
+- `runs/signoff_excerpts.rst` is written by `make excerpts` from the six
+  reports.
 
 **Release 1.1 is commit 8a98fd7.** The sign-off run at that commit gives
 SIGNOFF PASS for all four configurations: the lane and the top of stepping
@@ -146,36 +174,15 @@ Open, none of them a failing check:
   SRAMs' share of power and IR drop, is an estimate, since the SRAM views
   are typical only.
 
-## The 1.2 GHz grade (release 1.2 candidate)
+## The 1.2 GHz grade (release 1.2)
 
 The grade builds the released RTL into the released outlines, pins,
 macros and layers at 833 ps (the plan, section The 1.2 GHz grade; the
-record `runs/grade.rst`). Its figures below come from the release runs
-(`signoff run --release`) of its two levels in the working build at
-commit a87f849, on the lane of attempt 6 and the top of attempt 7
-(`runs/release_1_2.rst`); the lane's figures are also those of its release
-run in the fresh clone at 6093784.
-
-| Target | Specification | Lane 1200 | Top 1200 |
-|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | 833 ps met | +7.2 ps | 0 ps at the lockup latches, flops +11.9 ps |
-| Hold at SS and FF, 10 ps uncertainty | met | +12.0 ps | +11.6 ps |
-| Maximum transition, every net | 75 ps | 68.0 ps | 67.9 ps |
-| Port skew, func SS | 5% of the period (41.65 ps) | 9.8 ps | 9.2 ps |
-| Lanes' flops from the top's, flat timing | within 10 ps at SS and FF | | +1.6 to +4.9 ps at SS, -6.7 to -1.5 ps at FF |
-| SRAM clock pins ahead of the top's flops, SS | 60 +/- 20 ps | | 51.0 to 54.2 ps |
-| Hold buffers | under 10% of cell area | 3.9% | 1.7% |
-| SLVT share | at most 32% of cells | 10.3% | 13.5% |
-| Static IR drop | 0.5% lane, 2.5% top | 0.36% | 1.80% |
-| DRC, LVS | clean | clean | clean |
-| Input throughput (accept_permille) | at least 922 | 994 | 994 |
-| Latency (latency_rows) | at most 34 | 31 | 31 |
-| Outline, pins | release 1.1's | the same (`make pins-match-spindle_lane_1200`) | the same (`make pins-match-spindle_top_1200`) |
-| Cells (synthesis / routed) | figures | 23,055 / 46,303 | 43,131 / 66,582 |
-| Power, TT workload | (figure) | 64.8 mW | 349.4 mW |
+record `runs/grade.rst`). Its figures are in the table under Targets and results.
 
 Both levels of the grade sign off with the release bars (SIGNOFF PASS,
-29 checks at the lane and 30 at the top, the record compared), DRC passes
+28 checks at the lane and 29 at the top in the fresh clone, where lock is
+not applicable, and 29 and 30 in the working checkout), DRC passes
 on two further draws of windows at each level, and every own check of the
 grade passes: scan shift,
 four-state reset, targets, flat timing across both levels in both modes at
@@ -191,19 +198,18 @@ tree had left late (attempt 7).
 
 Open for the grade:
 
-- The top's sign-off and release runs ran in the working build, not in the
-  fresh clone, whose run started at 6093784, before attempt 7; the clone's
-  top of the grade was attempt 6 and its sign-off was stopped. Commit
-  5244f27 changes a script of every level's route stage, and each of the
-  other five routed DEFs rebuilt at it is byte for byte the clone's
-  (`runs/release_1_2.rst`). No `make signoff` has run at a87f849 or later,
-  so the candidate is not yet release 1.2.
 - The GDS files differ from build to build in their time stamps, so a
   top's sign-off needs its lane signed off again after any rebuild of the
   lane, even one that gives the same DEF.
 - The top's SRAM clock pins sit 51 to 54 ps ahead of the flops at SS, at
   the low side of their 60 +/- 20 ps aim, and the lanes up to 6.7 ps before
   the top's flops at FF in flat timing, 3.3 ps inside the window.
+- Every SRAM figure is an estimate, since the SRAM views are typical
+  only. At SS in release 1.2's run, the grade's SRAM writes keep +176.4 ps
+  in the lane and +110.0 ps at the top, and its reads +438.2 and
+  +130.3 ps; with a 30% late derate on the SRAMs in place of 10%, the reads
+  keep +394.6 and +86.7 ps (`runs/grade.rst`, sections SRAM paths and
+  Whole sign-off of attempt 7).
 - The grade's mutant and coverage figures are those of its sign-off runs
   (90% / 95% in the lane and 93.3% / 85% at the top), the same as 1.1's,
   since the RTL and bench are unchanged.
@@ -239,10 +245,10 @@ checks.
 Each sign-off run takes `SIGNOFF_OPTIONS` (default `-j 8`). `make signoff`
 runs its steps as a graph, the lanes' sign-offs beside the top's build; in
 the run at 8a98fd7 the builds took 17 minutes, the lanes' sign-offs 13
-and 24 minutes and the tops' 58 and 60, most of it in DRC. In the run at
-6093784 the six builds took 48 minutes, the lanes' sign-offs 16 to 19
-minutes and the tops' 55 and 59; the three tops' sign-offs run one after
-another, about four hours in all. Two top sign-offs side by side with a
+and 24 minutes and the tops' 58 and 60, most of it in DRC. In release 1.2's
+run at dc3fe50 the six builds took 46 minutes, the lanes' sign-offs 14 to
+20 minutes and the tops' 47 to 56; the three tops' sign-offs run one after
+another, three hours in all. Two top sign-offs side by side with a
 DRC draw ran out of the machine's 48 GB. `make excerpts` writes
 `runs/signoff_excerpts.rst` from the six sign-off reports of the working
 build.

@@ -75,6 +75,12 @@ arrival from its own timing view); the flat timing on sign-off's
 parasitics, which the same check also runs, gives the +1.6 to +4.9 ps at
 SS and -6.7 to -1.5 ps at FF of the grade's table.
 
+After the run, ``make handoff handoff-1200`` in the same clone wrote the
+packages of A, B and the grade, 37 files each under ``SHA256SUMS``
+(``sha256sum -c`` clean in all three), with the IR figures of the
+integration notes: A's and B's lane 0.50% and top 1.32% (VDD), the
+grade's 0.42% and 1.23%.
+
 ``runs/signoff_excerpts.rst`` holds the timing and IR items of all six
 reports of this run, written by ``scripts/report_excerpts.py``; they are
 the figures of the README's tables.

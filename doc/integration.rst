@@ -79,7 +79,10 @@ Interface            Outside   Driver          Load    Inside, after 30 ps of
 
 The exposure inputs go to a register in the lane above them, and
 ``expK_tready`` comes from a register, so the warp engine sees a plain
-flop-to-flop path of one cycle across the abutment. The fused stream leaves
+flop-to-flop path of one cycle across the abutment. While ``rst_n`` is
+asserted, ``expK_tready`` and ``fused_tvalid`` fall with it without waiting
+for a ``clk`` edge, so a warp engine or encoder that is not reset with
+``rst_n`` needs ``rst_n`` asserted synchronously to ``clk``. The fused stream leaves
 from registers at the south end of the east column, and the 470 ps outside
 budget covers the wire across the die and the scaler's own input logic.
 
@@ -88,9 +91,10 @@ Rates
 
 Each input accepts one pixel a cycle while its FIFO has room, and the streams
 may be up to 8 pixels apart. For 8K at 24 fps each exposure must deliver
-834.7 pixels per 1000 cycles, and the encoder must take 667.7 fused pixels
-per 1000 cycles on average. The engine sustains about 994 pixels per 1000
-cycles on each input. Between stripes it spends about 6,400 cycles on the
+834.7 pixels per 1000 cycles. The fused stream pauses for up to about 6,400
+cycles at the start of each stripe, so the encoder must take at least 671
+fused pixels per 1000 cycles over a stripe. The engine sustains about 994
+pixels per 1000 cycles on each input. Between stripes it spends about 6,400 cycles on the
 tail of the old stripe, and the FIFOs take only their first 8 pixels of the
 new one during that time. When ``fused_tready`` is held low the band stores
 fill, and then the inputs stop.

@@ -237,7 +237,7 @@ read as 0 and ignore writes.
      - RW
      - 3840
      - rows a stripe in bits 11:3 (bits 2:0 read 0); values below 48 are
-       taken as 48
+       taken as 48 and read back as written
    * - 0x008
      - ``STATUS``
      - R/W1C
@@ -255,9 +255,16 @@ read as 0 and ignore writes.
      - not reset
      - weight table entries, see below; read as 0
 
+Bits that the table does not name read 0 and ignore writes. ``apb_pslverr``
+marks unmapped addresses only. A write to ``ID``, or to 0x580 to 0x5FC, which
+hold no table, completes without wait states and changes nothing.
+
 ``STRIPE_ROWS`` and ``STATUS`` are held in the core clock domain and reset by
 ``rst_n``. Their read values pass through two-flop synchronizers, so a read
 shows a change at most three ``pclk`` cycles after it took place in the core.
+``irq`` is registered on ``pclk`` from the same
+synchronized ``STATUS``, so it follows a read by one ``pclk`` cycle, and
+follows a write of ``IRQ_ENABLE`` one ``pclk`` cycle after the write completes.
 ``STRIPE_DONE`` is set two core cycles after the last pixel of a fused
 stripe is taken on the port.
 
@@ -438,5 +445,8 @@ within one gate of the pin.
 
 Each level's band pixels leave in raster order, whole rows of
 ``320 >> k`` pixels for level ``k``, from every column of the stripe. The top
-keeps only the columns that it needs. The four lanes get the same control
-inputs in the same cycles, so their band streams leave in the same cycles.
+keeps only the columns that it needs. Only the columns that the top keeps (the
+plan, section Band stores in the top) follow the Arithmetic section. Band
+words and weights in other columns are free. The four lanes get the same
+control inputs in the same cycles, so their band streams leave in the same
+cycles.

@@ -417,9 +417,15 @@ Throughput (accept_permille)   floor(1000 x 320 x 3840 / (3840 x 320 + 6,400))  
 
 The engine takes one pixel a cycle on each input, and the turnaround costs
 half a percent of that. The difference of about 159 per 1000 cycles to the
-needed rate is what the inputs may lose to skew between the streams and to
-back-pressure on the output. With the 32 tail rows that five levels would
-need, the throughput would be 991.
+needed rate is what the inputs may lose to skew between the streams. With
+the 32 tail rows that five levels would need, the throughput would be 991.
+
+When the encoder takes fused pixels at about the needed rate, the output sets
+the pace and not the inputs. The fused stream pauses for about 4,300 to 6,300
+cycles at the start of each stripe, while the new stripe's first rows come in
+after the tail. An encoder at exactly 667.7 per 1000 cycles therefore lets the
+inputs take only about 831 per 1000, and a steady 671 lets them take about
+836.
 
 Widths between lane and top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -15,6 +15,7 @@ module spindle_tb;
   localparam longint CYCLE_LIMIT = 1200000;
   localparam int RESET_GRACE = 4;
   localparam int MAX_BENCH_ROWS = 256;
+  localparam int HELD_CYCLES = 1 << 30;
 
   // registers
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -44,6 +45,15 @@ module spindle_tb;
     int pixel;
     int length;
   } ready_hold;
+
+  // Exposure 1 stops short of a stripe's end by the pixels it owes, and
+  // the others run skew pixels further, before rst_n
+  typedef struct packed {
+    int skew;
+    int owed;
+    int reset_cycles;
+    bit twice;
+  } skew_event;
 
   // A stripe with its inputs, the model's outcomes and its events
   class stripe_job;
@@ -215,6 +225,7 @@ module spindle_tb;
   int table_shadow[TABLE_COUNT][TABLE_ENTRIES];
   int rows_shadow = RESET_STRIPE_ROWS;
   int jobs_made = 0;
+  int join_stripe = 0;
   bit core_reset_seen = 1'b0;
   longint ready_release_ps = -1;
   longint pready_rise_ps = -1;
@@ -352,12 +363,13 @@ module spindle_tb;
   endfunction
 
   // After a core reset a lane takes nothing before a pixel with tuser, so
-  // only transfers from there on are credited.
+  // only transfers from there on are credited. A stripe that another
+  // exposure had begun at the reset is dropped whole, tuser and all.
   task automatic count_transfer(int exposure);
     if (rst_n !== 1'b1) begin
       return;
     end
-    if (exp_tuser[exposure] === 1'b1) begin
+    if (exp_tuser[exposure] === 1'b1 && job_index[exposure] >= join_stripe) begin
       locked[exposure] = 1'b1;
     end
     if (locked[exposure]) begin
@@ -597,6 +609,7 @@ module spindle_tb;
         $display("stripe %0d dropped by the core reset", j);
       end
       out_job = first_whole;
+      join_stripe = first_whole;
       out_pixel = 0;
       hold_left = 0;
     end
@@ -605,6 +618,12 @@ module spindle_tb;
       if (exp_tready !== '0 || fused_tvalid !== 1'b0) begin
         fail($sformatf("in core reset: tready %b fused_tvalid %b", exp_tready, fused_tvalid));
       end
+    end
+
+    // flags stay low between pixels, also in reset
+    if (core_reset_seen && fused_tvalid === 1'b0 && (fused_tuser !== 1'b0 || fused_tlast !== 1'b0)) begin
+      fail($sformatf("in core reset: fused_tuser %b fused_tlast %b while fused_tvalid is low", fused_tuser,
+                     fused_tlast));
     end
   endtask
 
@@ -1154,6 +1173,9 @@ module spindle_tb;
     run_jobs(1);
     drain();
     expect_status(STRIPE_DONE);
+
+    // and near a stripe boundary, with the streams straddling it
+    skew_resets_short();
   endtask
 
   // A STATUS write of STRIPE_DONE while the stripe's last pixel is held, and
@@ -1226,6 +1248,11 @@ module spindle_tb;
     end else begin
       expect_read(ADDRESS_STATUS, STATUS_BITS & ~STRIPE_DONE, 32'h0000_0080);
     end
+
+    // reads and a cut write at the first cycle after presetn
+    apb_write(ADDRESS_STATUS, STATUS_BITS);
+    expect_status(0);
+    reset_readback(1'b1);
   endtask
 
   // Resets of minimum length from the power-up state, and table writes cut
@@ -1341,6 +1368,287 @@ module spindle_tb;
     job.holds.push_back(ready_hold'{(job.rows - 4) * FUSED_COLUMNS + 128, 3000});
     push_job(job);
     drain();
+
+    // flags held on the stalled port through core resets
+    flag_resets(2);
+    run_jobs(1, SCENE_MIXED);
+    drain();
+  endtask
+
+  // rst_n while the encoder holds the last pixel of a fused row, then the
+  // first pixel of a stripe, on the port
+  task automatic flag_resets(int events);
+    stripe_job job;
+    int lengths[3] = '{4, 5, 6};
+    int target;
+    bit row_end;
+    for (int event_index = 0; event_index < events; event_index++) begin
+      row_end = event_index < 3;
+      target = row_end ? (event_index + 1) * FUSED_COLUMNS - 1 : 0;
+      make_job(job, event_index % 2 == 0 ? SCENE_BRACKETED : SCENE_MIXED);
+      job.holds.push_back(ready_hold'{target, 20000});
+      push_job(job);
+      while (!(out_job == job.number && out_pixel == target && hold_left > 0 && fused_tvalid === 1'b1)) begin
+        @(posedge clk);
+      end
+      wait_clk(2 + event_index);
+      if (fused_tvalid !== 1'b1 || (row_end ? fused_tlast : fused_tuser) !== 1'b1) begin
+        fail($sformatf("stripe %0d pixel %0d not held on the port: fused_tvalid %b tuser %b tlast %b",
+                       job.number, target, fused_tvalid, fused_tuser, fused_tlast));
+      end
+      $display("rst_n low %0d cycles with stripe %0d pixel %0d held, fused_tuser %b fused_tlast %b",
+               lengths[event_index % 3], job.number, target, fused_tuser, fused_tlast);
+
+      abandon_before = job.number + 1;
+      pulse_core_reset(lengths[event_index % 3]);
+      write_rows(48);
+    end
+  endtask
+
+  task automatic test_reset_flags();
+    start(11);
+    flag_resets(6);
+    run_jobs(1, SCENE_MIXED);
+    drain();
+  endtask
+
+  // pixels sent by an exposure from the first stripe on
+  function automatic int sent(int exposure);
+    int total;
+    total = pixel_index[exposure];
+    for (int j = 0; j < job_index[exposure]; j++) begin
+      total += schedule[j].input_pixels();
+    end
+    return total;
+  endfunction
+
+  function automatic int stripe_offset(int stripe);
+    int total;
+    total = 0;
+    for (int j = 0; j < stripe; j++) begin
+      total += schedule[j].input_pixels();
+    end
+    return total;
+  endfunction
+
+  // The exposure holds tvalid low once it has sent count pixels
+  task automatic stop_after(int exposure, int count);
+    int last;
+    int stripe;
+    last = count - 1;
+    stripe = 0;
+    while (last >= schedule[stripe].input_pixels()) begin
+      last -= schedule[stripe].input_pixels();
+      stripe++;
+    end
+    schedule[stripe].gaps.push_back(valid_gap'{exposure, last, HELD_CYCLES});
+  endtask
+
+  task automatic release_sources();
+    for (int e = 0; e < EXPOSURES; e++) begin
+      gap_left[e] = 0;
+    end
+  endtask
+
+  // One reset with the streams skewed at the end of the given stripe. A
+  // skew of a whole FIFO is left to tready. The stripe after the first
+  // whole one is returned for the next event.
+  task automatic skew_reset(inout int stripe, input skew_event plan);
+    int short_stop;
+    bit reached;
+    int whole;
+    while (schedule.size() < stripe + 3) begin
+      run_jobs(1, schedule.size() % 2 == 0 ? SCENE_BRACKETED : SCENE_MIXED);
+    end
+
+    short_stop = stripe_offset(stripe + 1) - plan.owed;
+    stop_after(1, short_stop);
+    for (int e = 0; e < EXPOSURES; e++) begin
+      if (e != 1 && plan.skew < INPUT_FIFO_DEPTH) begin
+        stop_after(e, short_stop + plan.skew);
+      end
+    end
+    do begin
+      @(posedge clk);
+      reached = sent(1) >= short_stop;
+      for (int e = 0; e < EXPOSURES; e++) begin
+        if (e != 1 && sent(e) < short_stop + plan.skew) begin
+          reached = 1'b0;
+        end
+      end
+    end while (!reached);
+
+    // Skewed in the stripe, or in the tail with the others' pixels waiting
+    wait_output(stripe);
+    wait_clk(plan.owed == 0 ? 1 + int'(draw() % 4000) : 2 + int'(draw() % 8));
+    $display("skew %0d: exposure 1 stops %0d pixels short of stripe %0d's end, rst_n low %0d cycles",
+             plan.skew, plan.owed, stripe, plan.reset_cycles);
+    pulse_core_reset(plan.reset_cycles);
+    if (plan.twice) begin
+      wait_clk(20 + int'(draw() % 40));
+      $display("rst_n low again for 4 cycles");
+      pulse_core_reset(4);
+    end
+    whole = out_job;
+    $display("stripe %0d is the first whole stripe after the reset", whole);
+
+    write_rows(48);
+    release_sources();
+    stripe = whole + 1;
+  endtask
+
+  // Core resets with exposure 1 behind the others across a stripe start,
+  // the sources running on through each reset. The events come in an
+  // order drawn from the seed.
+  // Case A at the largest skew, case B at skew 3, and a second reset
+  task automatic skew_resets_short();
+    int stripe;
+    stripe = schedule.size();
+    skew_reset(stripe, skew_event'{INPUT_FIFO_DEPTH, 4, 4, 1'b0});
+    skew_reset(stripe, skew_event'{3, 0, 5, 1'b0});
+    skew_reset(stripe, skew_event'{INPUT_FIFO_DEPTH, 4, 4, 1'b1});
+    drain();
+  endtask
+
+  task automatic test_stripe_skew_reset();
+    skew_event plans[$];
+    skew_event swap;
+    int pick;
+    int stripe;
+    start(12);
+    for (int skew = 1; skew <= INPUT_FIFO_DEPTH; skew++) begin
+      plans.push_back(skew_event'{skew, (skew + 1) / 2, 4, 1'b0});
+      plans.push_back(skew_event'{skew, 0, 4 + skew % 2, 1'b0});
+    end
+    plans.push_back(skew_event'{INPUT_FIFO_DEPTH, 4, 4, 1'b1});
+    for (int i = plans.size() - 1; i > 0; i--) begin
+      pick = int'(draw() % (i + 1));
+      swap = plans[i];
+      plans[i] = plans[pick];
+      plans[pick] = swap;
+    end
+
+    stripe = 0;
+    foreach (plans[i]) begin
+      skew_reset(stripe, plans[i]);
+    end
+    drain();
+  endtask
+
+  task automatic clock_period(int period_ps);
+    @(posedge clk);
+    clock_low_ps = period_ps - period_ps / 2;
+    clock_high_ps = period_ps / 2;
+  endtask
+
+  // Fails unless the stripe shows the entry's change
+  task automatic expect_entry_seen(stripe_job job, int entry, int value);
+    fusion model;
+    model = new_model(job.rows);
+    model.pixel = job.candidate[0].pixel;
+    model.table_value[TABLE_CONTRAST][entry] = value;
+    model.run();
+    if (same_output(job.candidate[0], model)) begin
+      fail($sformatf("stripe %0d does not show contrast entry %0d", job.number, entry));
+    end
+  endtask
+
+  // presetn in the APB side's view of core registers, and in a table write
+  // that the core has already taken, with an access at once after each
+  task automatic test_apb_reset_readback();
+    start(13);
+    reset_readback(1'b0);
+  endtask
+
+  // The short form cuts the write after the first clk edge only
+  task automatic reset_readback(bit short_form);
+    int slow_periods[2] = '{30000, 40000};
+    int rated_ps;
+    longint first_cycle;
+    int write_clocks;
+    int old_value[3];
+    int cut_value;
+    int entries[3] = '{5, 9, 12};
+    logic [31:0] data;
+    bit slave_error;
+    int waits;
+    bit aborted;
+    stripe_job job;
+    rated_ps = clock_low_ps + clock_high_ps;
+
+    // STRIPE_ROWS and STATUS read at the first and second pclk edge
+    write_rows(56);
+    run_jobs(1);
+    drain();
+    expect_status(STRIPE_DONE);
+    expect_read(ADDRESS_ROWS, 32'h0000_0fff, 56);
+    for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+      pulse_apb_reset(4);
+      repeat (edge_index - 1) @(negedge pclk);
+      expect_read(ADDRESS_ROWS, 32'h0000_0fff, 56);
+      pulse_apb_reset(4);
+      repeat (edge_index - 1) @(negedge pclk);
+      expect_read(ADDRESS_STATUS, STATUS_BITS, STRIPE_DONE);
+    end
+    write_rows(48);
+
+    // Entry 5 cut after each clk edge of its write, with clk slower than
+    // pclk, then entries 9 and 12 written back to back at once
+    foreach (entries[i]) begin
+      old_value[i] = table_shadow[TABLE_CONTRAST][entries[i]];
+    end
+    cut_value = old_value[0] ^ 32'h0000_00b5;
+    foreach (slow_periods[p]) begin
+      clock_period(slow_periods[p]);
+      @(negedge pclk);
+      first_cycle = cycle;
+      apb_transfer(1'b1, table_address(TABLE_CONTRAST, 5), old_value[0], data, slave_error, waits, aborted);
+      write_clocks = int'(cycle - first_cycle);
+      $display("clk %0d ps: a table write takes %0d clk cycles", slow_periods[p], write_clocks);
+
+      for (int k = 1; k <= (short_form ? 1 : write_clocks + 1); k++) begin
+        foreach (entries[i]) begin
+          apb_write(table_address(TABLE_CONTRAST, entries[i]), old_value[i]);
+        end
+
+        // The core's acknowledge of the last write must fall first, or the
+        // cut write starts late against the edges counted here.
+        wait_clk(4);
+        @(negedge pclk);
+        fork
+          apb_transfer(1'b1, table_address(TABLE_CONTRAST, 5), cut_value, data, slave_error, waits,
+                       aborted);
+          begin
+            repeat (k) @(posedge clk);
+            #1.0;
+            presetn = 1'b0;
+            repeat (5) @(posedge pclk);
+            @(negedge pclk);
+            presetn = 1'b1;
+          end
+        join
+        apb_write(table_address(TABLE_CONTRAST, 9), 32'h0000_0033);
+        apb_write(table_address(TABLE_CONTRAST, 12), 32'h0000_0044);
+        clock_period(rated_ps);
+        if (aborted) begin
+          $display("clk %0d ps: entry 5 cut after clk edge %0d of its write", slow_periods[p], k);
+        end else begin
+          $display("clk %0d ps: entry 5 done before presetn at clk edge %0d", slow_periods[p], k);
+          table_shadow[TABLE_CONTRAST][5] = cut_value;
+        end
+
+        make_job(job, SCENE_MIXED);
+        if (aborted) begin
+          add_candidate(job, TABLE_CONTRAST, 5, cut_value);
+        end
+        expect_entry_seen(job, 9, old_value[1]);
+        expect_entry_seen(job, 12, old_value[2]);
+        push_job(job);
+        drain();
+        clock_period(slow_periods[p]);
+      end
+      clock_period(rated_ps);
+    end
   endtask
 
   initial begin : main
@@ -1376,6 +1684,9 @@ module spindle_tb;
       "apb_reset": test_apb_reset();
       "reset_sweep": test_reset_sweep();
       "tail_backpressure": test_tail_backpressure();
+      "reset_flags": test_reset_flags();
+      "stripe_skew_reset": test_stripe_skew_reset();
+      "apb_reset_readback": test_apb_reset_readback();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (out_job != schedule.size()) begin

@@ -137,8 +137,12 @@ G5 are the review of the 1.2 GHz grade.
        after the reset would blend pixels from different places.
      - high
      - After a core reset each lane drops transfers until one with
-       ``tuser``, and only pixels written to a FIFO count as credits.
-     - core reset, with one exposure 5 pixels ahead
+       ``tuser``, and only pixels written to a FIFO count as credits. Where
+       some lanes had taken the next stripe's first pixel when the reset
+       came, the join has the others drop one more stripe start
+       (``sts_start``, ``ctl_drop``; the plan, section Lockstep and credits).
+     - core reset, with one exposure 5 pixels ahead; stripe skew reset, with
+       the streams 1 to 8 pixels apart across a stripe boundary
    * - R14
      - The mirror rule at the last row had two readings, and the lane and the
        top had to agree on one. Row 24 of level 1 in a 48-row stripe could
@@ -197,7 +201,8 @@ G5 are the review of the 1.2 GHz grade.
        Flow control, passed every run.
      - medium
      - Every run holds both flags low while ``fused_tvalid`` is low, from
-       the first core reset on.
+       the first core reset on, in the cycles of a core reset too. The tail
+       run holds a flag on the stalled port through core resets.
      - every run
    * - V2
      - APB writes were only run with ``clk`` about ten times faster than

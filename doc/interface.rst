@@ -187,8 +187,12 @@ still used at its counted place, so a stream that drops or adds a pixel stays
 shifted until the next core reset.
 
 After a core reset each lane takes and drops transfers until one with
-``tuser`` high arrives. That pixel is the first one written to its FIFO.
-Only pixels written to a FIFO count as credits for the lockstep join.
+``tuser`` high arrives. That pixel is the first one written to its FIFO,
+unless other exposures had already handed over the first pixel of the next
+stripe when ``rst_n`` was asserted (section Resets). The lane then drops
+that stripe as well and writes the first pixel of the stripe after it. Only
+pixels written to a FIFO count as credits for the lockstep join, so all four
+exposures are joined at the first pixel of the same stripe.
 
 Flow control
 ~~~~~~~~~~~~
@@ -260,9 +264,10 @@ marks unmapped addresses only. A write to ``ID``, or to 0x580 to 0x5FC, which
 hold no table, completes without wait states and changes nothing.
 
 ``STRIPE_ROWS`` and ``STATUS`` are held in the core clock domain and reset by
-``rst_n``. Their read values pass through two-flop synchronizers, so a read
-shows a change at most three ``pclk`` cycles after it took place in the core.
-``irq`` is registered on ``pclk`` from the same
+``rst_n``. Their read values pass through two-flop synchronizers, which
+``presetn`` does not reset, so a read shows a change at most three ``pclk``
+cycles after it took place in the core, and a read never returns a mix of an
+old and a new ``STRIPE_ROWS``. ``irq`` is registered on ``pclk`` from the same
 synchronized ``STATUS``, so it follows a read by one ``pclk`` cycle, and
 follows a write of ``IRQ_ENABLE`` one ``pclk`` cycle after the write completes.
 ``STRIPE_DONE`` is set two core cycles after the last pixel of a fused
@@ -334,7 +339,8 @@ Resets
      - 4 ``clk`` cycles
      - input FIFOs, the join, band stores' row state, collapse and output
        FIFO, ``STRIPE_ROWS``, ``STATUS``, the core side of the APB handshake
-     - weight tables, ``IRQ_ENABLE``, the APB side
+     - weight tables, ``IRQ_ENABLE``, the APB side, the join's record of
+       which lanes had taken the next stripe's first pixel
    * - ``presetn``
      - 4 ``pclk`` cycles
      - ``IRQ_ENABLE``, ``irq``, the APB side of the handshake
@@ -342,11 +348,22 @@ Resets
 
 Both resets are asserted asynchronously and leave synchronously. While
 ``rst_n`` is low and for the cycles its synchronizer and reset tree still
-hold it, ``expK_tready`` and ``fused_tvalid`` are low. A stripe in flight is
-dropped, and the next output starts with ``fused_tuser`` on the first fused
-pixel of the next whole stripe. While ``presetn`` is low, and until its
-synchronizer releases it, ``apb_pready`` is low. A write cut by ``presetn``
-either lands whole in the core or not at all.
+hold it, ``expK_tready`` and ``fused_tvalid`` are low, and so are
+``fused_tuser`` and ``fused_tlast``. A stripe in flight is dropped, and the
+next output starts with ``fused_tuser`` on the first fused pixel of the next
+whole stripe. Where some streams had already handed over the first pixel of
+the next stripe when ``rst_n`` was asserted, the next whole stripe is the one
+after it for every stream, and the others drop the stripe that they had not
+begun. With ``presetn`` asserted during the core reset as well, as at
+power-up, each stream starts at the next stripe start that it hands over.
+
+While ``presetn`` is low, and until its synchronizer releases it,
+``apb_pready`` is low. A write cut by ``presetn`` either lands whole in the
+core or not at all. Reads of ``STRIPE_ROWS`` and ``STATUS`` return the core's
+values from the first cycle after ``presetn``. The first write to
+``STRIPE_ROWS``, ``STATUS`` or a table entry after ``presetn`` waits about
+four ``pclk`` and three ``clk`` cycles longer than other writes, while the APB
+side makes sure that no acknowledge of a cut write is still on its way.
 
 Lane ports
 ----------
@@ -394,6 +411,11 @@ within one gate of the pin.
      - in
      - 12
      - rows of the stripe in flight, stable from its first advance to its last
+   * - ``ctl_drop``
+     - in
+     - 1
+     - after a core reset: drop the next stripe start, which the other lanes
+       took before the reset
    * - ``cfg_write``
      - in
      - 1
@@ -430,6 +452,10 @@ within one gate of the pin.
      - out
      - 1
      - a transfer was written to the FIFO, one cycle earlier
+   * - ``sts_start``
+     - out
+     - 1
+     - a transfer with ``tuser`` was taken on the port, one cycle earlier
    * - ``sts_tuser_error``, ``sts_tlast_error``
      - out
      - 1, 1

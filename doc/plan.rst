@@ -171,6 +171,25 @@ pixels written to a FIFO count as credits. The four exposures are therefore
 joined at the first pixel of the same stripe, even when one stream was ahead
 of the others at the reset (R13).
 
+A reset near a stripe boundary needs one more step. The streams may then
+straddle the boundary: exposures 0, 2 and 3 have taken the first pixels of
+stripe 1, which wait in their FIFOs, while exposure 1 is still in stripe 0.
+The reset empties the FIFOs, and each lane's next start would be stripe 2 for
+three lanes and stripe 1 for the fourth. Each lane therefore reports every
+``tuser`` transfer that it takes (``sts_start``), and the join keeps, for
+each lane, whether such a start is among the pixels it has not yet advanced.
+This record is frozen while the reset lasts. As the reset ends, every lane
+that held no start while another did owes one, and the join asks it with
+``ctl_drop`` to drop its next start before it locks. Here exposure 1 drops
+stripe 1's first pixel, and all four lock on stripe 2. The lane sees a
+transfer only where the port completes it, so a start that the closed port
+refused at the reset does not count. The record survives a second reset
+before the owed start has come. A lane can owe one start at most, so a
+stream that stalls for a whole stripe while the others run on across two
+resets is not covered. With ``presetn`` asserted during the core reset, as
+at power-up, the record is cleared, since it holds nothing defined then, and
+each lane locks on the next start that it takes.
+
 Stripe tail and turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -504,7 +523,27 @@ next whole stripe. While the core or its synchronizer is in reset,
 ``expK_tready`` and ``fused_tvalid`` are low, and an APB write to a core
 register waits. While the APB side is in reset, ``apb_pready`` is low, and a
 write cut by ``presetn`` lands whole in the core or not at all. The
-interface specification, section Resets, gives what is seen at the ports.
+synchronizers that bring the core's acknowledge, ``STATUS`` and
+``STRIPE_ROWS`` to ``pclk`` carry the core's state and have no reset, so a
+read in the first cycle after ``presetn`` returns the core's values.
+
+A write cut by ``presetn`` can still be taken by the core after the APB side
+has been reset, when its request was already in the core's synchronizer, and
+its acknowledge can then come after the reset ends. With ``clk`` slower than
+``pclk`` the next write could take that acknowledge as its own. After each
+``presetn`` the APB side therefore runs one flush handshake before its first
+write to a core register. The core answers the flush only once its request
+synchronizer and its acknowledge are both low, which is at most four ``clk``
+edges after ``presetn`` was asserted. That write waits about four ``pclk``
+and three ``clk`` cycles longer.
+
+``STRIPE_ROWS`` crosses as two parts. The value as written has no reset and
+changes only on a write, while ``apb_pready`` holds the APB side. A single
+flag, set by the core reset and cleared by a write, selects the reset value
+instead. A core reset in the middle of a read therefore changes one bit, and
+the read returns the old or the new value, never a mix.
+
+The interface specification, section Resets, gives what is seen at the ports.
 
 A reset synchronizer asserts at once and releases two edges after its input,
 so a reset of 4 cycles reaches every leaf of its domain as at least 6 cycles
@@ -1009,15 +1048,37 @@ apb                        ``ID``, ``STRIPE_ROWS`` with a value under 48,       
                            ``apb_pslverr``, table reads, back-to-back writes,
                            also with ``clk`` four times slower than ``pclk``
 core reset                 ``rst_n`` alone in mid-traffic with one exposure 5    R6, R13
-                           pixels ahead, and an access in the first cycle after
+                           pixels ahead, and an access in the first cycle
+                           after. Then three resets with the streams across a
+                           stripe boundary: exposure 1 four pixels short of
+                           the end and the others 8 pixels further, all in
+                           the tail with exposure 1 3 pixels behind, and the
+                           first case with a second reset soon after. Each
+                           fused stripe after them is compared with the model
 apb reset                  ``presetn`` alone in mid-traffic, and an access in    R6, V3
                            the first cycle after. A ``STATUS`` clear just
-                           before ``STRIPE_DONE`` is set
+                           before ``STRIPE_DONE`` is set. Reads of
+                           ``STRIPE_ROWS`` and ``STATUS`` at the first and
+                           second ``pclk`` edge after ``presetn``, and a table
+                           write cut by ``presetn`` after the first ``clk``
+                           edge, with ``clk`` at 30 and 40 ns, followed at once
+                           by two more writes
 minimum resets             both resets at 4 cycles, alone and together, and in
                            each cycle of a table write between the clocks
 tail under back-pressure   ``fused_tready`` low near the end of a stripe with    R12
-                           no stripe after it, then released
+                           no stripe after it, then released. Then ``rst_n``
+                           while a row's last pixel waits on the stalled port,
+                           and while a stripe's first pixel does
 =========================  ====================================================  ========
+
+Every run checks that ``fused_tuser`` and ``fused_tlast`` are low while
+``fused_tvalid`` is low, from the first core reset on, in the cycles of a
+core reset as well (V1). Three longer runs of the same bench go with
+``make bench`` and not with the sign-off command, which takes twelve runs at
+most: ``reset_flags`` (six core resets with a flag held on the port, for 4 to
+6 cycles), ``stripe_skew_reset`` (both stripe boundary cases at every skew
+from 1 to 8 pixels, and the second reset) and ``apb_reset_readback`` (the
+cut write after every ``clk`` edge of the write at both periods).
 
 The sign-off command runs the testbench on the RTL and the netlists and
 checks coverage, mutants, equivalence, clock-domain crossings, timing in both

@@ -2,7 +2,8 @@
 //
 // Transfers are taken into port registers and written to the FIFO a cycle later,
 // so in_tready is held back by one entry for the transfer that may be in flight.
-// After a reset, transfers are dropped until one with tuser arrives. Each popped
+// After a reset, transfers are dropped until one with tuser arrives, and while
+// the join asks for it with ctl_drop, that one is dropped too. Each popped
 // pixel's tuser and tlast are compared with the position the control counts.
 module lane_input
   import spindle_pkg::*;
@@ -14,12 +15,14 @@ module lane_input
   input  logic in_tlast,
   input  logic in_tvalid,
   output logic in_tready,
+  input  logic ctl_drop,
   input  logic pop,
   input  logic check,
   input  logic expect_user,
   input  logic expect_last,
   output logic [PIXEL_WIDTH-1:0] pixel,
   output logic sts_accept,
+  output logic sts_start,
   output logic sts_tuser_error,
   output logic sts_tlast_error
 );
@@ -49,10 +52,17 @@ module lane_input
   end
 
   // stripe lock after reset
+  logic drop;
   logic locked;
+  logic start;
   logic write;
 
-  assign write = taken & (locked | taken_user);
+  always_ff @(posedge clk) begin
+    drop <= ctl_drop;
+  end
+
+  assign start = taken && taken_user;
+  assign write = taken && (locked || (taken_user && !drop));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,10 +115,12 @@ module lane_input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sts_accept <= 1'b0;
+      sts_start <= 1'b0;
       sts_tuser_error <= 1'b0;
       sts_tlast_error <= 1'b0;
     end else begin
       sts_accept <= write;
+      sts_start <= start;
       sts_tuser_error <= check && popped_user != expect_user;
       sts_tlast_error <= check && popped_last != expect_last;
     end

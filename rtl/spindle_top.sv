@@ -62,6 +62,7 @@ module spindle_top
   logic north_rst_n;
   logic east_rst_n;
   logic apb_rst_n;
+  logic apb_active;
 
   top_reset u_reset (
     .clk(clk),
@@ -74,7 +75,8 @@ module spindle_top
     .lane_rst_n(lane_rst_n),
     .north_rst_n(north_rst_n),
     .east_rst_n(east_rst_n),
-    .apb_rst_n(apb_rst_n)
+    .apb_rst_n(apb_rst_n),
+    .apb_active(apb_active)
   );
 
   // exposure ports as arrays
@@ -90,7 +92,9 @@ module spindle_top
   assign in_tdata[3] = exp3_tdata;
   assign in_tuser = {exp3_tuser, exp2_tuser, exp1_tuser, exp0_tuser};
   assign in_tlast = {exp3_tlast, exp2_tlast, exp1_tlast, exp0_tlast};
-  assign in_tvalid = {exp3_tvalid, exp2_tvalid, exp1_tvalid, exp0_tvalid};
+  // A lane sees a transfer only where its port completes one, so that a
+  // stripe start refused by the closed port never counts.
+  assign in_tvalid = {exp3_tvalid, exp2_tvalid, exp1_tvalid, exp0_tvalid} & exposure_active;
 
   // tready falls as rst_n does, ahead of the reset tree
   assign exp0_tready = in_tready[0] && exposure_active[0];
@@ -116,6 +120,8 @@ module spindle_top
   logic [LEVEL_WIDTH-1:0] coarse_level [4];
   logic [BAND_WIDTH-1:0] coarse_data [4];
   logic [3:0] sts_accept;
+  logic [3:0] sts_start;
+  logic [3:0] ctl_drop;
   logic [3:0] sts_tuser_error;
   logic [3:0] sts_tlast_error;
 
@@ -142,6 +148,7 @@ module spindle_top
     .ctl_tail(ctl_tail),
     .ctl_first(ctl_first),
     .ctl_rows(ctl_rows),
+    .ctl_drop(ctl_drop[0]),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
@@ -153,6 +160,7 @@ module spindle_top
     .coarse_level(coarse_level[0]),
     .coarse_data(coarse_data[0]),
     .sts_accept(sts_accept[0]),
+    .sts_start(sts_start[0]),
     .sts_tuser_error(sts_tuser_error[0]),
     .sts_tlast_error(sts_tlast_error[0]),
     .scan_en(scan_en),
@@ -173,6 +181,7 @@ module spindle_top
     .ctl_tail(ctl_tail),
     .ctl_first(ctl_first),
     .ctl_rows(ctl_rows),
+    .ctl_drop(ctl_drop[1]),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
@@ -184,6 +193,7 @@ module spindle_top
     .coarse_level(coarse_level[1]),
     .coarse_data(coarse_data[1]),
     .sts_accept(sts_accept[1]),
+    .sts_start(sts_start[1]),
     .sts_tuser_error(sts_tuser_error[1]),
     .sts_tlast_error(sts_tlast_error[1]),
     .scan_en(scan_en),
@@ -204,6 +214,7 @@ module spindle_top
     .ctl_tail(ctl_tail),
     .ctl_first(ctl_first),
     .ctl_rows(ctl_rows),
+    .ctl_drop(ctl_drop[2]),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
@@ -215,6 +226,7 @@ module spindle_top
     .coarse_level(coarse_level[2]),
     .coarse_data(coarse_data[2]),
     .sts_accept(sts_accept[2]),
+    .sts_start(sts_start[2]),
     .sts_tuser_error(sts_tuser_error[2]),
     .sts_tlast_error(sts_tlast_error[2]),
     .scan_en(scan_en),
@@ -235,6 +247,7 @@ module spindle_top
     .ctl_tail(ctl_tail),
     .ctl_first(ctl_first),
     .ctl_rows(ctl_rows),
+    .ctl_drop(ctl_drop[3]),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
@@ -246,6 +259,7 @@ module spindle_top
     .coarse_level(coarse_level[3]),
     .coarse_data(coarse_data[3]),
     .sts_accept(sts_accept[3]),
+    .sts_start(sts_start[3]),
     .sts_tuser_error(sts_tuser_error[3]),
     .sts_tlast_error(sts_tlast_error[3]),
     .scan_en(scan_en),
@@ -261,7 +275,10 @@ module spindle_top
   top_join u_join (
     .clk(clk),
     .rst_n(north_rst_n),
+    .apb_active(apb_active),
     .lane_accept(sts_accept),
+    .lane_start(sts_start),
+    .lane_drop(ctl_drop),
     .stripe_rows(stripe_rows),
     .row_free(row_free),
     .advance(ctl_advance),
@@ -412,12 +429,14 @@ module spindle_top
 
   // registers and crossings
   logic request;
+  logic flush_request;
   logic hold_rows;
   logic hold_status;
   logic hold_table;
   logic [TABLE_ADDRESS_WIDTH-1:0] hold_address;
   logic [11:0] hold_data;
   logic acknowledge_sync;
+  logic flush_acknowledge_sync;
   logic [8:0] status_sync;
   logic [8:0] rows_sync;
 
@@ -436,12 +455,14 @@ module spindle_top
     .apb_pslverr(apb_pslverr),
     .irq(irq),
     .request(request),
+    .flush_request(flush_request),
     .hold_rows(hold_rows),
     .hold_status(hold_status),
     .hold_table(hold_table),
     .hold_address(hold_address),
     .hold_data(hold_data),
     .acknowledge(acknowledge_sync),
+    .flush_acknowledge(flush_acknowledge_sync),
     .status(status_sync),
     .rows(rows_sync)
   );
@@ -451,14 +472,15 @@ module spindle_top
     .rst_n(north_rst_n),
     .core_active(core_active),
     .pclk(pclk),
-    .apb_rst_n(apb_rst_n),
     .request(request),
+    .flush_request(flush_request),
     .hold_rows(hold_rows),
     .hold_status(hold_status),
     .hold_table(hold_table),
     .hold_address(hold_address),
     .hold_data(hold_data),
     .acknowledge_sync(acknowledge_sync),
+    .flush_acknowledge_sync(flush_acknowledge_sync),
     .status_sync(status_sync),
     .rows_sync(rows_sync),
     .stripe_done(stripe_done),

@@ -23,6 +23,7 @@ module top_apb
 
   // held write to the core
   output logic request,
+  output logic flush_request,
   output logic hold_rows,
   output logic hold_status,
   output logic hold_table,
@@ -31,6 +32,7 @@ module top_apb
 
   // synchronized from the core
   input  logic acknowledge,
+  input  logic flush_acknowledge,
   input  logic [8:0] status,
   input  logic [8:0] rows
 );
@@ -64,6 +66,26 @@ module top_apb
   assign is_table = is_table_range && apb_paddr[8:7] != 2'b11;
   assign slow = apb_pwrite && (is_rows || is_status || is_table);
 
+  // Flush after presetn. A write cut by presetn may still be taken by the
+  // core, and its acknowledge can come after the reset has ended, so the
+  // first write after a reset waits for a flush handshake. The core answers
+  // it only once its request synchronizer and acknowledge are both low.
+  logic flush_low_seen;
+  logic flush_requested;
+  logic settled;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      flush_low_seen <= 1'b0;
+      flush_requested <= 1'b0;
+      settled <= 1'b0;
+    end else begin
+      flush_low_seen <= flush_low_seen || !flush_acknowledge;
+      flush_requested <= flush_low_seen && !settled && !(flush_requested && flush_acknowledge);
+      settled <= settled || (flush_requested && flush_acknowledge);
+    end
+  end
+
   // transfer state
   logic ready;
   logic requested;
@@ -72,7 +94,7 @@ module top_apb
   logic complete;
 
   assign start = apb_psel && !ready && !requested && !slow;
-  assign load = rst_n && apb_psel && !ready && !requested && slow && !acknowledge;
+  assign load = rst_n && settled && apb_psel && !ready && !requested && slow && !acknowledge;
   assign complete = ready && apb_psel && apb_penable;
 
   always_ff @(posedge pclk) begin
@@ -89,6 +111,7 @@ module top_apb
   // with presetn, before the first pclk edge has reset their registers.
   assign apb_pready = ready && rst_n;
   assign request = requested && rst_n;
+  assign flush_request = flush_requested && rst_n;
 
   // read data and error
   logic [8:0] irq_enable;

@@ -150,12 +150,15 @@ module top_output
   end
 
   // Each port group has a reset synchronizer of its own by its pins, which
-  // asserts as rst_n does, so tvalid falls at once and not only when the
-  // reset tree reaches this unit. The flags are held low between pixels,
+  // asserts as rst_n does, so tvalid and the flags fall at once and not only
+  // when the reset tree reaches this unit. The flags are gated like tvalid,
   // because the port register has no reset.
-  assign fused_tvalid = port_valid && port_active;
+  logic port_shown;
+
+  assign port_shown = port_valid && port_active;
+  assign fused_tvalid = port_shown;
   assign fused_tdata = {2'b00, port_data};
-  assign fused_tuser = port_valid && port_first;
-  assign fused_tlast = port_valid && port_last;
+  assign fused_tuser = port_shown && port_first;
+  assign fused_tlast = port_shown && port_last;
 
 endmodule

@@ -10,7 +10,8 @@ module top_reset (
   output logic [3:0] lane_rst_n,
   output logic north_rst_n,
   output logic east_rst_n,
-  output logic apb_rst_n
+  output logic apb_rst_n,
+  output logic apb_active
 );
 
   // core reset, synchronized once
@@ -60,6 +61,13 @@ module top_reset (
     .clk(pclk),
     .async_rst_n(presetn),
     .sync_rst_n(apb_rst_n)
+  );
+
+  // presetn seen by the join
+  reset_sync u_apb_core_sync (
+    .clk(clk),
+    .async_rst_n(presetn),
+    .sync_rst_n(apb_active)
   );
 
 endmodule

@@ -180,17 +180,16 @@ Three checks went into the main bench, inside runs that already existed,
 because the bench has its twelve runs already.
 
 Every run now holds ``fused_tuser`` and ``fused_tlast`` low whenever
-``fused_tvalid`` is low, from the first core reset on (the interface
-specification, section Flow control). The bench had compared the flags only
-on transfers. After each fused row the output FIFO runs dry, and the port
-register then holds the row's last pixel, so a ``tlast`` that is not gated
-by the valid flag shows at once. The first flag is only seen in the same
-way when the port register starts with it set, because no scene leaves the
-port idle right after a stripe's first pixel. We tried a core reset while
-that pixel waited behind a stalled port, but the reset moves the next pixel
-into the output stage before the port empties, so that run was not kept.
-Sign-off's mutant runs start every register at one, which shows it in the
-first cycles after the power-up reset.
+``fused_tvalid`` is low, in every ``clk`` cycle from the first core reset on,
+the cycles of a core reset included (the interface specification, section
+Flow control). The bench had compared the flags only on transfers. After
+each fused row the output FIFO runs dry, and the port register then holds
+the row's last pixel, so a ``tlast`` that is not gated by the valid flag
+shows at once. The tail run also asserts ``rst_n`` while a row's last pixel
+and while a stripe's first pixel wait on the stalled port, which shows a
+flag that is not gated like ``fused_tvalid`` during the reset. Sign-off's
+mutant runs start every register at one, which shows it in the first
+cycles after the power-up reset as well.
 
 The apb run writes ``STRIPE_ROWS`` in four back-to-back pairs with ``clk``
 at 40 ns, four times slower than ``pclk``, and reads back the second value of

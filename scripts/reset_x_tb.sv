@@ -25,16 +25,18 @@ module reset_x_tb;
   // Data and sideband inputs stay unknown throughout, and every handshake
   // is idle.
 `ifdef RESET_LANE
-  localparam int CORE_OUTPUTS = 6;
+  localparam int CORE_OUTPUTS = 7;
   localparam int APB_OUTPUTS = 0;
   localparam string CORE_NAMES [CORE_OUTPUTS] = '{"in_tready", "fine_valid", "coarse_valid",
-                                                  "sts_accept", "sts_tuser_error", "sts_tlast_error"};
+                                                  "sts_accept", "sts_start", "sts_tuser_error",
+                                                  "sts_tlast_error"};
   localparam string APB_NAMES [1] = '{""};
 
   wire in_tready;
   wire fine_valid;
   wire coarse_valid;
   wire sts_accept;
+  wire sts_start;
   wire sts_tuser_error;
   wire sts_tlast_error;
   wire [15:0] scan_out;
@@ -51,6 +53,7 @@ module reset_x_tb;
     .ctl_tail(1'b0),
     .ctl_first(1'b0),
     .ctl_rows(12'bx),
+    .ctl_drop(1'bx),
     .cfg_write(1'b0),
     .cfg_addr(7'bx),
     .cfg_data(8'bx),
@@ -62,6 +65,7 @@ module reset_x_tb;
     .coarse_level(),
     .coarse_data(),
     .sts_accept(sts_accept),
+    .sts_start(sts_start),
     .sts_tuser_error(sts_tuser_error),
     .sts_tlast_error(sts_tlast_error),
     .scan_en(1'b0),
@@ -70,7 +74,7 @@ module reset_x_tb;
     .scan_out(scan_out)
   );
 
-  wire [CORE_OUTPUTS-1:0] core_outputs = {sts_tlast_error, sts_tuser_error, sts_accept,
+  wire [CORE_OUTPUTS-1:0] core_outputs = {sts_tlast_error, sts_tuser_error, sts_start, sts_accept,
                                           coarse_valid, fine_valid, in_tready};
   wire [0:0] apb_outputs = 1'b0;
 `else

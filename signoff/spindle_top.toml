@@ -107,8 +107,24 @@ reason = "acknowledge of the write handshake, into u_cdc.u_acknowledge_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.status", "u_cdc.rows_field"]
-reason = "STATUS bits are independent sticky flags; STRIPE_ROWS changes only on a write, while apb_pready holds the APB side until the acknowledge, and is read as a whole only after that"
+from = ["u_apb.flush_requested"]
+gated_by = ["u_reset.u_apb_sync.sync_rst_n"]
+reason = "request of the flush handshake that follows presetn, into u_cdc.u_flush_request_sync, dropped at once by the synchronized presetn"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.flush_acknowledge"]
+reason = "acknowledge of the flush handshake, into u_cdc.u_flush_acknowledge_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.status", "u_cdc.rows_default"]
+reason = "STATUS bits are independent sticky flags; rows_default is a single flag that selects STRIPE_ROWS's reset value, set by a core reset and cleared by a write"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.rows_written"]
+reason = "STRIPE_ROWS as written, which has no reset and changes only on a write, while apb_pready holds the APB side until the acknowledge; a core reset changes rows_default alone, so a read never takes a mix of two values"
 
 [[crossing]]
 scheme = "reset"
@@ -118,7 +134,7 @@ reason = "both resets are asserted asynchronously and released through reset_syn
 [[crossing]]
 scheme = "reset"
 from = ["u_reset.u_apb_sync.sync_rst_n", "u_reset.u_core_sync.sync_rst_n"]
-reason = "each side's synchronized reset drops its own handshake signal at once (request is requested and apb_rst_n, acknowledge_out is acknowledge and core_active), so it reaches the far side's first synchronizer stage and nothing else there"
+reason = "each side's synchronized reset drops its own handshake signals at once (request and flush_request with apb_rst_n, acknowledge_out and flush_acknowledge_out with core_active), so it reaches the far side's first synchronizer stages and nothing else there"
 
 # Structure the design intends
 [[allow]]

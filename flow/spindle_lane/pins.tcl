@@ -37,7 +37,9 @@ proc pin_list {names} {
 }
 
 # Free M5 tracks (offset 0.012, pitch 0.048) between left and right, clear
-# of the M5 strap pairs by one track. The grid's offset is the centre of
+# of the M5 strap pairs by three tracks. Where a pin stands within two
+# tracks of a strap, the grid drops that strap's via stack in the edge row,
+# whose rail is then fed from one side. The grid's offset is the centre of
 # the first strap of a pair.
 proc free_tracks {left right} {
   lassign $::env(STRAPS_M5) offset width spacing pitch
@@ -46,7 +48,7 @@ proc free_tracks {left right} {
   set tracks {}
   for {set x [expr {0.012 + 0.048 * ceil(($left - 0.012) / 0.048)}]} {$x <= $right} {set x [expr {$x + 0.048}]} {
     set phase [expr {fmod($x - $start + $pitch, $pitch)}]
-    if {$phase > $pair + 0.048 && $phase < $pitch - 0.048} {
+    if {$phase > $pair + 0.144 && $phase < $pitch - 0.144} {
       lappend tracks $x
     }
   }

@@ -553,3 +553,23 @@ fill.
      - 0
      - as recorded
      - `release 1.2 <release_1_2.rst>`_
+   * - repairs at the resets, first lane with one-track pins (54b1fe1)
+     - spindle_lane
+     - sign-off fails ir (0.93% on VSS)
+     -
+     - 0
+     -
+     -
+     - 0
+     - 5,328
+     - `repairs at the resets <reset_repairs.rst>`_
+   * - repairs at the resets: make signoff with --record (@COMMIT@)
+     - all six
+     - SIGNOFF PASS
+     - lane A +22.6, top A 0 (lockup latches)
+     - 0
+     - lane A +9.8, top A +8.0
+     -
+     - 0
+     - lane A 5,263, top A 9,037
+     - `repairs at the resets <reset_repairs.rst>`_

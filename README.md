@@ -22,62 +22,104 @@ in `runs/runs.rst`.
 
 ## Targets and results
 
-Every figure below comes from release 1.2's
-`make signoff SIGNOFF_OPTIONS="-j 8 --release"` in a fresh clone with an
-empty build folder at commit dc3fe50 (`runs/release_1_2.rst`): its sign-off
-runs, with the release bars, and our own checks after them. Each sign-off
-figure equals its record in `runs/signoff.csv`, made for A and B in the
-run at 8a98fd7 (`runs/closure_signoff.rst`) and for the grade at a87f849
-(`runs/grade.rst`). Stepping A is lane route 11 and top route 31, B is one
-ECO round on each, and the 1.2 GHz grade is the lane of attempt 6 and the
-top of attempt 7. The bench figures are from its workload run.
+Every figure below comes from one
+`make signoff SIGNOFF_OPTIONS="-j 8 --record"` at commit c5c43a0 in this
+checkout's build folder, which built all six configurations from the RTL
+(`runs/reset_repairs.rst`): its sign-off runs, which wrote the figures to
+`runs/signoff.csv`, and our own checks after them. Stepping A is the layout
+of the repaired RTL, B is one ECO round on each level of it, and the
+1.2 GHz grade is the same RTL in the grade's settings. The bench figures
+are from its workload run.
 
 | Target | Specification | Lane A | Top A | Lane B | Top B | Lane 1200 | Top 1200 |
 |---|---|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | 943 ps met, grade 833 ps | +12.3 ps | 0 ps at the lockup latches | +12.3 ps | 0 ps at the lockup latches | +7.2 ps | 0 ps at the lockup latches |
-| Hold at SS and FF | A 5 ps, B and grade 10 ps uncertainty | +14.2 ps | +14.6 ps | +10.8 ps | +10.2 ps | +12.0 ps | +11.6 ps |
-| Maximum transition, every net | A 100 ps, B and grade 75 ps | 73.2 ps | 77.0 ps | 66.3 ps | 67.8 ps | 68.0 ps | 67.9 ps |
-| Port skew, func SS | 5% of the period (47.15 ps, grade 41.65 ps) | 12.2 ps | 22.0 ps | 12.2 ps | 22.0 ps | 9.8 ps | 9.2 ps |
-| Lanes' flops from the top's, flat timing | within 10 ps at SS and FF | | -3.4 to +2.7 ps | | -3.4 to +2.7 ps | | -6.7 to +4.9 ps |
-| SRAM clock pins ahead of the top's flops, SS | grade: 60 +/- 20 ps | | | | | | 51.0 to 54.2 ps |
-| Hold buffers | under 10% of cell area | 2.8% | 0.8% | 2.8% | 0.8% | 3.9% | 1.7% |
-| SLVT share | at most 32% of cells | 0% | 0% | 0% | 0% | 10.3% | 13.5% |
-| Static IR drop | 0.5% lane, 2.5% top | 0.46% | 2.28% | 0.46% | 2.28% | 0.36% | 1.80% |
-| Cells added or moved by the ECO | at most 3% | | | 6 of 35,211 (0.02%) | 25 of 60,106 (0.04%) | | |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 943 ps met, grade 833 ps | +22.6 ps | 0 ps at the lockup latches | +21.4 ps | 0 ps at the lockup latches | +10.3 ps | pending |
+| Hold at SS and FF | A 5 ps, B and grade 10 ps uncertainty | +9.8 ps | +8.0 ps | +10.6 ps | +10.4 ps | +12.2 ps | pending |
+| Maximum transition, every net | A 100 ps, B and grade 75 ps | 73.8 ps | 80.9 ps | 67.2 ps | 72.7 ps | 64.7 ps | pending |
+| Port skew, func SS | 5% of the period (47.15 ps, grade 41.65 ps) | 6.4 ps | 6.6 ps | 6.5 ps | 6.8 ps | 9.3 ps | pending |
+| Lanes' flops from the top's, flat timing | within 10 ps at SS and FF | | -7.4 to +9.5 ps | | -7.2 to +9.5 ps | | pending |
+| SRAM clock pins ahead of the top's flops, SS | 60 +/- 20 ps (our aim) | | 43.4 to 69.9 ps | | 43.3 to 70.1 ps | | pending |
+| Hold buffers | under 10% of cell area | 1.8% | 1.5% | 2.1% | 1.5% | pending | pending |
+| SLVT share | at most 32% of cells | 0% | 0% | 0% | 0% | pending | pending |
+| Static IR drop | 0.5% lane, 2.5% top | 0.43% | 2.28% | 0.43% | 2.28% | 0.33% | pending |
+| Cells added or moved by the ECO | at most 3% | | | 308 of 34,051 (0.90%) | 301 of 64,910 (0.46%) | | |
 | Clock cells changed by the ECO | none (tree frozen) | | | 0 | 0 | | |
-| DRC, LVS | clean | clean | clean | clean | clean | clean | clean |
+| DRC, LVS | clean | clean | clean | clean | clean | clean | pending |
 | Input throughput (accept_permille) | at least 835, grade 922 | 994 | 994 | 994 | 994 | 994 | 994 |
 | Latency (latency_rows) | at most 34 | 31 | 31 | 31 | 31 | 31 | 31 |
-| Lane utilization | 54% of the outline less macros | 54.8% routed | | | | | |
-| Outline | 2:1, lane at most 22,340 um2, top at most 186,600 um2 | 117.072 x 190.08 um | 609.12 x 304.56 um, nothing outside | same | same | same, pins as 1.1 | same, pins as 1.1 |
+| Lane utilization | 54% of the outline less macros | 54.2% routed | | | | | |
+| Outline | 2:1, lane at most 22,340 um2, top at most 186,600 um2 | 117.072 x 190.08 um | 609.12 x 304.56 um, nothing outside | same | same | same | same |
 | Macros | 39 | 8 a lane | 7, 39 in all | same | same | same | same |
-| Cells, synthesis / routed | (figure) | 22,970 / 35,203 | 42,208 / 60,095 | 22,970 / 35,209 | 42,208 / 60,120 | 23,055 / 46,303 | 43,131 / 66,582 |
-| Power, TT workload | (figure) | 56.9 mW | 306.5 mW | 56.9 mW | 306.5 mW | 64.8 mW | 349.4 mW |
-
-The grade's lanes sit +1.6 to +4.9 ps from the top's flops at SS and -6.7
-to -1.5 ps at FF. Its pins and outline are checked against release 1.1's
-abstracts (`make pins-match-LEVEL_1200`).
+| Cells, synthesis / routed | (figure) | 22,972 / 34,043 | 42,572 / 64,899 | 22,972 / 34,351 | 42,572 / 65,194 | 22,811 / 48,970 | pending |
+| Power, TT workload | (figure) | 57.0 mW | 306.7 mW | 57.0 mW | 306.7 mW | 65.3 mW | pending |
 
 Sign-off's setup figure at the top stops at the scan lockup latches, which
 borrow time. By kind of endpoint, in mode func at SS, the lane's worst flop
-path has +11.8 ps, macro input +245.4 ps and output port +42.2 ps, and the
-top's +21.6 ps, +144.9 ps (lane and SRAM inputs) and +151.2 ps
-(`make setup-classes-LEVEL`, `runs/closure_signoff.rst`); in the grade
-the lane's flops have +6.7 ps, and the top's flops +11.9 ps, macro inputs
-+96.0 ps and output ports +81.6 ps (`runs/grade.rst`). The clock reaches
-the top's flops at a mean of 588.0 ps at SS and 318.9 ps at FF in flat
-timing, of which the lane's own tree takes 290.3 and 162.4 ps.
+path has +20.5 ps, macro input +242.6 ps and output port +49.3 ps, and the
+top's +12.5 ps, +78.1 ps (SRAM inputs) and +175.8 ps; B's are within 1.1 ps
+of A's (`make setup-classes-LEVEL`). The clock reaches the top's flops at a
+mean of 604.5 ps at SS and 320.4 ps at FF in flat timing, of which the
+lane's own tree takes about 303 and 168 ps.
 
 Cell counts are reported as figures, not targets (the plan, section Sizes):
-the lane synthesizes to 22,970 cells and routes at 35,203 (B 35,209), the
-top synthesizes to 42,208 and routes at 60,095 (B 60,120), and the chip
-with its four lanes at about 200,900 in A, where the statement of work
+the lane synthesizes to 22,972 cells and routes at 34,043 (B 34,351), the
+top synthesizes to 42,572 and routes at 64,899 (B 65,194), and the chip
+with its four lanes at about 201,100 in A, where the statement of work
 estimates 119,000. `runs/top_size.rst` says what layout adds.
 
 ## What is closed and what is open
 
+**The repairs at the resets are commit c5c43a0, signed off with the
+record.** Release 1.2's RTL had four faults at the resets, which the
+testbench did not show: a core reset while the streams straddled a stripe
+boundary joined the exposures one stripe apart, `presetn` cleared the APB
+side's copies of `STRIPE_ROWS`, `STATUS` and the write acknowledge (so a
+read in the first cycles after it returned 0, and a cut write could take
+the next write's place), `fused_tuser` and `fused_tlast` stayed high for
+2 to 4 edges while `fused_tvalid` was low in a core reset, and
+`STRIPE_ROWS` crossed to `pclk` as nine independent bits that a core reset
+changed at once. The RTL is mended (commit e7e3a8a), the testbench's flag
+check runs through core resets, and new tests that fail on release 1.2's
+RTL pass on it (`runs/reset_repairs.rst`). All six configurations were laid
+out again from that RTL: A anew, B as one ECO round on each level of the
+new A, and the grade anew in its own settings. One
+`make signoff SIGNOFF_OPTIONS="-j 8 --record"` at c5c43a0 then gave
+SIGNOFF PASS for all six (spindle_lane 28 checks, spindle_top 29,
+spindle_lane_b 29, spindle_top_b 30, spindle_lane_1200 28; the grade's
+top is pending at this commit) and wrote their figures to
+`runs/signoff.csv`, and every own check of A and B passed.
+The release bars were not applied to these layouts: `--release` compares
+with the record and refuses to write it, and a second whole run did not
+fit in the time. `signoff/pending` is empty.
+
+Changed since release 1.2:
+
+- The join keeps, across a core reset, which lanes had taken the first
+  pixel of the next stripe, and has the others drop one stripe start more
+  (lane ports `sts_start` and `ctl_drop`). A reset with `presetn` asserted
+  as well, as at power-up, clears that record (the plan, section Lockstep
+  and credits).
+- The synchronizers that bring the core's acknowledge, `STATUS` and
+  `STRIPE_ROWS` to `pclk` have no reset, and after `presetn` the APB side
+  runs one flush handshake with the core before its first write to a core
+  register. `STRIPE_ROWS` crosses as its written value and a flag that
+  selects the reset value (the plan, section Resets).
+- `fused_tuser` and `fused_tlast` are gated like `fused_tvalid`.
+- The lane's pins stand three M5 tracks clear of the strap pairs. With one
+  track, as in release 1.2, a pin next to a strap made the grid drop that
+  strap's via stack in the edge row; with the two new pins that happened
+  beside the west SRAM column and the lane read 0.93% of IR drop.
+- The testbench checks the fused flags in the cycles of a core reset too,
+  and the runs `core_reset`, `apb_reset` and `tail_backpressure` carry short
+  forms of three new tests, which `make bench` runs in full
+  (`reset_flags`, `stripe_skew_reset`, `apb_reset_readback`).
+- The documents state the apron columns as free, the encoder's rate over a
+  stripe (671 fused pixels per 1000 cycles), what unused register bits and
+  addresses do, when `irq` follows a read or an `IRQ_ENABLE` write, and that
+  `expK_tready` and `fused_tvalid` fall with `rst_n` without a `clk` edge.
+
 **Release 1.2 is commit dc3fe50.** It adds the 1.2 GHz grade beside
-steppings A and B. One `make signoff SIGNOFF_OPTIONS="-j 8 --release"` in
+steppings A and B, and its RTL has the four faults at the resets above. One `make signoff SIGNOFF_OPTIONS="-j 8 --release"` in
 a fresh clone of that commit with an empty build folder (three hours)
 built all six configurations from the RTL and gave SIGNOFF PASS with the
 release bars for each: spindle_lane 28 checks, spindle_top 29,

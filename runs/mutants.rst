@@ -379,3 +379,40 @@ simulator give and the bench's own random start of seed 1 does not.
 Sign-off's gate-level runs (gatesim) were not run on the new checks, because
 this work tree has no synthesized or routed netlists of its own.
 
+
+Draw on the repaired RTL
+------------------------
+
+The sign-off runs of the repairs at the resets (``runs/reset_repairs.rst``)
+drew the same mutants where the text is unchanged, and new ones in the
+changed modules. The top's run passed with 26 of 30 and 17 of 20 caught
+(86.7% and 85%, bars 85% and 70%) and these survivors::
+
+   survivor 1 (all): rtl/top_cdc.sv:56: '!acknowledge' stuck at 1, in the logic of u_cdc.capture
+   survivor 4 (all): rtl/lane_ctrl.sv:107: u_lane3.u_ctrl.row[11] stuck at 1 ...
+   survivor 7 (all): rtl/top_join.sv:180: u_join.go stuck at 1 in 'go && in_tail' ...
+   survivor 15 (all): rtl/reset_sync.sv:10: u_reset.u_apb_core_sync.sync_rst_n stuck at 1
+   survivor 99 (control): rtl/lane_level.sv:156: u_lane3.lane_rst_n stuck at 1 ...
+   survivor 103 (control): rtl/lane_ctrl.sv:144: 'advance && current_column == '0' stuck at 1 ...
+   survivor 105 (control): rtl/reset_sync.sv:10: u_reset.u_core_sync.stage stuck at 1
+
+Mutants 4, 7, 99, 103 and 105 are the earlier 4, 7, 98, 103 and 101 and
+keep their answers above. The lane's survivors are the earlier draw's 6,
+25 and 29 and its ``contrast_bottom`` mutant (103 then, 105 now), with the
+same answers.
+
+Mutant 1 was caught before by the apb reset run's aimed ``STATUS`` clear.
+On the repaired RTL that clear misses its aim: the run prints ``NOTE
+STRIPE_DONE set before apb_pready rose, so the clear may win: last pixel at
+29191001 ps, apb_pready at 29193001 ps``, 114 ps early, where release 1.2's
+RTL gave 886 ps late with the same bench. A write of ``STRIPE_ROWS`` and a
+wait of five ``pclk`` cycles before the clear did not move it. The cause
+was not found, and the mutant stays uncaught until the aim is mended.
+
+Mutant 15 is new. With the presetn synchronizer of the join stuck at one,
+the join never sees ``presetn`` and keeps its record of stripe starts
+through a reset of both domains. That differs only when both resets are
+asserted while the streams straddle a stripe boundary, or from a power-up
+state in which the record claims a start. Sign-off starts every register at
+one, which sets the join's ``forget`` flag as ``presetn`` would, and no run
+asserts both resets at a boundary, so nothing shows it.

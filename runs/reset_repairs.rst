@@ -143,3 +143,50 @@ The top's clock tree came out about 80 ps longer in a build before the
 lane's pins moved (flops' mean 667 ps at SS), and at 600 ps with the
 final lane, near release 1.2's 588 ps. Its hold buffers went from 892 in
 release 1.2 to 1,625.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_OPTIONS="-j 8 --record"`` ran at commit c5c43a0 in
+this checkout's build folder from 01:49 to 05:45. The builds took 22
+minutes; the lanes' sign-offs ran beside the tops', which ran one after
+another. A first start with ``--release --record`` ended at once in each
+sign-off (``SIGNOFF ERROR: CI and releases compare figures with the record;
+write it in a run of your own``), and its builds were kept.
+
+=================  ===========================  =============
+Configuration      Verdict                      Sign-off time
+=================  ===========================  =============
+spindle_lane       SIGNOFF PASS, 28 passed      22 min
+spindle_top        SIGNOFF PASS, 29 passed      63 min
+spindle_lane_b     SIGNOFF PASS, 29 passed      24 min
+spindle_top_b      SIGNOFF PASS, 30 passed      66 min
+spindle_lane_1200  SIGNOFF PASS, 28 passed      27 min
+spindle_top_1200   SIGNOFF PASS, 29 passed      71 min
+=================  ===========================  =============
+
+The record check is not applicable in a run that writes the record, lock
+is applicable here and passed, and frozen applies to B alone. The own checks
+of A, B and the grade then passed, and the run ended with "signed off:
+SIGNOFF PASS for A, B and the 1.2 GHz grade at both levels, and every own
+check passed"; its log has 804 lines that read PASS and none FAIL. Excerpts of the six reports are in
+`signoff excerpts <signoff_excerpts.rst>`_, and the figures in the README's
+table come from this run.
+
+=========================================  ===============  ===============
+Figure                                     Release 1.2      This run
+=========================================  ===============  ===============
+Lane A setup / hold at SS and FF           +12.3 / +14.2    +22.6 / +9.8
+Top A hold                                 +14.6 ps         +8.0 ps
+Top A port skew, func SS                   22.0 ps          6.6 ps
+Lanes from the top's flops, flat, A        -3.4 to +2.7     -7.4 to +9.5
+Lane A / top A IR drop                     0.46% / 2.28%    0.43% / 2.28%
+Lane A / top A routed cells                35,203 / 60,095  34,043 / 64,899
+Cells added or moved by B's ECO, lane/top  6 / 25           308 / 301
+Top's mutants caught, all / control        93.3% / 85%      86.7% / 85%
+=========================================  ===============  ===============
+
+What was not done: the release bars on these layouts (a second whole run
+did not fit), ``make handoff``, and further DRC draws. The CI rehearsal
+(fresh clone of c5c43a0, empty HOME, ``.ci/run``) gave 8 passed, 0 failed
+in 49 minutes, with the sign-off steps on 4 cores beside this run.

@@ -563,7 +563,7 @@ fill.
      - 0
      - 5,328
      - `repairs at the resets <reset_repairs.rst>`_
-   * - repairs at the resets: make signoff with --record (@COMMIT@)
+   * - repairs at the resets: make signoff with --record (c5c43a0)
      - all six
      - SIGNOFF PASS
      - lane A +22.6, top A 0 (lockup latches)

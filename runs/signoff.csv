@@ -61,21 +61,21 @@ spindle_top,synth_cells,42572
 spindle_top,timed_endpoints,41584
 spindle_top,wire_length_um,617211
 spindle_top_1200,bench_accept_permille,994
-spindle_top_1200,bench_cycles,53923
+spindle_top_1200,bench_cycles,53987
 spindle_top_1200,bench_latency_rows,31
-spindle_top_1200,cell_area_um2,9398.44
+spindle_top_1200,cell_area_um2,9319.67
 spindle_top_1200,core_area_um2,185185
 spindle_top_1200,die_area_um2,185514
-spindle_top_1200,excepted_endpoints,352
+spindle_top_1200,excepted_endpoints,384
 spindle_top_1200,exceptions,18
-spindle_top_1200,hold_slack_ns,0.011556
+spindle_top_1200,hold_slack_ns,0.012111
 spindle_top_1200,max_delays_ns,0.833
 spindle_top_1200,period_ns,0.833
-spindle_top_1200,power_mw,349.432
+spindle_top_1200,power_mw,352.002
 spindle_top_1200,setup_slack_ns,0
-spindle_top_1200,synth_cells,43131
-spindle_top_1200,timed_endpoints,41418
-spindle_top_1200,wire_length_um,627802
+spindle_top_1200,synth_cells,43706
+spindle_top_1200,timed_endpoints,41584
+spindle_top_1200,wire_length_um,614286
 spindle_top_b,bench_accept_permille,994
 spindle_top_b,bench_cycles,53155
 spindle_top_b,bench_latency_rows,31

@@ -33,25 +33,25 @@ are from its workload run.
 
 | Target | Specification | Lane A | Top A | Lane B | Top B | Lane 1200 | Top 1200 |
 |---|---|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | 943 ps met, grade 833 ps | +22.6 ps | 0 ps at the lockup latches | +21.4 ps | 0 ps at the lockup latches | +10.3 ps | pending |
-| Hold at SS and FF | A 5 ps, B and grade 10 ps uncertainty | +9.8 ps | +8.0 ps | +10.6 ps | +10.4 ps | +12.2 ps | pending |
-| Maximum transition, every net | A 100 ps, B and grade 75 ps | 73.8 ps | 80.9 ps | 67.2 ps | 72.7 ps | 64.7 ps | pending |
-| Port skew, func SS | 5% of the period (47.15 ps, grade 41.65 ps) | 6.4 ps | 6.6 ps | 6.5 ps | 6.8 ps | 9.3 ps | pending |
-| Lanes' flops from the top's, flat timing | within 10 ps at SS and FF | | -7.4 to +9.5 ps | | -7.2 to +9.5 ps | | pending |
-| SRAM clock pins ahead of the top's flops, SS | 60 +/- 20 ps (our aim) | | 43.4 to 69.9 ps | | 43.3 to 70.1 ps | | pending |
-| Hold buffers | under 10% of cell area | 1.8% | 1.5% | 2.1% | 1.5% | pending | pending |
-| SLVT share | at most 32% of cells | 0% | 0% | 0% | 0% | pending | pending |
-| Static IR drop | 0.5% lane, 2.5% top | 0.43% | 2.28% | 0.43% | 2.28% | 0.33% | pending |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 943 ps met, grade 833 ps | +22.6 ps | 0 ps at the lockup latches | +21.4 ps | 0 ps at the lockup latches | +10.3 ps | 0 ps at the lockup latches |
+| Hold at SS and FF | A 5 ps, B and grade 10 ps uncertainty | +9.8 ps | +8.0 ps | +10.6 ps | +10.4 ps | +12.2 ps | +12.1 ps |
+| Maximum transition, every net | A 100 ps, B and grade 75 ps | 73.8 ps | 80.9 ps | 67.2 ps | 72.7 ps | 64.7 ps | 64.3 ps |
+| Port skew, func SS | 5% of the period (47.15 ps, grade 41.65 ps) | 6.4 ps | 6.6 ps | 6.5 ps | 6.8 ps | 9.3 ps | 12.4 ps |
+| Lanes' flops from the top's, flat timing | within 10 ps at SS and FF | | -7.4 to +9.5 ps | | -7.2 to +9.5 ps | | -6.6 to +0.7 ps |
+| SRAM clock pins ahead of the top's flops, SS | 60 +/- 20 ps (our aim) | | 43.4 to 69.9 ps | | 43.3 to 70.1 ps | | 54.7 to 68.3 ps |
+| Hold buffers | under 10% of cell area | 1.8% | 1.5% | 2.1% | 1.5% | 3.9% | 2.0% |
+| SLVT share | at most 32% of cells | 0% | 0% | 0% | 0% | 5.5% | 9.4% |
+| Static IR drop | 0.5% lane, 2.5% top | 0.43% | 2.28% | 0.43% | 2.28% | 0.33% | 1.82% |
 | Cells added or moved by the ECO | at most 3% | | | 308 of 34,051 (0.90%) | 301 of 64,910 (0.46%) | | |
 | Clock cells changed by the ECO | none (tree frozen) | | | 0 | 0 | | |
-| DRC, LVS | clean | clean | clean | clean | clean | clean | pending |
+| DRC, LVS | clean | clean | clean | clean | clean | clean | clean |
 | Input throughput (accept_permille) | at least 835, grade 922 | 994 | 994 | 994 | 994 | 994 | 994 |
 | Latency (latency_rows) | at most 34 | 31 | 31 | 31 | 31 | 31 | 31 |
 | Lane utilization | 54% of the outline less macros | 54.2% routed | | | | | |
 | Outline | 2:1, lane at most 22,340 um2, top at most 186,600 um2 | 117.072 x 190.08 um | 609.12 x 304.56 um, nothing outside | same | same | same | same |
 | Macros | 39 | 8 a lane | 7, 39 in all | same | same | same | same |
-| Cells, synthesis / routed | (figure) | 22,972 / 34,043 | 42,572 / 64,899 | 22,972 / 34,351 | 42,572 / 65,194 | 22,811 / 48,970 | pending |
-| Power, TT workload | (figure) | 57.0 mW | 306.7 mW | 57.0 mW | 306.7 mW | 65.3 mW | pending |
+| Cells, synthesis / routed | (figure) | 22,972 / 34,043 | 42,572 / 64,899 | 22,972 / 34,351 | 42,572 / 65,194 | 22,811 / 48,970 | 43,706 / 65,784 |
+| Power, TT workload | (figure) | 57.0 mW | 306.7 mW | 57.0 mW | 306.7 mW | 65.3 mW | 352.0 mW |
 
 Sign-off's setup figure at the top stops at the scan lockup latches, which
 borrow time. By kind of endpoint, in mode func at SS, the lane's worst flop
@@ -85,9 +85,11 @@ out again from that RTL: A anew, B as one ECO round on each level of the
 new A, and the grade anew in its own settings. One
 `make signoff SIGNOFF_OPTIONS="-j 8 --record"` at c5c43a0 then gave
 SIGNOFF PASS for all six (spindle_lane 28 checks, spindle_top 29,
-spindle_lane_b 29, spindle_top_b 30, spindle_lane_1200 28; the grade's
-top is pending at this commit) and wrote their figures to
-`runs/signoff.csv`, and every own check of A and B passed.
+spindle_lane_b 29, spindle_top_b 30, spindle_lane_1200 28 and
+spindle_top_1200 29) and wrote their figures to `runs/signoff.csv`, and
+every own check of A, B and the grade passed ("signed off: SIGNOFF PASS
+for A, B and the 1.2 GHz grade at both levels, and every own check
+passed").
 The release bars were not applied to these layouts: `--release` compares
 with the record and refuses to write it, and a second whole run did not
 fit in the time. `signoff/pending` is empty.
@@ -198,63 +200,65 @@ Changed since 1.0:
 
 Open, none of them a failing check:
 
-
-- Eighteen of the 25 survivors of two mutant draws stay: three proofs are
-  undecided (`make mutant-proofs-open` fails on them), and fifteen change
-  only what no port shows or need a scene not found (`runs/mutants.rst`).
-- The lanes' aim of 4 ps is a measured gap between the flow's extraction
-  and sign-off's, and a lane that is early at one corner and late at the
-  other by much more than the driver move covers (top route 29's u_lane2,
-  17 ps apart) would not be met (`runs/lane_clock.rst`).
-- The top's insertion is still 62% of the period; the trunk that shortened
-  it broke the lanes' balance between the corners (`runs/top_trunk.rst`).
-- The hand-off's own IR report reads the lane at 0.50%, 0.03 mV over its
-  share, on a different feed from sign-off's, which passes at 0.46%
-  (`doc/integration.rst`).
-- DRC is judged on sampled windows (three draws at each level, at most
-  three fifths of the windows), and every figure on an SRAM path, and the
-  SRAMs' share of power and IR drop, is an estimate, since the SRAM views
-  are typical only.
-
-## The 1.2 GHz grade (release 1.2)
-
-The grade builds the released RTL into the released outlines, pins,
-macros and layers at 833 ps (the plan, section The 1.2 GHz grade; the
-record `runs/grade.rst`). Its figures are in the table under Targets and results.
-
-Both levels of the grade sign off with the release bars (SIGNOFF PASS,
-28 checks at the lane and 29 at the top in the fresh clone, where lock is
-not applicable, and 29 and 30 in the working checkout), DRC passes
-on two further draws of windows at each level, and every own check of the
-grade passes: scan shift,
-four-state reset, targets, flat timing across both levels in both modes at
-SS and FF, setup by endpoint class, clock pins, floorplan and the pins
-against release 1.1's abstracts. `signoff/pending` is empty. What it took
-is in `runs/grade.rst`: budgets of the lane's crossings from measured
-parts, no RVT buffers or delay cells at either level so that hold padding
-does not cost 2.2 times its FF delay at SS, LVT clock trees that scale
-alike at both levels, clock pads of all three flavours for the lanes,
-stronger grids (`runs/grade_grid.rst`), and feeds of SLVT buffers from an
-earlier tap for the SRAM clock pins and the reset synchronizer that the
-tree had left late (attempt 7).
-
-Open for the grade:
-
+- The repaired layouts were signed off with the record, not with the
+  release bars, and `make handoff` has not been run on them; the hand-off
+  packages written so far are release 1.2's.
+- Where both resets are asserted together while the streams straddle a
+  stripe boundary, the join's record of stripe starts is cleared, as at
+  power-up, and the exposures can be joined a stripe apart. A lane can owe
+  one stripe start at most, so a stream that stalls for a whole stripe
+  while the others run on across two core resets is not covered either
+  (the plan, section Lockstep and credits).
+- The bench judges the write cut by `presetn` by the fused stripe that
+  follows, so a second write of the same entry is not seen.
+- Of the mutants of the repaired RTL's draw, top mutant 1 (the core's
+  capture without its acknowledge term) is no longer caught, because the
+  apb reset run's aimed `STATUS` clear now misses its aim by 114 ps, and
+  mutant 15 (the join's `presetn` synchronizer stuck) is new and
+  uncaught. The earlier survivors stay with their answers; three proofs
+  are undecided (`make mutant-proofs-open` fails on them), and the rest
+  change only what no port shows or need a scene not found
+  (`runs/mutants.rst`).
+- The lanes' flops sit up to 9.5 ps after the top's at FF in flat timing,
+  0.5 ps inside the window, and the lanes' aim of 4 ps is a measured gap
+  between the flow's extraction and sign-off's (`runs/lane_clock.rst`).
+- The top's insertion is 64% of the period (604.5 ps at SS); the trunk
+  that shortened it in an earlier trial broke the lanes' balance between
+  the corners (`runs/top_trunk.rst`).
 - The GDS files differ from build to build in their time stamps, so a
   top's sign-off needs its lane signed off again after any rebuild of the
   lane, even one that gives the same DEF.
-- The top's SRAM clock pins sit 51 to 54 ps ahead of the flops at SS, at
-  the low side of their 60 +/- 20 ps aim, and the lanes up to 6.7 ps before
-  the top's flops at FF in flat timing, 3.3 ps inside the window.
+- DRC is judged on sampled windows, and every figure on an SRAM path, and
+  the SRAMs' share of power and IR drop, is an estimate, since the SRAM
+  views are typical only.
+
+## The 1.2 GHz grade
+
+The grade builds the same RTL as A into the same outlines, pins, macros
+and layers at 833 ps (the plan, section The 1.2 GHz grade; the record
+`runs/grade.rst`). Its figures are in the table under Targets and results.
+In the run at c5c43a0 both levels sign off (SIGNOFF PASS, 28 checks at the
+lane and 29 at the top), and every own check of the grade passes: scan
+shift, four-state reset, targets, flat timing across both levels in both
+modes at SS and FF, setup by endpoint class, clock pins, floorplan, and the
+pins and outlines against A's abstracts. Release 1.2's grade signed off
+with the release bars at dc3fe50 (`runs/release_1_2.rst`). What it took is
+in `runs/grade.rst`: budgets of the lane's crossings from measured parts,
+no RVT buffers or delay cells at either level so that hold padding does not
+cost 2.2 times its FF delay at SS, LVT clock trees that scale alike at both
+levels, clock pads of all three flavours for the lanes, stronger grids
+(`runs/grade_grid.rst`), and feeds of SLVT buffers from an earlier tap for
+the SRAM clock pins and the reset synchronizer that the tree had left late.
+
+Open for the grade:
+
 - Every SRAM figure is an estimate, since the SRAM views are typical
-  only. At SS in release 1.2's run, the grade's SRAM writes keep +176.4 ps
-  in the lane and +110.0 ps at the top, and its reads +438.2 and
-  +130.3 ps; with a 30% late derate on the SRAMs in place of 10%, the reads
-  keep +394.6 and +86.7 ps (`runs/grade.rst`, sections SRAM paths and
-  Whole sign-off of attempt 7).
-- The grade's mutant and coverage figures are those of its sign-off runs
-  (90% / 95% in the lane and 93.3% / 85% at the top), the same as 1.1's,
-  since the RTL and bench are unchanged.
+  only. The path estimates of `runs/grade.rst` (SRAM writes +176.4 ps in
+  the lane and +110.0 ps at the top, reads +438.2 and +130.3 ps, and
+  +394.6 and +86.7 ps with a 30% late derate) are release 1.2's and were
+  not made again on the repaired layout.
+- The grade's mutant figures in this run are 90% / 95% in the lane and
+  90% / 85% at the top, with coverage 100% / 100% and 99.9% / 99.8%.
 
 ## Building and testing
 
@@ -275,9 +279,10 @@ inputs), `make eco-spindle_lane`,
 `make views-spindle_lane_b` and `make eco-spindle_top` build stepping B,
 `make final-spindle_lane_1200`, `make views-spindle_lane_1200` and
 `make final-spindle_top_1200` build the 1.2 GHz grade, `make checks-grade`
-runs our checks on it (with `make pins-match-LEVEL_1200` against the
-released abstracts) and `make handoff-1200` writes its package alone,
-`make bench` runs the testbench, `make bench-faults` runs it on copies of
+runs our checks on it (with `make pins-match-LEVEL_1200` against A's
+abstracts) and `make handoff-1200` writes its package alone,
+`make bench` runs the testbench (the sign-off's twelve runs and the three
+longer reset tests), `make bench-faults` runs it on copies of
 the RTL with one fault each, which must each trip their design assertion,
 `make checks` and `make checks-b` run our own checks (scan shift, four-state
 reset, targets, flat timing, setup by endpoint class, clock pins, floorplan,
@@ -286,11 +291,9 @@ the grade, and runs the whole sign-off of all six configurations and those
 checks.
 Each sign-off run takes `SIGNOFF_OPTIONS` (default `-j 8`). `make signoff`
 runs its steps as a graph, the lanes' sign-offs beside the top's build; in
-the run at 8a98fd7 the builds took 17 minutes, the lanes' sign-offs 13
-and 24 minutes and the tops' 58 and 60, most of it in DRC. In release 1.2's
-run at dc3fe50 the six builds took 46 minutes, the lanes' sign-offs 14 to
-20 minutes and the tops' 47 to 56; the three tops' sign-offs run one after
-another, three hours in all. Two top sign-offs side by side with a
+the run at c5c43a0 the six builds took 22 minutes, the lanes' sign-offs
+22 to 27 minutes and the tops' 63 to 71, most of it in mutants and DRC; the
+three tops' sign-offs run one after another, four hours in all. Two top sign-offs side by side with a
 DRC draw ran out of the machine's 48 GB. `make excerpts` writes
 `runs/signoff_excerpts.rst` from the six sign-off reports of the working
 build.

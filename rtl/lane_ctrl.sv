@@ -14,6 +14,7 @@ module lane_ctrl
   input  logic ctl_tail,
   input  logic ctl_first,
   input  logic [ROW_WIDTH-1:0] ctl_rows,
+  output logic [ROW_WIDTH-1:0] stripe_rows,
   output logic pop,
   output logic step,
   output logic [COLUMN_WIDTH-1:0] column,
@@ -58,6 +59,7 @@ module lane_ctrl
   end
 
   assign pop = advance & ~tail;
+  assign stripe_rows = rows;
 
   // position of the advance
   logic [COLUMN_WIDTH-1:0] next_column;

@@ -13,7 +13,7 @@ module spindle_lane
   input  logic ctl_tail,
   input  logic ctl_first,
   input  logic [ROW_WIDTH-1:0] ctl_rows,
-  input  logic ctl_drop,
+  input  logic ctl_start,
   input  logic cfg_write,
   input  logic [TABLE_ADDRESS_WIDTH-1:0] cfg_addr,
   input  logic [TABLE_DATA_WIDTH-1:0] cfg_data,
@@ -54,6 +54,7 @@ module spindle_lane
   end
 
   // control
+  logic [ROW_WIDTH-1:0] stripe_rows;
   logic pop;
   logic step;
   logic [COLUMN_WIDTH-1:0] column;
@@ -80,6 +81,7 @@ module spindle_lane
     .ctl_tail(ctl_tail),
     .ctl_first(ctl_first),
     .ctl_rows(ctl_rows),
+    .stripe_rows(stripe_rows),
     .pop(pop),
     .step(step),
     .column(column),
@@ -111,7 +113,8 @@ module spindle_lane
     .in_tlast(in_tlast),
     .in_tvalid(in_tvalid),
     .in_tready(in_tready),
-    .ctl_drop(ctl_drop),
+    .ctl_start(ctl_start),
+    .rows(stripe_rows),
     .pop(pop),
     .check(check),
     .expect_user(expect_user),

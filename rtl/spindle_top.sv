@@ -62,7 +62,6 @@ module spindle_top
   logic north_rst_n;
   logic east_rst_n;
   logic apb_rst_n;
-  logic apb_active;
 
   top_reset u_reset (
     .clk(clk),
@@ -75,8 +74,7 @@ module spindle_top
     .lane_rst_n(lane_rst_n),
     .north_rst_n(north_rst_n),
     .east_rst_n(east_rst_n),
-    .apb_rst_n(apb_rst_n),
-    .apb_active(apb_active)
+    .apb_rst_n(apb_rst_n)
   );
 
   // exposure ports as arrays
@@ -121,7 +119,7 @@ module spindle_top
   logic [BAND_WIDTH-1:0] coarse_data [4];
   logic [3:0] sts_accept;
   logic [3:0] sts_start;
-  logic [3:0] ctl_drop;
+  logic ctl_start;
   logic [3:0] sts_tuser_error;
   logic [3:0] sts_tlast_error;
 
@@ -148,7 +146,7 @@ module spindle_top
     .ctl_tail(ctl_tail),
     .ctl_first(ctl_first),
     .ctl_rows(ctl_rows),
-    .ctl_drop(ctl_drop[0]),
+    .ctl_start(ctl_start),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
@@ -181,7 +179,7 @@ module spindle_top
     .ctl_tail(ctl_tail),
     .ctl_first(ctl_first),
     .ctl_rows(ctl_rows),
-    .ctl_drop(ctl_drop[1]),
+    .ctl_start(ctl_start),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
@@ -214,7 +212,7 @@ module spindle_top
     .ctl_tail(ctl_tail),
     .ctl_first(ctl_first),
     .ctl_rows(ctl_rows),
-    .ctl_drop(ctl_drop[2]),
+    .ctl_start(ctl_start),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
@@ -247,7 +245,7 @@ module spindle_top
     .ctl_tail(ctl_tail),
     .ctl_first(ctl_first),
     .ctl_rows(ctl_rows),
-    .ctl_drop(ctl_drop[3]),
+    .ctl_start(ctl_start),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
@@ -275,10 +273,9 @@ module spindle_top
   top_join u_join (
     .clk(clk),
     .rst_n(north_rst_n),
-    .apb_active(apb_active),
     .lane_accept(sts_accept),
     .lane_start(sts_start),
-    .lane_drop(ctl_drop),
+    .take_start(ctl_start),
     .stripe_rows(stripe_rows),
     .row_free(row_free),
     .advance(ctl_advance),

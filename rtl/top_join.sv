@@ -3,18 +3,16 @@
 // finds an input FIFO empty. After the last row come TAIL_ROWS rows of tail
 // advances, which need no credits. At the first advance of each row the join
 // reserves a store row for every level whose band row falls due there, and
-// holds that advance while any of those stores is full. Across a core reset
-// the join keeps which lanes had taken the next stripe's first pixel, and has
-// the others drop one stripe start more, so that all four join the same stripe.
+// holds that advance while any of those stores is full. A stripe's first
+// pixel is taken by all four lanes in one cycle, once each offers one.
 module top_join
   import spindle_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic apb_active,
   input  logic [3:0] lane_accept,
   input  logic [3:0] lane_start,
-  output logic [3:0] lane_drop,
+  output logic take_start,
   input  logic [ROW_WIDTH-1:0] stripe_rows,
   input  logic [PYRAMID_LEVELS-1:0] row_free,
   output logic advance,
@@ -82,25 +80,12 @@ module top_join
 
   assign take = go && !in_tail;
 
-  // Stripe starts. A lane holds a start from the pulse of a start that it
-  // keeps until the join takes that pixel, which is then start_depth pixels
-  // deep in its credits. The record is frozen during a core reset.
-  logic [3:0] held;
-  logic [3:0] owed;
-  logic was_reset;
-
-  always_ff @(posedge clk) begin
-    was_reset <= !rst_n;
-  end
-
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [CREDIT_WIDTH-1:0] credit;
     logic [CREDIT_WIDTH-1:0] credit_next;
-    logic [CREDIT_WIDTH-1:0] start_depth;
 
     assign credit_next = credit + CREDIT_WIDTH'(lane_accept[lane]) - CREDIT_WIDTH'(take);
     assign has_credit[lane] = credit != '0;
-    assign held[lane] = start_depth != '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -109,56 +94,22 @@ module top_join
         credit <= credit_next;
       end
     end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        start_depth <= start_depth;
-      end else if (was_reset) begin
-        start_depth <= '0;
-      end else if (lane_start[lane] && !owed[lane]) begin
-        start_depth <= credit_next;
-      end else if (held[lane] && take) begin
-        start_depth <= start_depth - 1'b1;
-      end
-    end
   end
 
   assign go = (in_tail || &has_credit) && room;
 
-  // Starts owed after a core reset. The reset empties the FIFOs, so as it
-  // ends, every lane that held no start while another did owes one, which it
-  // drops before it locks. presetn asserted during the reset, as at
-  // power-up, clears the record.
-  logic [3:0] behind;
-  logic [3:0] owed_after_reset;
-  logic forget;
-
-  assign behind = |held ? ~held : 4'b0000;
-  assign owed_after_reset = forget ? 4'b0000 : owed | behind;
+  // Joint stripe start. The lanes drop their offer two cycles after the
+  // pulse, so the pulse is not repeated in that time.
+  logic start_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      forget <= forget || !apb_active;
+      take_start <= 1'b0;
+      start_taken <= 1'b0;
     end else begin
-      forget <= 1'b0;
+      take_start <= &lane_start && !take_start && !start_taken;
+      start_taken <= take_start;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      owed <= owed;
-    end else if (was_reset) begin
-      owed <= owed_after_reset;
-    end else begin
-      owed <= owed & ~lane_start;
-    end
-  end
-
-  // Registered for the lanes, which register it once more. It is right from
-  // the first cycle after the reset, so it is in place before a lane can take
-  // a pixel.
-  always_ff @(posedge clk) begin
-    lane_drop <= was_reset ? owed_after_reset : owed;
   end
 
   // rows of the next stripe, clipped

@@ -10,8 +10,7 @@ module top_reset (
   output logic [3:0] lane_rst_n,
   output logic north_rst_n,
   output logic east_rst_n,
-  output logic apb_rst_n,
-  output logic apb_active
+  output logic apb_rst_n
 );
 
   // core reset, synchronized once
@@ -61,13 +60,6 @@ module top_reset (
     .clk(pclk),
     .async_rst_n(presetn),
     .sync_rst_n(apb_rst_n)
-  );
-
-  // presetn seen by the join
-  reset_sync u_apb_core_sync (
-    .clk(clk),
-    .async_rst_n(presetn),
-    .sync_rst_n(apb_active)
   );
 
 endmodule

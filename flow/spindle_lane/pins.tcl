@@ -80,7 +80,7 @@ place_row $south 0.096 $left $right
 # come in here with the other control, so that the top feeds them from the
 # north strip: from the south strip a net to the top's flops would cross
 # the row of lanes, where no buffer can stand.
-set north_west [pin_list {scan_en test_mode rst_n cfg_write cfg_addr cfg_data ctl_advance ctl_tail ctl_first ctl_rows ctl_drop sts_accept sts_start sts_tuser_error sts_tlast_error}]
+set north_west [pin_list {scan_en test_mode rst_n cfg_write cfg_addr cfg_data ctl_advance ctl_tail ctl_first ctl_rows ctl_start sts_accept sts_start sts_tuser_error sts_tlast_error}]
 set north_east [pin_list {fine_valid fine_first fine_data coarse_valid coarse_first coarse_level coarse_data}]
 set middle [expr {($left + $right) / 2}]
 set top [expr {$die_height - 0.096}]

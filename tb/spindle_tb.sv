@@ -16,6 +16,8 @@ module spindle_tb;
   localparam int RESET_GRACE = 4;
   localparam int MAX_BENCH_ROWS = 256;
   localparam int HELD_CYCLES = 1 << 30;
+  localparam int QUIET_CYCLES = 100;
+  localparam int START_HOLD_CYCLES = 32;
 
   // registers
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -68,6 +70,8 @@ module spindle_tb;
     longint row_start[];
     longint first_output;
     int mismatches;
+    bit join_check;
+    logic [31:0] received[];
 
     function new(int number, int rows);
       this.number = number;
@@ -75,6 +79,7 @@ module spindle_tb;
       check_data = 1'b1;
       row_start = new[rows];
       mismatches = 0;
+      join_check = 1'b0;
     endfunction
 
     function int input_pixels();
@@ -222,6 +227,7 @@ module spindle_tb;
   bit locked[EXPOSURES];
   longint credited[EXPOSURES];
   int lead_peak[EXPOSURES];
+  bit lead_reported[EXPOSURES];
   int table_shadow[TABLE_COUNT][TABLE_ENTRIES];
   int rows_shadow = RESET_STRIPE_ROWS;
   int jobs_made = 0;
@@ -230,6 +236,12 @@ module spindle_tb;
   longint ready_release_ps = -1;
   longint pready_rise_ps = -1;
   longint last_take_ps = -1;
+  longint last_transfer_cycle = 0;
+  int start_held[EXPOSURES];
+  bit new_stripes_held = 1'b0;
+  bit restart_pending[EXPOSURES];
+  int restart_stripe = 0;
+  bit awaiting_core_reset = 1'b0;
 
   function automatic longint now_ps();
     return longint'($realtime * 1000.0 + 0.5);
@@ -377,7 +389,9 @@ module spindle_tb;
     end
   endtask
 
-  // A stream may run at most INPUT_FIFO_DEPTH pixels ahead of the slowest
+  // A stream may run at most INPUT_FIFO_DEPTH pixels ahead of the slowest.
+  // Each exposure's excess is reported once between core resets, so that
+  // the run goes on to show what the fused stream made of it.
   task automatic check_lead();
     longint slowest;
     int lead;
@@ -389,8 +403,9 @@ module spindle_tb;
     end
     for (int e = 0; e < EXPOSURES; e++) begin
       lead = int'(credited[e] - slowest);
-      if (lead > INPUT_FIFO_DEPTH) begin
+      if (lead > INPUT_FIFO_DEPTH && !lead_reported[e]) begin
         fail($sformatf("exposure %0d ran %0d pixels ahead", e, lead));
+        lead_reported[e] = 1'b1;
       end
       if (lead > lead_peak[e]) begin
         lead_peak[e] = lead;
@@ -402,9 +417,16 @@ module spindle_tb;
     stripe_job job;
     bit moved;
     for (int e = 0; e < EXPOSURES; e++) begin
+      if (exp_tvalid[e] === 1'b1 && exp_tuser[e] === 1'b1 && pixel_index[e] == 0 && exp_tready[e] !== 1'b1) begin
+        start_held[e]++;
+      end else begin
+        start_held[e] = 0;
+      end
+
       moved = 1'b0;
       if (exp_tvalid[e] === 1'b1 && exp_tready[e] === 1'b1) begin
         count_transfer(e);
+        last_transfer_cycle = cycle;
         job = schedule[job_index[e]];
         if (e == 0 && pixel_index[e] % STRIPE_COLUMNS == 0) begin
           job.row_start[pixel_index[e] / STRIPE_COLUMNS] = cycle;
@@ -428,11 +450,21 @@ module spindle_tb;
         moved = 1'b1;
       end
 
+      // a restarting source first completes the transfer it presents
+      if (restart_pending[e] && (exp_tvalid[e] !== 1'b1 || moved)) begin
+        $display("exposure %0d leaves stripe %0d at pixel %0d for stripe %0d", e, job_index[e], pixel_index[e],
+                 restart_stripe);
+        job_index[e] = restart_stripe;
+        pixel_index[e] = 0;
+        restart_pending[e] = 1'b0;
+      end
+
       if (exp_tvalid[e] !== 1'b1 || moved) begin
         if (gap_left[e] > 0) begin
           gap_left[e]--;
           exp_tvalid[e] <= 1'b0;
-        end else if (job_index[e] < schedule.size() && offer(e)) begin
+        end else if (job_index[e] < schedule.size() && !(new_stripes_held && pixel_index[e] == 0)
+                     && offer(e)) begin
           present(e);
         end else begin
           exp_tvalid[e] <= 1'b0;
@@ -451,8 +483,115 @@ module spindle_tb;
     return row;
   endfunction
 
+  // the job's stripe with each exposure taken from the given stripe
+  function automatic fusion joined_model(stripe_job job, int joined[EXPOSURES]);
+    fusion model;
+    model = new_model(job.rows);
+    model.table_value = job.candidate[0].table_value;
+    for (int e = 0; e < EXPOSURES; e++) begin
+      for (int r = 0; r < job.rows; r++) begin
+        for (int c = 0; c < STRIPE_COLUMNS; c++) begin
+          model.set_pixel(e, r, c, schedule[joined[e]].candidate[0].get_pixel(e, r, c));
+        end
+      end
+    end
+    model.run();
+    return model;
+  endfunction
+
+  function automatic bit matches_received(stripe_job job, fusion model);
+    for (int p = 0; p < job.output_pixels(); p++) begin
+      if (job.received[p] !== 32'(model.fused[p])) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // The stripe that each exposure joined, seen in the fused stripe. If the
+  // stripe differs from the model, the exposures are taken from the stripes
+  // around it, at most two stripes at a time and fewest exposures moved
+  // first, until a model gives the same output. Sets apart unless all four
+  // joined one stripe.
+  task automatic report_join(stripe_job job, output bit apart);
+    int stripes[$];
+    int joined[EXPOSURES];
+    int combinations;
+    int rest;
+    int moved;
+    int other;
+    bit two_at_most;
+    bit found;
+    bit same;
+    fusion model;
+    apart = 1'b0;
+    if (job.mismatches == 0) begin
+      $display("all four exposures joined stripe %0d", job.number);
+      return;
+    end
+
+    for (int s = job.number - 1; s <= job.number + 2; s++) begin
+      if (s >= 0 && s < schedule.size() && schedule[s].rows == job.rows) begin
+        stripes.push_back(s);
+      end
+    end
+    combinations = 1;
+    repeat (EXPOSURES) combinations *= stripes.size();
+    found = 1'b0;
+    for (int count = 1; count <= EXPOSURES && !found; count++) begin
+      for (int code = 0; code < combinations && !found; code++) begin
+        rest = code;
+        moved = 0;
+        other = -1;
+        two_at_most = 1'b1;
+        for (int e = 0; e < EXPOSURES; e++) begin
+          joined[e] = stripes[rest % stripes.size()];
+          rest /= stripes.size();
+          if (joined[e] != job.number) begin
+            moved++;
+            if (other >= 0 && other != joined[e]) begin
+              two_at_most = 1'b0;
+            end
+            other = joined[e];
+          end
+        end
+        if (moved == count && two_at_most) begin
+          model = joined_model(job, joined);
+          found = matches_received(job, model);
+        end
+      end
+    end
+
+    if (!found) begin
+      apart = 1'b1;
+      fail($sformatf("stripe %0d matches no join of the exposures to stripes %0d to %0d", job.number,
+                     stripes[0], stripes[stripes.size() - 1]));
+      return;
+    end
+    same = 1'b1;
+    for (int e = 0; e < EXPOSURES; e++) begin
+      $display("exposure %0d joined stripe %0d", e, joined[e]);
+      if (joined[e] != joined[0]) begin
+        same = 1'b0;
+      end
+    end
+    if (!same) begin
+      apart = 1'b1;
+      fail($sformatf("the exposures joined different stripes, where stripe %0d was the first that no stream had begun",
+                     job.number));
+    end else begin
+      fail($sformatf("all four exposures joined stripe %0d, where stripe %0d was the first that no stream had begun",
+                     joined[0], job.number));
+    end
+  endtask
+
   task automatic finish_job(stripe_job job);
     bit matched;
+    bit apart;
+    apart = 1'b0;
+    if (job.join_check) begin
+      report_join(job, apart);
+    end
     if (job.check_data && job.candidate.size() > 1) begin
       matched = 1'b0;
       foreach (job.differs[i]) begin
@@ -472,6 +611,12 @@ module spindle_tb;
       $display("stripe %0d out at cycle %0d, %0d rows", job.number, cycle, job.rows);
     end else begin
       $display("stripe %0d out at cycle %0d, %0d rows, framing only", job.number, cycle, job.rows);
+    end
+
+    // Lanes a stripe apart stay so, and the stripes after this one would
+    // only run into the output timeout
+    if (apart) begin
+      finish_run();
     end
   endtask
 
@@ -518,6 +663,9 @@ module spindle_tb;
                      fused_tuser, fused_tlast));
     end
 
+    if (job.join_check) begin
+      job.received[out_pixel] = fused_tdata;
+    end
     if (job.check_data) begin
       foreach (job.candidate[i]) begin
         expected = job.candidate[i].get_fused(row, column);
@@ -531,7 +679,7 @@ module spindle_tb;
                        fused_tdata[29:20], fused_tdata, expected[9:0], expected[19:10],
                        expected[29:20]);
             end
-            if (job.mismatches == MISMATCH_LIMIT) begin
+            if (job.mismatches == MISMATCH_LIMIT && !job.join_check) begin
               fail($sformatf("stripe %0d: %0d fused pixels differ, stopping", job.number,
                              job.mismatches));
               finish_run();
@@ -590,9 +738,11 @@ module spindle_tb;
     int first_whole;
     reset_edges++;
     run_edges = 0;
+    awaiting_core_reset = 1'b0;
     for (int e = 0; e < EXPOSURES; e++) begin
       locked[e] = 1'b0;
       credited[e] = 0;
+      lead_reported[e] = 1'b0;
     end
     stalled_output = 1'b0;
     if (reset_edges == 1) begin
@@ -634,11 +784,13 @@ module spindle_tb;
     end else begin
       reset_edges = 0;
       run_edges++;
-      if (run_edges > 32 && ($isunknown(exp_tready) || $isunknown(fused_tvalid))) begin
-        fail($sformatf("unknown control output: tready %b fused_tvalid %b", exp_tready,
-                       fused_tvalid));
+      if (!awaiting_core_reset) begin
+        if (run_edges > 32 && ($isunknown(exp_tready) || $isunknown(fused_tvalid))) begin
+          fail($sformatf("unknown control output: tready %b fused_tvalid %b", exp_tready,
+                         fused_tvalid));
+        end
+        check_output();
       end
-      check_output();
     end
     drive_inputs();
     if (rst_n === 1'b1) begin
@@ -1444,22 +1596,36 @@ module spindle_tb;
     schedule[stripe].gaps.push_back(valid_gap'{exposure, last, HELD_CYCLES});
   endtask
 
+  // Stops that a source never reached go too, since it would otherwise
+  // stop at one long after the reset
   task automatic release_sources();
     for (int e = 0; e < EXPOSURES; e++) begin
       gap_left[e] = 0;
     end
+    foreach (schedule[j]) begin
+      for (int g = schedule[j].gaps.size() - 1; g >= 0; g--) begin
+        if (schedule[j].gaps[g].length == HELD_CYCLES) begin
+          schedule[j].gaps.delete(g);
+        end
+      end
+    end
   endtask
 
+  // A port that refuses a stripe's first pixel for a while is holding the
+  // stream at the stripe boundary
+  function automatic bit held_at_start(int exposure);
+    return start_held[exposure] >= START_HOLD_CYCLES;
+  endfunction
+
   // One reset with the streams skewed at the end of the given stripe. A
-  // skew of a whole FIFO is left to tready. The stripe after the first
-  // whole one is returned for the next event.
+  // skew of a whole FIFO is left to tready, and a stream that its port holds
+  // at the next stripe's first pixel goes no further. The stripe after the
+  // first whole one is returned for the next event.
   task automatic skew_reset(inout int stripe, input skew_event plan);
     int short_stop;
     bit reached;
     int whole;
-    while (schedule.size() < stripe + 3) begin
-      run_jobs(1, schedule.size() % 2 == 0 ? SCENE_BRACKETED : SCENE_MIXED);
-    end
+    add_stripes(stripe + 3);
 
     short_stop = stripe_offset(stripe + 1) - plan.owed;
     stop_after(1, short_stop);
@@ -1472,7 +1638,7 @@ module spindle_tb;
       @(posedge clk);
       reached = sent(1) >= short_stop;
       for (int e = 0; e < EXPOSURES; e++) begin
-        if (e != 1 && sent(e) < short_stop + plan.skew) begin
+        if (e != 1 && sent(e) < short_stop + plan.skew && !held_at_start(e)) begin
           reached = 1'b0;
         end
       end
@@ -1532,6 +1698,153 @@ module spindle_tb;
     foreach (plans[i]) begin
       skew_reset(stripe, plans[i]);
     end
+    drain();
+  endtask
+
+  task automatic add_stripes(int total);
+    while (schedule.size() < total) begin
+      run_jobs(1, schedule.size() % 2 == 0 ? SCENE_BRACKETED : SCENE_MIXED);
+    end
+  endtask
+
+  // Waits until no port has taken a pixel for QUIET_CYCLES, counted from now
+  task automatic wait_quiet();
+    longint from;
+    from = cycle;
+    do begin
+      @(posedge clk);
+    end while (cycle - (last_transfer_cycle > from ? last_transfer_cycle : from) < QUIET_CYCLES);
+  endtask
+
+  function automatic void show_streams(string moment);
+    for (int e = 0; e < EXPOSURES; e++) begin
+      $display("%s: exposure %0d has sent %0d pixels of stripe %0d%s", moment, e, pixel_index[e], job_index[e],
+               exp_tvalid[e] !== 1'b1 ? "" : pixel_index[e] == 0 ? " and presents its first pixel" : " and presents the next");
+    end
+  endfunction
+
+  // Exposure 1 stops the given number of pixels before stripe 0's end, and
+  // the others run on as far as their ports take them
+  task automatic stop_short(int owed);
+    $display("exposure 1 stops %0d pixels short of stripe 0's end", owed);
+    stop_after(1, stripe_offset(1) - owed);
+    while (sent(1) < stripe_offset(1) - owed) begin
+      @(posedge clk);
+    end
+    wait_quiet();
+  endtask
+
+  // After the last core reset: STRIPE_ROWS is written before any source
+  // begins a stripe that it had not begun, and the first stripe that no
+  // stream had begun is checked for the stripe each exposure joined
+  task automatic join_after_reset();
+    int whole;
+    stripe_job job;
+    whole = out_job;
+    $display("stripe %0d is the first that no stream had begun at the reset", whole);
+    write_rows(48);
+    add_stripes(whole + 2);
+    job = schedule[whole];
+    job.join_check = 1'b1;
+    job.received = new[job.output_pixels()];
+    new_stripes_held = 1'b0;
+  endtask
+
+  // The resets apart at power-up, each alone, in an order drawn from the
+  // seed. The core's flops start from the simulator's random values, and
+  // only these two resets clear them.
+  task automatic test_power_up_apart();
+    int core_cycles;
+    int apb_cycles;
+    int gap;
+    bit apb_first;
+    core_cycles = 4 + int'(draw() % 3);
+    apb_cycles = 4 + int'(draw() % 3);
+    gap = 6 + int'(draw() % 40);
+    apb_first = draw() % 2 == 1;
+
+    #0.2;
+    if (apb_first) begin
+      // The core runs from its power-up state until rst_n, so nothing it
+      // sends before then is judged.
+      awaiting_core_reset = 1'b1;
+      presetn = 1'b0;
+      repeat (apb_cycles) @(negedge pclk);
+      presetn = 1'b1;
+      wait_clk(gap);
+      pulse_core_reset(core_cycles);
+      $display("presetn low %0d pclk cycles, then rst_n low %0d clk cycles from %0d clk cycles after it",
+               apb_cycles, core_cycles, gap);
+    end else begin
+      rst_n = 1'b0;
+      repeat (core_cycles) @(negedge clk);
+      rst_n = 1'b1;
+      rows_shadow = RESET_STRIPE_ROWS;
+      wait_clk(gap);
+      pulse_apb_reset(apb_cycles);
+      $display("rst_n low %0d clk cycles, then presetn low %0d pclk cycles from %0d clk cycles after it",
+               core_cycles, apb_cycles, gap);
+    end
+
+    wait_clk(8);
+    load_tables(14);
+    join_after_reset();
+    drain();
+  endtask
+
+  // Exposure 1 short of stripe 0's end and the others as far on as their
+  // ports let them, then presetn with rst_n inside it. Every source goes on
+  // with the pixel it presented.
+  task automatic test_both_resets_boundary();
+    start(15);
+    add_stripes(4);
+    stop_short(1 + int'(draw() % 7));
+    show_streams("at presetn and rst_n");
+    new_stripes_held = 1'b1;
+    pulse_both();
+    release_sources();
+    join_after_reset();
+    drain();
+  endtask
+
+  // The same skew with rst_n alone. Exposure 1 stays stopped after it while
+  // the others go on as far as their ports let them, and a second rst_n
+  // comes before exposure 1 goes on.
+  task automatic test_stall_two_resets();
+    int second_cycles;
+    start(16);
+    add_stripes(3);
+    second_cycles = 4 + int'(draw() % 2);
+    stop_short(1 + int'(draw() % 7));
+    show_streams("at the first rst_n");
+    pulse_core_reset(4);
+    wait_quiet();
+    show_streams("at the second rst_n");
+    $display("rst_n low again for %0d cycles", second_cycles);
+    new_stripes_held = 1'b1;
+    pulse_core_reset(second_cycles);
+    release_sources();
+    join_after_reset();
+    drain();
+  endtask
+
+  // The same skew and rst_n alone. Each source then completes the transfer
+  // it presents and starts afresh at the first stripe that no stream had
+  // begun, as a warp engine reset with this one would.
+  task automatic test_streams_restart();
+    start(17);
+    add_stripes(4);
+    stop_short(1 + int'(draw() % 7));
+    show_streams("at rst_n");
+    new_stripes_held = 1'b1;
+    pulse_core_reset(4);
+    restart_stripe = out_job;
+    $display("every source starts stripe %0d afresh", restart_stripe);
+    for (int e = 0; e < EXPOSURES; e++) begin
+      restart_pending[e] = 1'b1;
+    end
+    release_sources();
+    join_after_reset();
     drain();
   endtask
 
@@ -1660,6 +1973,9 @@ module spindle_tb;
       locked[e] = 1'b0;
       credited[e] = 0;
       lead_peak[e] = 0;
+      lead_reported[e] = 1'b0;
+      start_held[e] = 0;
+      restart_pending[e] = 1'b0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1687,6 +2003,10 @@ module spindle_tb;
       "reset_flags": test_reset_flags();
       "stripe_skew_reset": test_stripe_skew_reset();
       "apb_reset_readback": test_apb_reset_readback();
+      "power_up_apart": test_power_up_apart();
+      "both_resets_boundary": test_both_resets_boundary();
+      "stall_two_resets": test_stall_two_resets();
+      "streams_restart": test_streams_restart();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (out_job != schedule.size()) begin

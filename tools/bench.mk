@@ -3,7 +3,8 @@
 BENCH_OUT = $(BUILD)/bench
 BENCH_TESTS ?= workload valid_gaps ready_holds stripe_sizes flat_clipped random_stalls \
                framing apb core_reset apb_reset reset_sweep tail_backpressure \
-               reset_flags stripe_skew_reset apb_reset_readback
+               reset_flags stripe_skew_reset apb_reset_readback \
+               both_resets_boundary stall_two_resets streams_restart
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 0.943
 BENCH_THREADS ?= $(THREADS)
@@ -22,24 +23,40 @@ BENCH_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 bench: bench-verilator
 
-# bench_runs DIR,COMMAND: runs every test, each with +period_ns last as
-# sign-off gives it, and passes only if each log's own last line (Verilator's
-# closing report aside) is BENCH PASS. Verilator starts every register and
-# memory from a random value drawn from BENCH_SEED.
+# power_up_apart runs once for each of these seeds, which draw both the
+# bench's choices and the design's power-up values
+POWER_UP_SEEDS ?= 1 3 4 8 10 16 17 23
+
+# bench_runs DIR,COMMAND,POWER-UP OPTIONS: runs every test, each with
+# +period_ns last as sign-off gives it, and passes only if each log's own
+# last line (Verilator's closing report aside) is BENCH PASS. COMMAND takes
+# the simulator's seed from $seed: BENCH_SEED, or for power_up_apart each of
+# POWER_UP_SEEDS, which then also goes to the bench with the options that
+# give the design random power-up values. Verilator starts every register
+# and memory from a random value drawn from its seed.
 define bench_runs
 	@failed=0; total=0; \
-	for test in $(BENCH_TESTS); do \
-	  log=$(1)/$$test.log; \
+	for run in $(BENCH_TESTS) $(addprefix power_up_apart:,$(POWER_UP_SEEDS)); do \
+	  test=$${run%%:*}; \
+	  name=$$test; \
+	  seed=$(BENCH_SEED); \
+	  options=; \
+	  if [ "$$run" != "$$test" ]; then \
+	    seed=$${run#*:}; \
+	    name=$${test}_$$seed; \
+	    options="$(3) +seed=$$seed"; \
+	  fi; \
+	  log=$(1)/$$name.log; \
 	  begin=$$(date +%s%N); \
 	  status=0; \
-	  $(2) +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || status=$$?; \
+	  $(2) $$options +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || status=$$?; \
 	  milliseconds=$$(( ($$(date +%s%N) - begin) / 1000000 )); \
 	  total=$$(( total + milliseconds )); \
 	  verdict=$$(grep -v '^- ' $$log | tail -n 1 || true); \
 	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
-	    printf 'pass  %-18s %6d ms  %s\n' $$test $$milliseconds "$$(grep -h '^FIGURE' $$log | grep -v cycles | tr '\n' ' ')"; \
+	    printf 'pass  %-22s %6d ms  %s\n' $$name $$milliseconds "$$(grep -h '^FIGURE' $$log | grep -v cycles | tr '\n' ' ')"; \
 	  else \
-	    printf 'FAIL  %-18s %6d ms  exit %d  %s\n' $$test $$milliseconds $$status $$log; \
+	    printf 'FAIL  %-22s %6d ms  exit %d  %s\n' $$name $$milliseconds $$status $$log; \
 	    grep -h -m 5 '^ERROR\|^MISMATCH' $$log || tail -n 3 $$log; \
 	    failed=1; \
 	  fi; \
@@ -56,14 +73,19 @@ $(BENCH_OUT)/verilator/Vspindle_tb: $(BENCH_SOURCES) tools/bench.mk | build
 	  > $(BENCH_OUT)/verilator/build.log 2>&1 || { tail -20 $(BENCH_OUT)/verilator/build.log; exit 1; }
 
 bench-verilator: $(BENCH_OUT)/verilator/Vspindle_tb
-	$(call bench_runs,$(BENCH_OUT)/verilator,$(BENCH_OUT)/verilator/Vspindle_tb +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED))
+	$(call bench_runs,$(BENCH_OUT)/verilator,$(BENCH_OUT)/verilator/Vspindle_tb +verilator+rand+reset+2 +verilator+seed+$$seed,)
 
 $(BENCH_OUT)/poppy/files.f: $(BENCH_SOURCES) tools/bench.mk | build
 	mkdir -p $(dir $@)
 	printf '%s\n' -v $(BENCH_CELLS) $(abspath $(BENCH_SOURCES)) > $@
 
+# Poppy's seed sets only that of $urandom, and in four states the design's
+# registers start unknown. For power_up_apart the design runs in two states,
+# whose random start values the seed then draws.
+POPPY_POWER_UP = --two-state=random --two-state-module spindle_top
+
 bench-poppy: $(BENCH_OUT)/poppy/files.f
-	$(call bench_runs,$(BENCH_OUT)/poppy,$(POPPY) sim -f $< --top spindle_tb --seed $(BENCH_SEED) --threads 1 --build-threads $(BENCH_THREADS))
+	$(call bench_runs,$(BENCH_OUT)/poppy,$(POPPY) sim -f $< --top spindle_tb --seed $$seed --threads 1 --build-threads $(BENCH_THREADS),$(POPPY_POWER_UP))
 
 # Design assertions on broken RTL: each copy that tests/cases/assertion_faults.py
 # writes has one fault, and the bench run named for it must fail on that

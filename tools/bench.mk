@@ -65,7 +65,12 @@ define bench_runs
 	exit $$failed
 endef
 
-$(BENCH_OUT)/verilator/Vspindle_tb: $(BENCH_SOURCES) tools/bench.mk | build
+# The bench is rebuilt when a source's content or path changes, so a run
+# with another RTL_DIR never reuses a build of the last one.
+$(BENCH_OUT)/inputs.sha: FORCE | build
+	$(call stamp,$(BENCH_SOURCES),)
+
+$(BENCH_OUT)/verilator/Vspindle_tb: $(BENCH_OUT)/inputs.sha tools/bench.mk | build
 	mkdir -p $(BENCH_OUT)/verilator
 	$(VERILATOR) --binary --timing -Wno-fatal -j $(BENCH_THREADS) --top-module spindle_tb \
 	  --x-initial unique --x-assign unique \
@@ -75,7 +80,7 @@ $(BENCH_OUT)/verilator/Vspindle_tb: $(BENCH_SOURCES) tools/bench.mk | build
 bench-verilator: $(BENCH_OUT)/verilator/Vspindle_tb
 	$(call bench_runs,$(BENCH_OUT)/verilator,$(BENCH_OUT)/verilator/Vspindle_tb +verilator+rand+reset+2 +verilator+seed+$$seed,)
 
-$(BENCH_OUT)/poppy/files.f: $(BENCH_SOURCES) tools/bench.mk | build
+$(BENCH_OUT)/poppy/files.f: $(BENCH_OUT)/inputs.sha tools/bench.mk | build
 	mkdir -p $(dir $@)
 	printf '%s\n' -v $(BENCH_CELLS) $(abspath $(BENCH_SOURCES)) > $@
 

@@ -137,12 +137,15 @@ G5 are the review of the 1.2 GHz grade.
        after the reset would blend pixels from different places.
      - high
      - After a core reset each lane drops transfers until one with
-       ``tuser``, and only pixels written to a FIFO count as credits. Where
-       some lanes had taken the next stripe's first pixel when the reset
-       came, the join has the others drop one more stripe start
-       (``sts_start``, ``ctl_drop``; the plan, section Lockstep and credits).
+       ``tuser``, and only pixels written to a FIFO count as credits. The
+       four inputs take each stripe's first pixel in the same cycle
+       (``sts_start``, ``ctl_start``), so a reset never falls between the
+       streams' stripe starts, and a start directly after the first one
+       after a reset replaces it (the plan, section Lockstep and credits).
      - core reset, with one exposure 5 pixels ahead; stripe skew reset, with
-       the streams 1 to 8 pixels apart across a stripe boundary
+       the streams 1 to 8 pixels apart across a stripe boundary; power-up
+       with the resets apart, both resets at a stripe boundary, a stream
+       stalled across two resets, and streams that start again
    * - R14
      - The mirror rule at the last row had two readings, and the lane and the
        top had to agree on one. Row 24 of level 1 in a 48-row stripe could

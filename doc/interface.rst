@@ -187,12 +187,16 @@ still used at its counted place, so a stream that drops or adds a pixel stays
 shifted until the next core reset.
 
 After a core reset each lane takes and drops transfers until one with
-``tuser`` high arrives. That pixel is the first one written to its FIFO,
-unless other exposures had already handed over the first pixel of the next
-stripe when ``rst_n`` was asserted (section Resets). The lane then drops
-that stripe as well and writes the first pixel of the stripe after it. Only
-pixels written to a FIFO count as credits for the lockstep join, so all four
-exposures are joined at the first pixel of the same stripe.
+``tuser`` high arrives. It looks at each pixel before it raises ``tready``,
+so it drops one pixel in three cycles. The four lanes take their first
+pixels with ``tuser`` in the same cycle (section Flow control), and those are
+the first pixels written to the FIFOs. A pixel with ``tuser`` that directly
+follows that first one replaces it, since the stream has started again. A
+source that was reset together with the engine, hands over the pixel it was
+presenting and then begins a new stripe is therefore joined at the new
+stripe. Only pixels written to a FIFO count as credits for the lockstep
+join, so all four exposures are joined at the first pixel of the same
+stripe.
 
 Flow control
 ~~~~~~~~~~~~
@@ -203,6 +207,16 @@ each FIFO in the same cycle, so a stream may run up to 8 pixels ahead of the
 slowest one, and beyond that its ``tready`` falls until the others catch up.
 The engine also stops advancing while its band stores are full, which happens
 when ``fused_tready`` is held low.
+
+The first pixel of every stripe is taken on all four inputs in the same
+cycle. Each lane counts the pixels of its stripe, and once it has taken the
+last one, its ``tready`` stays low until all four inputs present a pixel and
+every FIFO has room for it. ``tready`` then rises on all four for one cycle,
+five cycles after the last of them began to present. A stream that is ahead
+therefore waits at the stripe boundary with its first pixel presented. The
+pixel taken there is the next stripe's first one whether or not ``tuser`` is
+high on it (section Framing). The last pixel of a stripe is taken only after
+a cycle in which ``tready`` was low.
 
 At the end of each stripe the lanes spend ``TAIL_ROWS`` row times (320 cycles
 each) feeding the mirrored rows below the stripe through the pyramid. The
@@ -339,8 +353,7 @@ Resets
      - 4 ``clk`` cycles
      - input FIFOs, the join, band stores' row state, collapse and output
        FIFO, ``STRIPE_ROWS``, ``STATUS``, the core side of the APB handshake
-     - weight tables, ``IRQ_ENABLE``, the APB side, the join's record of
-       which lanes had taken the next stripe's first pixel
+     - weight tables, ``IRQ_ENABLE``, the APB side
    * - ``presetn``
      - 4 ``pclk`` cycles
      - ``IRQ_ENABLE``, ``irq``, the APB side of the handshake
@@ -351,11 +364,10 @@ Both resets are asserted asynchronously and leave synchronously. While
 hold it, ``expK_tready`` and ``fused_tvalid`` are low, and so are
 ``fused_tuser`` and ``fused_tlast``. A stripe in flight is dropped, and the
 next output starts with ``fused_tuser`` on the first fused pixel of the next
-whole stripe. Where some streams had already handed over the first pixel of
-the next stripe when ``rst_n`` was asserted, the next whole stripe is the one
-after it for every stream, and the others drop the stripe that they had not
-begun. With ``presetn`` asserted during the core reset as well, as at
-power-up, each stream starts at the next stripe start that it hands over.
+whole stripe. The inputs take each stripe's first pixel in the same cycle,
+so no stream can have begun a stripe that another has not. The next whole
+stripe is the first one that no stream had begun when ``rst_n`` was
+asserted, whether ``presetn`` is asserted too or not.
 
 While ``presetn`` is low, and until its synchronizer releases it,
 ``apb_pready`` is low. A write cut by ``presetn`` either lands whole in the
@@ -394,7 +406,7 @@ within one gate of the pin.
    * - ``in_tready``
      - out
      - 1
-     - FIFO has room, and the lane is out of reset
+     - FIFO has room, the lane is out of reset and not at a stripe start
    * - ``ctl_advance``
      - in
      - 1
@@ -411,11 +423,10 @@ within one gate of the pin.
      - in
      - 12
      - rows of the stripe in flight, stable from its first advance to its last
-   * - ``ctl_drop``
+   * - ``ctl_start``
      - in
      - 1
-     - after a core reset: drop the next stripe start, which the other lanes
-       took before the reset
+     - every lane offers a stripe start: take it, two cycles later
    * - ``cfg_write``
      - in
      - 1
@@ -455,7 +466,7 @@ within one gate of the pin.
    * - ``sts_start``
      - out
      - 1
-     - a transfer with ``tuser`` was taken on the port, one cycle earlier
+     - the lane offers a stripe's first pixel and has room for it
    * - ``sts_tuser_error``, ``sts_tlast_error``
      - out
      - 1, 1

@@ -165,30 +165,37 @@ in which band pixels leave a lane depend only on the control inputs. The
 four lanes therefore send their bands in the same cycles, and each blend slice sees its
 lane's pixel in step with the running sums from the west.
 
-After a core reset each lane takes and drops transfers until one with
-``tuser`` arrives, and that pixel is the first one written to its FIFO. Only
-pixels written to a FIFO count as credits. The four exposures are therefore
-joined at the first pixel of the same stripe, even when one stream was ahead
-of the others at the reset (R13).
+The four inputs take each stripe's first pixel in the same cycle. Each lane
+counts the pixels of its stripe at the port, with the stripe's row count from
+``ctl_rows``, which is in place long before the port reaches the last row,
+since a port runs at most a FIFO's depth ahead of the advances. After the
+last pixel the lane holds ``tready`` low and looks at the pixel presented.
+With room for it in the FIFO, the lane reports the offer (``sts_start``).
+Once all four offer, the join answers with one pulse (``ctl_start``), and
+all four lanes raise ``tready`` for exactly one cycle. ``tready`` stays a
+register output, since the inputs' outside delays leave no time for a path
+from one exposure's ``tvalid`` to another's ``tready``. The lane allows the
+last pixel of a stripe only in a cycle after one in which it allowed
+nothing, so that it knows whether that pixel has been taken before it allows
+another.
 
-A reset near a stripe boundary needs one more step. The streams may then
-straddle the boundary: exposures 0, 2 and 3 have taken the first pixels of
-stripe 1, which wait in their FIFOs, while exposure 1 is still in stripe 0.
-The reset empties the FIFOs, and each lane's next start would be stripe 2 for
-three lanes and stripe 1 for the fourth. Each lane therefore reports every
-``tuser`` transfer that it takes (``sts_start``), and the join keeps, for
-each lane, whether such a start is among the pixels it has not yet advanced.
-This record is frozen while the reset lasts. As the reset ends, every lane
-that held no start while another did owes one, and the join asks it with
-``ctl_drop`` to drop its next start before it locks. Here exposure 1 drops
-stripe 1's first pixel, and all four lock on stripe 2. The lane sees a
-transfer only where the port completes it, so a start that the closed port
-refused at the reset does not count. The record survives a second reset
-before the owed start has come. A lane can owe one start at most, so a
-stream that stalls for a whole stripe while the others run on across two
-resets is not covered. With ``presetn`` asserted during the core reset, as
-at power-up, the record is cleared, since it holds nothing defined then, and
-each lane locks on the next start that it takes.
+A core reset therefore never falls between the ports' stripe starts (R13).
+After the reset each lane takes and drops transfers until one with ``tuser``,
+looking at each before it takes it, and the four such pixels are taken
+together as above. That first start is held in its FIFO slot, counted for
+room but not reported, until the next pixel is seen. If that pixel also has
+``tuser``, the stream has started again, and the new pixel is written over
+the held one. Otherwise the start is reported with ``sts_accept``. For
+example, with exposure 1 five pixels short of the end of stripe 0 at the
+reset, exposures 0, 2 and 3 are waiting with stripe 1's first pixel
+presented. After the reset exposure 1 drops its five pixels, and all four
+take stripe 1's first pixel in one cycle. If the sources were reset with the
+engine instead and begin a new stripe after the pixel they were presenting,
+exposures 0, 2 and 3 hand over stripe 1's first pixel and then the new
+stripe's, which replaces it. Only pixels written to a FIFO count as
+credits, so the four exposures are joined at the first pixel of the same
+stripe. Nothing here depends on a state from before the reset, so the
+power-up values and ``presetn`` play no part.
 
 Stripe tail and turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1080,12 +1080,32 @@ tail under back-pressure   ``fused_tready`` low near the end of a stripe with   
 
 Every run checks that ``fused_tuser`` and ``fused_tlast`` are low while
 ``fused_tvalid`` is low, from the first core reset on, in the cycles of a
-core reset as well (V1). Three longer runs of the same bench go with
-``make bench`` and not with the sign-off command, which takes twelve runs at
-most: ``reset_flags`` (six core resets with a flag held on the port, for 4 to
-6 cycles), ``stripe_skew_reset`` (both stripe boundary cases at every skew
-from 1 to 8 pixels, and the second reset) and ``apb_reset_readback`` (the
-cut write after every ``clk`` edge of the write at both periods).
+core reset as well (V1). More runs of the same bench go with ``make bench``
+and not with the sign-off command, which takes twelve runs at most:
+
+=========================  ====================================================
+Run                        What it does
+=========================  ====================================================
+``reset_flags``            six core resets with a flag held on the port, for 4
+                           to 6 cycles
+``stripe_skew_reset``      both stripe boundary cases at every skew from 1 to 8
+                           pixels, and the second reset
+``apb_reset_readback``     the cut write after every ``clk`` edge of the write
+                           at both periods
+``power_up_apart``         ``rst_n`` and ``presetn`` apart at power-up, in an
+                           order drawn from the seed, once for each of eight
+                           seeds, which also draw the power-up values
+``both_resets_boundary``   exposure 1 stopped 1 to 7 pixels short of a stripe's
+                           end, the others as far on as their ports let them,
+                           then both resets in one pulse
+``stall_two_resets``       the same, with ``rst_n`` alone, then a second
+                           ``rst_n`` while exposure 1 is still stopped
+``streams_restart``        the same, with every source starting a new stripe
+                           after the pixel it was presenting
+=========================  ====================================================
+
+The last four judge the stripe that each exposure joined after the reset
+against the first stripe that no stream had begun.
 
 The sign-off command runs the testbench on the RTL and the netlists and
 checks coverage, mutants, equivalence, clock-domain crossings, timing in both

@@ -53,7 +53,7 @@ module reset_x_tb;
     .ctl_tail(1'b0),
     .ctl_first(1'b0),
     .ctl_rows(12'bx),
-    .ctl_start(1'bx),
+    .ctl_start(1'b0),
     .cfg_write(1'b0),
     .cfg_addr(7'bx),
     .cfg_data(8'bx),

@@ -69,6 +69,27 @@ estimates 119,000. `runs/top_size.rst` says what layout adds.
 
 ## What is closed and what is open
 
+**Stripe starts taken together: RTL 0a73a36, signed off at 9a376cc with
+open own checks.** The four inputs now take each stripe's first pixel in
+the same cycle, so a core reset never falls between the streams' stripe
+starts and the join keeps no record across a reset (the plan, section
+Lockstep and credits). Four new bench runs (`power_up_apart`,
+`both_resets_boundary`, `stall_two_resets`, `streams_restart`) fail on the
+earlier RTL and pass on it (`runs/stripe_starts.rst`). All six
+configurations were laid out again, and one
+`make signoff SIGNOFF_OPTIONS="-j 8 --record"` at 9a376cc gave SIGNOFF
+PASS for all six (28, 29, 29, 30, 28 and 29 checks; figures in
+`runs/signoff.csv`). It ended "not signed off" on our own checks: two of
+the top's SRAM clock pins miss their aim of 60 +/- 20 ps ahead of the
+flops (g_fine[3] at -14.0 ps, g_fine[0] at 31.1 ps, A and B), the lane's
+routed utilization is 55.5% against its band of 53 to 55% (A and B), and
+the lane's four-state reset simulation failed on its own stimulus, mended
+in fa1e6a0. The table below is still that of the run at c5c43a0; the new
+figures are in `runs/stripe_starts.rst` and `runs/signoff.csv`. The
+release bars and `make handoff` were not run on this layout, so no
+hand-off package matches it.
+
+
 **The repairs at the resets are commit c5c43a0, signed off with the
 record.** Release 1.2's RTL had four faults at the resets, which the
 testbench did not show: a core reset while the streams straddled a stripe
@@ -203,12 +224,12 @@ Open, none of them a failing check:
 - The repaired layouts were signed off with the record, not with the
   release bars, and `make handoff` has not been run on them; the hand-off
   packages written so far are release 1.2's.
-- Where both resets are asserted together while the streams straddle a
-  stripe boundary, the join's record of stripe starts is cleared, as at
-  power-up, and the exposures can be joined a stripe apart. A lane can owe
-  one stripe start at most, so a stream that stalls for a whole stripe
-  while the others run on across two core resets is not covered either
-  (the plan, section Lockstep and credits).
+- The top's SRAM clocks g_fine[0] and g_fine[3] miss their aim and the
+  lane's utilization is over its band in the layout of 9a376cc
+  (`runs/stripe_starts.rst`). The bench has no direct check that the four
+  stripe starts transfer in one cycle, and exposure 1 is always the short
+  stream in the new runs. After a core reset a port drops pixels at one in
+  three cycles until a stripe start.
 - The bench judges the write cut by `presetn` by the fused stripe that
   follows, so a second write of the same entry is not seen.
 - Of the mutants of the repaired RTL's draw, top mutant 1 (the core's

@@ -89,7 +89,8 @@ budget covers the wire across the die and the scaler's own input logic.
 Rates
 -----
 
-Each input accepts one pixel a cycle while its FIFO has room, and the streams
+Each input accepts one pixel a cycle while its FIFO has room, and a
+stripe's first pixel once all four inputs present theirs. The streams
 may be up to 8 pixels apart. For 8K at 24 fps each exposure must deliver
 834.7 pixels per 1000 cycles. The fused stream pauses for up to about 6,400
 cycles at the start of each stripe, so the encoder must take at least 671

@@ -211,12 +211,11 @@ when ``fused_tready`` is held low.
 The first pixel of every stripe is taken on all four inputs in the same
 cycle. Each lane counts the pixels of its stripe, and once it has taken the
 last one, its ``tready`` stays low until all four inputs present a pixel and
-every FIFO has room for it. ``tready`` then rises on all four for one cycle,
+every FIFO has room for it. ``tready`` then rises on all four in the same cycle,
 five cycles after the last of them began to present. A stream that is ahead
 therefore waits at the stripe boundary with its first pixel presented. The
 pixel taken there is the next stripe's first one whether or not ``tuser`` is
-high on it (section Framing). The last pixel of a stripe is taken only after
-a cycle in which ``tready`` was low.
+high on it (section Framing).
 
 At the end of each stripe the lanes spend ``TAIL_ROWS`` row times (320 cycles
 each) feeding the mirrored rows below the stripe through the pyramid. The
@@ -462,7 +461,8 @@ within one gate of the pin.
    * - ``sts_accept``
      - out
      - 1
-     - a transfer was written to the FIFO, one cycle earlier
+     - a transfer was written to the FIFO, one cycle earlier, and the first
+       start after a reset once the next pixel is seen
    * - ``sts_start``
      - out
      - 1

@@ -172,12 +172,11 @@ since a port runs at most a FIFO's depth ahead of the advances. After the
 last pixel the lane holds ``tready`` low and looks at the pixel presented.
 With room for it in the FIFO, the lane reports the offer (``sts_start``).
 Once all four offer, the join answers with one pulse (``ctl_start``), and
-all four lanes raise ``tready`` for exactly one cycle. ``tready`` stays a
+all four lanes raise ``tready`` in the same cycle. ``tready`` stays a
 register output, since the inputs' outside delays leave no time for a path
-from one exposure's ``tvalid`` to another's ``tready``. The lane allows the
-last pixel of a stripe only in a cycle after one in which it allowed
-nothing, so that it knows whether that pixel has been taken before it allows
-another.
+from one exposure's ``tvalid`` to another's ``tready``. While a stripe's
+last pixel may be in flight, the lane allows nothing more, so that it knows
+whether that pixel was taken before it allows another.
 
 A core reset therefore never falls between the ports' stripe starts (R13).
 After the reset each lane takes and drops transfers until one with ``tuser``,

@@ -210,8 +210,8 @@ module lane_input
   end
 
   // Room is judged as if this cycle's transfer were taken, since tready may
-  // not depend on tvalid. The last pixel of a stripe is allowed only when no
-  // transfer is in flight, so that the start after it is never taken alone.
+  // not depend on tvalid. Nothing is allowed while a stripe's last pixel may
+  // be in flight, so that the start after it is never taken alone.
   always_comb begin
     allow_write = 1'b0;
     allow_hold = 1'b0;

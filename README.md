@@ -117,11 +117,11 @@ fit in the time. `signoff/pending` is empty.
 
 Changed since release 1.2:
 
-- The join keeps, across a core reset, which lanes had taken the first
-  pixel of the next stripe, and has the others drop one stripe start more
-  (lane ports `sts_start` and `ctl_drop`). A reset with `presetn` asserted
-  as well, as at power-up, clears that record (the plan, section Lockstep
-  and credits).
+- The four inputs take each stripe's first pixel in the same cycle: a lane
+  holds `tready` low at a stripe start and offers the pixel (`sts_start`),
+  and the join answers all four with one pulse (`ctl_start`). Nothing is
+  kept across a core reset; after one, each lane drops transfers until one
+  with `tuser` (the plan, section Lockstep and credits).
 - The synchronizers that bring the core's acknowledge, `STATUS` and
   `STRIPE_ROWS` to `pclk` have no reset, and after `presetn` the APB side
   runs one flush handshake with the core before its first write to a core

@@ -93,6 +93,12 @@ proc tree_taps {port} {
 # tried in turn and the one that lands the pin nearest it is kept. Taps are
 # not shared, because a few wires more on one leaf net slow its flops and
 # the macros on it alike.
+#
+# A pin that no near tap lands within MACRO_CLOCK_LATE ps after the aim is
+# fed by a chain from one of the earliest taps within MACRO_CLOCK_SPAN um:
+# a buffer of the same kind every MACRO_CLOCK_REACH um, the first beside
+# the tap, so that the tap sees one input and each stage drives a short
+# wire. Such a tap may be shared.
 set mean [register_mean_arrival]
 # A level whose macro clocks are balanced after routing hangs them earlier
 # by MACRO_CLOCK_RESERVE, since that balance can only delay them.
@@ -110,6 +116,41 @@ if {[llength $free] == 0} {
 }
 
 set buffer_master [$db findMaster $::env(MACRO_CLOCK_BUFFER)]
+
+# feed_chain NAME TAP X Y: buffers from the tap's location towards (X, Y),
+# the last one's output left open; returns the cells and that output
+proc feed_chain {name tap x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+  lassign [[$tap getInst] getLocation] tap_x tap_y
+  set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / [$block getDbUnitsPerMicron]}]
+  set stages [expr {max(1, int(ceil($distance / $::env(MACRO_CLOCK_REACH))))}]
+  set previous [$tap getNet]
+  set cells {}
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set inst [odb::dbInst_create $block $master "macro_clock_feed_${stage}_$name"]
+    $inst setLocation [expr {round($tap_x + ($x - $tap_x) * $fraction)}] [expr {round($tap_y + ($y - $tap_y) * $fraction)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $previous
+    set net [odb::dbNet_create $block "macro_clock_feed_${stage}_$name"]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    lappend cells $inst
+    set previous $net
+  }
+  return [list $cells $previous]
+}
+
+proc remove_chain {cells} {
+  foreach inst $cells {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+set all_taps $free
 # a BUFx12f and its short wire to the pin, at SS
 set buffer_delay 30.0
 set buffers {}
@@ -161,7 +202,48 @@ foreach entry $::macro_clocks {
   }
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [[lindex $best 1] getNet]
-  set free [lsearch -all -inline -not -index 0 $free [lindex $best 1]]
+  set near [lindex $best 1]
+
+  # a chain from an earlier tap, where the near taps land late
+  if {[info exists ::env(MACRO_CLOCK_LATE)] && [lindex $best 0] - $aim > $::env(MACRO_CLOCK_LATE)} {
+    set clean [string map {[ _ ] _ . _ \\ {} $ _} $name]
+    set early {}
+    foreach tap $all_taps {
+      lassign $tap iterm arrival
+      lassign [[$iterm getInst] getLocation] tap_x tap_y
+      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+      if {$arrival ne "" && $distance <= $::env(MACRO_CLOCK_SPAN)} {
+        lappend early [list $arrival $iterm]
+      }
+    }
+    set chosen ""
+    foreach candidate [lrange [lsort -real -index 0 $early] 0 5] {
+      set iterm [lindex $candidate 1]
+      lassign [feed_chain $clean $iterm $x $y] cells output
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $output
+      estimate_parasitics -placement
+      set arrival [rise_arrival [get_pins "$name/$::env(MACRO_CLOCK_PIN)"]]
+      remove_chain $cells
+      if {abs($arrival - $aim) < abs([lindex $best 0] - $aim)} {
+        set best [list $arrival $iterm]
+        set chosen $iterm
+      }
+    }
+    [$buffer findITerm A] disconnect
+    if {$chosen eq ""} {
+      [$buffer findITerm A] connect [[lindex $best 1] getNet]
+    } else {
+      lassign [feed_chain $clean $chosen $x $y] cells output
+      [$buffer findITerm A] connect $output
+      foreach inst $cells {
+        set_dont_touch [get_cells [$inst getName]]
+      }
+    }
+  }
+  if {[lindex $best 1] eq $near} {
+    set free [lsearch -all -inline -not -index 0 $free $near]
+  }
   set_dont_touch [get_cells [$buffer getName]]
   lappend buffers $buffer
 }

@@ -83,6 +83,11 @@ export MACRO_CLOCK_EARLY_FAST = 33
 # They are hung 40 ps earlier still, and brought to their aim after routing.
 export MACRO_CLOCK_RESERVE = 40
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# A pin that lands over 20 ps late from every near tap takes a chain of
+# those buffers, one every 60 um, from an earlier tap within 200 um.
+export MACRO_CLOCK_LATE = 20
+export MACRO_CLOCK_SPAN = 200
+export MACRO_CLOCK_REACH = 60
 # The clock pin drives a buffer beside it, which drives the tree's root.
 export CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
 export CASE_PORTS = scan_en test_mode

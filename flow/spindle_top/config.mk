@@ -97,6 +97,11 @@ export MACRO_CLOCK_EARLY_FAST = 33
 # They are hung 60 ps earlier still, and brought to their aim after routing.
 export MACRO_CLOCK_RESERVE = 60
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# A pin that lands over 30 ps late from every near tap takes a chain of
+# those buffers, one every 60 um, from an earlier tap within 300 um.
+export MACRO_CLOCK_LATE = 30
+export MACRO_CLOCK_SPAN = 300
+export MACRO_CLOCK_REACH = 60
 export CASE_PORTS = scan_en test_mode
 
 # global route

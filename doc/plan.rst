@@ -648,6 +648,14 @@ and the M5 pitch (0.048 um). That outline is 22,253 um2, and its routed
 cells (5,288 um2, lane route 9) fill 54.5% of the 9,804 um2 left beside the
 macros. The channel between the macro columns is 48.6 um wide.
 
+The RTL that takes stripe starts on all four inputs together came after the
+outline was fixed, and added about 270 cells to the lane. Routed (layout at
+3c0e92e), the lane holds 5,431 um2 of cells, 55.4% of the area beside the
+macros, which is 0.4 points over the band of 53 to 55% that our floorplan
+check allows. The outline stays, because the top's floorplan is built on
+it, and the lane routes without violations and meets timing in it. The
+check's miss is listed as pending.
+
 The lane's rows stop one row (0.27 um) short of its north and south edges,
 and its M5 straps run from edge to edge. A row on the edge would put a rail
 there, whose vias the straps would have to enclose 23 nm beyond the

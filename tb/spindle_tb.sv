@@ -1723,12 +1723,12 @@ module spindle_tb;
     end
   endfunction
 
-  // Exposure 1 stops the given number of pixels before stripe 0's end, and
-  // the others run on as far as their ports take them
-  task automatic stop_short(int owed);
-    $display("exposure 1 stops %0d pixels short of stripe 0's end", owed);
-    stop_after(1, stripe_offset(1) - owed);
-    while (sent(1) < stripe_offset(1) - owed) begin
+  // One exposure (1 by default) stops the given number of pixels before
+  // stripe 0's end, and the others run on as far as their ports take them
+  task automatic stop_short(int owed, int exposure = 1);
+    $display("exposure %0d stops %0d pixels short of stripe 0's end", exposure, owed);
+    stop_after(exposure, stripe_offset(1) - owed);
+    while (sent(exposure) < stripe_offset(1) - owed) begin
       @(posedge clk);
     end
     wait_quiet();
@@ -1845,6 +1845,23 @@ module spindle_tb;
     end
     release_sources();
     join_after_reset();
+    drain();
+  endtask
+
+  // Exposure 2 stops short of stripe 0's end and stays stopped through
+  // rst_n until STRIPE_ROWS is written, then sends the pixels it owes and
+  // stripe 1's first pixel back to back. Its lane drops each owed pixel and
+  // must see the start while tready is low, not take it blind in the cycle
+  // after a drop.
+  task automatic test_drop_back_to_back();
+    start(18);
+    add_stripes(3);
+    stop_short(1 + int'(draw() % 7), 2);
+    show_streams("at rst_n");
+    new_stripes_held = 1'b1;
+    pulse_core_reset(4);
+    join_after_reset();
+    release_sources();
     drain();
   endtask
 
@@ -2007,6 +2024,7 @@ module spindle_tb;
       "both_resets_boundary": test_both_resets_boundary();
       "stall_two_resets": test_stall_two_resets();
       "streams_restart": test_streams_restart();
+      "drop_back_to_back": test_drop_back_to_back();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (out_job != schedule.size()) begin

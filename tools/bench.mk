@@ -4,7 +4,7 @@ BENCH_OUT = $(BUILD)/bench
 BENCH_TESTS ?= workload valid_gaps ready_holds stripe_sizes flat_clipped random_stalls \
                framing apb core_reset apb_reset reset_sweep tail_backpressure \
                reset_flags stripe_skew_reset apb_reset_readback \
-               both_resets_boundary stall_two_resets streams_restart
+               both_resets_boundary stall_two_resets streams_restart drop_back_to_back
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 0.943
 BENCH_THREADS ?= $(THREADS)

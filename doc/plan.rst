@@ -1109,9 +1109,14 @@ Run                        What it does
                            ``rst_n`` while exposure 1 is still stopped
 ``streams_restart``        the same, with every source starting a new stripe
                            after the pixel it was presenting
+``drop_back_to_back``      exposure 2 stopped 1 to 7 pixels short of a
+                           stripe's end through ``rst_n``, then its owed
+                           pixels and the next stripe's first pixel back to
+                           back, so that its lane must not take the start
+                           blind after a dropped pixel
 =========================  ====================================================
 
-The last four judge the stripe that each exposure joined after the reset
+The last five judge the stripe that each exposure joined after the reset
 against the first stripe that no stream had begun.
 
 The sign-off command runs the testbench on the RTL and the netlists and

@@ -118,7 +118,8 @@ if {[llength $free] == 0} {
 set buffer_master [$db findMaster $::env(MACRO_CLOCK_BUFFER)]
 
 # feed_chain NAME TAP X Y: buffers from the tap's location towards (X, Y),
-# the last one's output left open; returns the cells and that output
+# the last one's output left open; returns the cells and that output. A
+# net keeps a name apart from its cell's, as the netlist needs.
 proc feed_chain {name tap x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
@@ -133,7 +134,7 @@ proc feed_chain {name tap x y} {
     $inst setLocation [expr {round($tap_x + ($x - $tap_x) * $fraction)}] [expr {round($tap_y + ($y - $tap_y) * $fraction)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $previous
-    set net [odb::dbNet_create $block "macro_clock_feed_${stage}_$name"]
+    set net [odb::dbNet_create $block "macro_clock_feed_${stage}_${name}_clock"]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     lappend cells $inst

@@ -416,3 +416,50 @@ asserted while the streams straddle a stripe boundary, or from a power-up
 state in which the record claims a start. Sign-off starts every register at
 one, which sets the join's ``forget`` flag as ``presetn`` would, and no run
 asserts both resets at a boundary, so nothing shows it.
+
+
+Draw on the stripe-start RTL
+----------------------------
+
+The whole sign-off at 9a376cc (``runs/stripe_starts.rst``) drew from the RTL
+that takes stripe starts on all four inputs together. The top's run passed
+with 27 of 30 and 16 of 20 caught (90% and 80%), and these survivors::
+
+   survivor 1 (all): rtl/top_cdc.sv:56: '!acknowledge' stuck at 1, in the logic of u_cdc.capture
+   survivor 4 (all): rtl/lane_ctrl.sv:109: u_lane3.u_ctrl.row[11] stuck at 1 ...
+   survivor 7 (all): rtl/top_join.sv:131: u_join.go stuck at 1 in 'go && in_tail' ...
+   survivor 99 (control): rtl/lane_level.sv:156: u_lane3.lane_rst_n stuck at 1 ...
+   survivor 102 (control): rtl/reset_sync.sv:10: u_reset.u_core_sync.stage stuck at 1
+   survivor 104 (control): rtl/lane_ctrl.sv:146: 'advance && current_column == '0' stuck at 1 ...
+   survivor 105 (control): rtl/lane_input.sv:55: u_lane2.u_input.in_tready stuck at 0 in '!in_tready', in the logic of u_lane2.u_input.steady
+
+Mutants 1, 4, 7, 99, 102 and 104 are the earlier draw's 1, 4, 7, 99, 105
+and 103, with the answers above. Mutant 15 of the earlier draw is gone with
+the join's ``presetn`` synchronizer. The lane's survivors (6, 29 and 106)
+and the grade's are the earlier draw's, with the same answers.
+
+Mutant 105 is new. With ``steady`` stuck at one, the lane judges a pixel
+without waiting for a cycle of ``tready`` low, so it may look again at the
+pixel that it has just taken. After a core reset a lane that drops pixels
+then takes the next one blind, and if that is the stripe's first pixel it
+is thrown away and the lane joins the stripe a few pixels late. Sign-off's
+twelve runs never let a dropping lane meet a start without a gap. A new run
+of ``make bench``, ``drop_back_to_back``, does: exposure 2 stops 1 to 7
+pixels short of stripe 0's end, ``rst_n`` is pulsed, and exposure 2 then
+sends the pixels it owes and stripe 1's first pixel back to back. On a copy
+of the RTL with lane 2 mutated (kept outside the repository), it fails in
+both simulators with::
+
+   ERROR at 43795.3 ns, cycle 46443: stripe 1 matches no join of the exposures to stripes 0 to 2
+
+and it passes on the RTL (4.4 s in Verilator, 4.5 s in the four-state
+simulator). Seeds 2 to 9 in the four-state simulator, with 1, 2, 4 and 6
+pixels owed, pass on the RTL and fail on the mutant. ``streams_restart``
+also fails on the mutant, by another path: after a restart the lane looks
+again at the replacing start it has just taken. Of the other bench runs,
+all twelve of sign-off's pass on the mutant. The whole ``make bench`` (27
+runs) and its four-state twin pass on the RTL at 5afc09f.
+
+Sign-off's mutant check runs only its twelve listed runs, so it still
+reports 105 as a survivor. Adding the run there was not done in this
+round.

@@ -72,24 +72,24 @@ in every ``clk`` cycle from the first core reset on. Three new tests go with
 ``make bench``, and short forms of them run inside the sign-off runs
 ``core_reset``, ``apb_reset`` and ``tail_backpressure``, since the sign-off
 bench has its twelve runs. Each fails on release 1.2's RTL and passes on
-e7e3a8a, in Verilator and in the simulator (``make bench``, ``make
-bench-poppy``):
+e7e3a8a, in Verilator and in the four-state simulator (``make bench`` and its
+four-state twin in ``tools/bench.mk``):
 
-===================  ===============================================  ==========  ==========
-Run                  First failure on release 1.2's RTL                Before      After
-===================  ===============================================  ==========  ==========
-reset_flags          ``in core reset: fused_tuser 0 fused_tlast 1      fail        pass
+===================  ==================================================  ==========  ==========
+Run                  First failure on release 1.2's RTL                   Before      After
+===================  ==================================================  ==========  ==========
+reset_flags          ``in core reset: fused_tuser 0 fused_tlast 1         fail        pass
                      while fused_tvalid is low``
-stripe_skew_reset    ``exposure 0 ran 9 pixels ahead``; with the lead  fail        pass
+stripe_skew_reset    ``exposure 0 ran 9 pixels ahead``; with the lead    fail        pass
                      check lifted ``MISMATCH stripe 2 row 0 column
                      0``
-apb_reset_readback   ``read of 004 gave 00000000, expected 00000038``  fail        pass
+apb_reset_readback   ``read of 004 gave 00000000, expected 00000038``    fail        pass
                      and ``stripe 1 matches none of its 2 outcomes``
-core_reset           ``exposure 0 ran 9 pixels ahead``                 fail        pass
-apb_reset            ``read of 004 gave 00000000, expected 00000038``  fail        pass
-tail_backpressure    ``in core reset: fused_tuser 0 fused_tlast 1      fail        pass
+core_reset           ``exposure 0 ran 9 pixels ahead``                    fail        pass
+apb_reset            ``read of 004 gave 00000000, expected 00000038``    fail        pass
+tail_backpressure    ``in core reset: fused_tuser 0 fused_tlast 1         fail        pass
                      while fused_tvalid is low``
-===================  ===============================================  ==========  ==========
+===================  ==================================================  ==========  ==========
 
 ``stripe_skew_reset`` runs 17 events: exposure 1 short of a stripe's end by
 half the skew while the others run 1 to 8 pixels on, all four in the tail

@@ -72,13 +72,14 @@ Four new runs go with ``make bench`` (the sign-off bench has its twelve
 runs). Each judges, from the transfers that completed, the first stripe
 that no stream had begun at the reset, and finds from the fused data
 which stripe each exposure joined. ``power_up_apart`` runs once for each
-of eight seeds, which also draw the power-up values (in Poppy by its
-two-state mode, whose four-state runs start every register unknown).
+of eight seeds, which also draw the power-up values (in the four-state
+simulator by its two-state mode, whose four-state runs start every register
+unknown).
 
 =======================  =========================================================  ======  =====
 Run                      On the RTL before the change                               Before  After
 =======================  =========================================================  ======  =====
-power_up_apart           seeds 8, 16, 17, 23 in Verilator, 1 and 10 in Poppy:       fail    pass
+power_up_apart           seeds 8, 16, 17, 23 in Verilator, 1 and 10 four-state:     fail    pass
                          ``the exposures joined different stripes, where stripe
                          0 was the first that no stream had begun``
 both_resets_boundary     exposure 1 joined stripe 1, the others stripe 2            fail    pass
@@ -91,7 +92,8 @@ other order did not fail in twelve or more runs in either simulator. On
 the new RTL all four runs print ``all four exposures joined stripe 1``
 (stripe 0 for ``power_up_apart``), and in ``streams_restart`` three
 streams send stripe 1's first pixel twice, so the replacement is used. The
-whole bench, 26 runs, passes in Verilator and Poppy on 0a73a36. The bench
+whole bench, 26 runs, passes in Verilator and in the four-state
+simulator on 0a73a36. The bench
 has no direct check that the four starts transfer in one cycle; it sees
 that only through the fused data. Exposure 1 is always the short stream,
 and in ``both_resets_boundary`` ``rst_n`` always falls at the start of the
@@ -113,16 +115,16 @@ spindle_lane 28 checks, spindle_top 29, spindle_lane_b 29, spindle_top_b
 30, spindle_lane_1200 28 and spindle_top_1200 29. The figures are in
 ``runs/signoff.csv``.
 
-=================  =======  =======  ==========  ========  ===========
-Configuration      Setup    Hold     IR drop     Mutants   Routed cells
-=================  =======  =======  ==========  ========  ===========
+=================  =======  =======  ==========  =========  ===========
+Configuration      Setup    Hold     IR drop     Mutants    Routed cells
+=================  =======  =======  ==========  =========  ===========
 spindle_lane       +11.8    +15.4    0.43%       93% / 95%  35,920
 spindle_top        0.0      +14.0    2.29%       90% / 80%  62,656
 spindle_lane_b     +11.8    +10.4    0.43%       93% / 95%  35,929
 spindle_top_b      0.0      +10.5    2.29%       90% / 80%  62,718
 spindle_lane_1200  +12.6    +12.2    0.33%       93% / 95%  46,376
 spindle_top_1200   0.0      +9.3     1.81%       93% / 80%  65,894
-=================  =======  =======  ==========  ========  ===========
+=================  =======  =======  ==========  =========  ===========
 
 Setup and hold in ps at SS and FF; the top's setup stops at the scan
 lockup latches. The lanes sit -2.0 to +4.4 ps from the top's flops in flat

@@ -29,7 +29,7 @@ The balance now runs after detailed routing, on extracted parasitics
   of the tree chosen by its extracted arrival (TAP) or from the stage above
   its own (UP). A pin keeps the pad that lands it nearest its aims, judged
   at the worse of SS and FF, and only the pads move and are routed.
-- laypnr's routed repair then mends the paths that moved, with 5 ps of
+- The router's repair then mends the paths that moved, with 5 ps of
   setup and 10 ps of hold margin.
 - The SRAMs are balanced first and the lanes after.
 
@@ -125,7 +125,7 @@ Figure (sign-off's own timing)      top route 27       top route 28
 ==================================  =================  =================
 Port skew, func SS                  47.4 ps (fail)     31.4 ps
 Port skew, func FF                  31.4 ps            14.8 ps
-Setup, exp2/exp3_tready, SS        +72.4 / +59.5 ps   +122.8 / +153.4 ps
+Setup, exp2/exp3_tready, SS         +72.4 / +59.5 ps   +122.8 / +153.4 ps
 Hold, exp2/exp3_tready, FF          +136.9 / +137.0    +89.8 / +86.1 ps
 Flat timing, func SS                -2.2 ps (fail)     0.0 ps, boundary
                                                        +59.3 ps

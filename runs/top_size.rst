@@ -90,7 +90,7 @@ none                                            60,551  13        -0.0         +
 signal wire values of the routed mix            61,653  16        -0.0         +10.8     2,190
 placer keeps no buffers (GPL_KEEP_OVERFLOW 0)   58,872  10        -4.7         +9.2      2,002
 placer keeps its second pass only               60,926  15        -0.5         +10.3     1,085
-column channel 40% blocked in placement         66,051  11,307    -286 (place) not run   --
+column channel 40% blocked in placement         66,051  11,307    -286 placed  not run   --
 SRAM and lane pin nets on M4 to M7              62,395  143       -0.0         +10.8     2,021
 no SDFHx1 (scan flops from x2 up)               60,374  31        -1.5         +11.1     --
 no timing-driven placement (earlier run)        60,059  --        -0.7         +5.6      1,576

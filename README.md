@@ -215,7 +215,7 @@ Changed since 1.0:
   reports of both modes at SS and FF and IR reports at the workload's
   activity (`doc/integration.rst`).
 - The surviving mutants are listed and answered: three new bench checks
-  catch four, eqcheck proves three change no output, and the rest stay with
+  catch four, the equivalence checker proves three change no output, and the rest stay with
   their reasons (`runs/mutants.rst`). Sign-off's mutant figure at the top
   rose from 86.7% / 80% to 93.3% / 85%.
 

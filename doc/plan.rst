@@ -650,8 +650,8 @@ macros. The channel between the macro columns is 48.6 um wide.
 
 The RTL that takes stripe starts on all four inputs together came after the
 outline was fixed, and added about 270 cells to the lane. Routed (layout at
-3c0e92e), the lane holds 5,431 um2 of cells, 55.4% of the area beside the
-macros, which is 0.4 points over the band of 53 to 55% that our floorplan
+37cd448), the lane holds 5,431 um2 of cells by our floorplan check, 55.4%
+of the area beside the macros, which is 0.4 points over the band of 53 to 55% that our floorplan
 check allows. The outline stays, because the top's floorplan is built on
 it, and the lane routes without violations and meets timing in it. The
 check's miss is listed as pending.
@@ -781,8 +781,13 @@ path.
 
 At both levels the macros' clock pins are taken from an upper level of the
 tree, about 60 ps ahead of the flops at SS and about 33 ps at FF, where the
-tree is faster. The routed lane has them 57 to 67 ps early at SS and 22 to
-31 ps at FF, each on a BUFx12f by the macro fed from a tap of its own. The fakeram's typical-only view asks for 50 ps of hold at
+tree is faster. Each hangs on a BUFx12f by the macro, fed from a tap of its
+own. Where every near tap would land it more than 20 ps (lane) or 30 ps
+(top) late, the buffer is fed instead by a chain of BUFx12f, one every
+60 um, from an earlier tap, which then may be shared. One SRAM of the lane
+and five of the top's seven take such a chain. The routed lane has its
+SRAM clocks 56.8 to 65.2 ps early at SS and 25.3 to 34.9 ps at FF, and the
+top 54.7 to 63.8 ps and 30.8 to 43.2 ps (layout at 37cd448). The fakeram's typical-only view asks for 50 ps of hold at
 every corner. The early clock adds to the launching flop's clock-to-output
 (about 75 ps at SS and 35 ps at FF for the scan flop), which meets that hold
 with few buffers, and the read data, 218 ps after the macro's clock, gains

@@ -573,3 +573,23 @@ fill.
      - 0
      - lane A 5,263, top A 9,037
      - `repairs at the resets <reset_repairs.rst>`_
+   * - stripe starts taken together: make signoff with --record (9a376cc)
+     - all six
+     - SIGNOFF PASS; clock pins of the top and lane utilization fail
+     - lane A +11.8, top A 0 (lockup latches)
+     - 0
+     - lane A +15.4, top A +14.0
+     -
+     - 0
+     - lane A 5,394, top A 8,747
+     - `stripe starts taken together <stripe_starts.rst>`_
+   * - chains for late SRAM clock pins: make signoff with --record (37cd448)
+     - all six
+     - SIGNOFF PASS; lane utilization and the grade's flat timing fail
+     - lane A +12.4, top A 0 (lockup latches)
+     - 0
+     - lane A +15.2, top A +14.8
+     -
+     - 0
+     - lane A 5,384, top A 8,782
+     - `chains for late SRAM clock pins <macro_clock_feeds.rst>`_

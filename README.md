@@ -23,72 +23,79 @@ in `runs/runs.rst`.
 ## Targets and results
 
 Every figure below comes from one
-`make signoff SIGNOFF_OPTIONS="-j 8 --record"` at commit c5c43a0 in this
+`make signoff SIGNOFF_OPTIONS="-j 8 --record"` at commit 37cd448 in this
 checkout's build folder, which built all six configurations from the RTL
-(`runs/reset_repairs.rst`): its sign-off runs, which wrote the figures to
-`runs/signoff.csv`, and our own checks after them. Stepping A is the layout
-of the repaired RTL, B is one ECO round on each level of it, and the
+(`runs/stripe_starts.rst`, `runs/macro_clock_feeds.rst`): its sign-off
+runs, which wrote the figures to `runs/signoff.csv`, and our own checks
+after them. Stepping A is the layout of the RTL that takes stripe starts on
+all four inputs together, B is one ECO round on each level of it, and the
 1.2 GHz grade is the same RTL in the grade's settings. The bench figures
 are from its workload run.
 
 | Target | Specification | Lane A | Top A | Lane B | Top B | Lane 1200 | Top 1200 |
 |---|---|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | 943 ps met, grade 833 ps | +22.6 ps | 0 ps at the lockup latches | +21.4 ps | 0 ps at the lockup latches | +10.3 ps | 0 ps at the lockup latches |
-| Hold at SS and FF | A 5 ps, B and grade 10 ps uncertainty | +9.8 ps | +8.0 ps | +10.6 ps | +10.4 ps | +12.2 ps | +12.1 ps |
-| Maximum transition, every net | A 100 ps, B and grade 75 ps | 73.8 ps | 80.9 ps | 67.2 ps | 72.7 ps | 64.7 ps | 64.3 ps |
-| Port skew, func SS | 5% of the period (47.15 ps, grade 41.65 ps) | 6.4 ps | 6.6 ps | 6.5 ps | 6.8 ps | 9.3 ps | 12.4 ps |
-| Lanes' flops from the top's, flat timing | within 10 ps at SS and FF | | -7.4 to +9.5 ps | | -7.2 to +9.5 ps | | -6.6 to +0.7 ps |
-| SRAM clock pins ahead of the top's flops, SS | 60 +/- 20 ps (our aim) | | 43.4 to 69.9 ps | | 43.3 to 70.1 ps | | 54.7 to 68.3 ps |
-| Hold buffers | under 10% of cell area | 1.8% | 1.5% | 2.1% | 1.5% | 3.9% | 2.0% |
-| SLVT share | at most 32% of cells | 0% | 0% | 0% | 0% | 5.5% | 9.4% |
-| Static IR drop | 0.5% lane, 2.5% top | 0.43% | 2.28% | 0.43% | 2.28% | 0.33% | 1.82% |
-| Cells added or moved by the ECO | at most 3% | | | 308 of 34,051 (0.90%) | 301 of 64,910 (0.46%) | | |
+| Setup at SS, 5% OCV, 30 ps uncertainty | 943 ps met, grade 833 ps | +12.4 ps | 0 ps at the lockup latches | +12.4 ps | 0 ps at the lockup latches | +1.7 ps | 0 ps at the lockup latches |
+| Hold at SS and FF | A 5 ps, B and grade 10 ps uncertainty | +15.2 ps | +14.8 ps | +10.2 ps | +9.8 ps | +12.1 ps | +9.5 ps |
+| Maximum transition, every net | A 100 ps, B and grade 75 ps | 76.1 ps | 79.8 ps | 67.2 ps | 69.6 ps | 68.8 ps | 62.2 ps |
+| Port skew, func SS | 5% of the period (47.15 ps, grade 41.65 ps) | 9.6 ps | 26.6 ps | 9.6 ps | 26.6 ps | 4.8 ps | 18.2 ps |
+| Lanes' flops from the top's, flat timing | within 10 ps at SS and FF | | -9.1 to +1.3 ps | | -9.1 to +1.3 ps | | -8.0 to +5.9 ps (setup fails, below) |
+| SRAM clock pins ahead of the flops, SS | 60 +/- 20 ps (our aim) | 56.8 to 65.2 ps | 54.7 to 63.8 ps | 56.8 to 65.1 ps | 54.7 to 63.8 ps | 58.5 to 64.7 ps | 46.8 to 61.7 ps |
+| Hold buffers | under 10% of cell area | 3.1% | 1.8% | 3.1% | 1.8% | 3.6% | 3.6% |
+| SLVT share | at most 32% of cells | 0% | 0% | 0% | 0% | 9.2% | 14.3% |
+| Static IR drop | 0.5% lane, 2.5% top | 0.42% | 2.29% | 0.42% | 2.29% | 0.34% | 1.81% |
+| Cells added or moved by the ECO | at most 3% | | | 6 of 35,901 (0.02%) | 145 of 62,617 (0.23%) | | |
 | Clock cells changed by the ECO | none (tree frozen) | | | 0 | 0 | | |
 | DRC, LVS | clean | clean | clean | clean | clean | clean | clean |
 | Input throughput (accept_permille) | at least 835, grade 922 | 994 | 994 | 994 | 994 | 994 | 994 |
 | Latency (latency_rows) | at most 34 | 31 | 31 | 31 | 31 | 31 | 31 |
-| Lane utilization | 54% of the outline less macros | 54.2% routed | | | | | |
+| Lane utilization | 54% of the outline less macros, our band 53 to 55% | 55.4% routed (pending) | | 55.4% routed (pending) | | 60.9% (grade band 53 to 62%) | |
 | Outline | 2:1, lane at most 22,340 um2, top at most 186,600 um2 | 117.072 x 190.08 um | 609.12 x 304.56 um, nothing outside | same | same | same | same |
 | Macros | 39 | 8 a lane | 7, 39 in all | same | same | same | same |
-| Cells, synthesis / routed | (figure) | 22,972 / 34,043 | 42,572 / 64,899 | 22,972 / 34,351 | 42,572 / 65,194 | 22,811 / 48,970 | 43,706 / 65,784 |
-| Power, TT workload | (figure) | 57.0 mW | 306.7 mW | 57.0 mW | 306.7 mW | 65.3 mW | 352.0 mW |
+| Cells, synthesis / routed | (figure) | 23,239 / 35,893 | 42,542 / 62,606 | 23,239 / 35,899 | 42,542 / 62,751 | 23,208 / 48,131 | 43,033 / 69,630 |
+| Power, TT workload | (figure) | 57.3 mW | 308.5 mW | 57.3 mW | 308.5 mW | 65.0 mW | 351.1 mW |
 
 Sign-off's setup figure at the top stops at the scan lockup latches, which
 borrow time. By kind of endpoint, in mode func at SS, the lane's worst flop
-path has +20.5 ps, macro input +242.6 ps and output port +49.3 ps, and the
-top's +12.5 ps, +78.1 ps (SRAM inputs) and +175.8 ps; B's are within 1.1 ps
-of A's (`make setup-classes-LEVEL`). The clock reaches the top's flops at a
-mean of 604.5 ps at SS and 320.4 ps at FF in flat timing, of which the
-lane's own tree takes about 303 and 168 ps.
+path has +13.9 ps, macro input +235.6 ps and output port +39.4 ps, and the
+top's +23.5 ps, +153.2 ps (SRAM inputs) and +162.3 ps
+(`make setup-classes-LEVEL`). The clock reaches the top's flops at a mean
+of 582.1 ps at SS and 333.2 ps at FF in flat timing.
 
 Cell counts are reported as figures, not targets (the plan, section Sizes):
-the lane synthesizes to 22,972 cells and routes at 34,043 (B 34,351), the
-top synthesizes to 42,572 and routes at 64,899 (B 65,194), and the chip
-with its four lanes at about 201,100 in A, where the statement of work
-estimates 119,000. `runs/top_size.rst` says what layout adds.
+the lane synthesizes to 23,239 cells and routes at 35,893, the top
+synthesizes to 42,542 and routes at 62,606, and the chip with its four
+lanes comes to 206,178 in A, where the statement of work estimates 119,000.
+`runs/top_size.rst` says what layout adds.
 
 ## What is closed and what is open
 
-**Stripe starts taken together: RTL 0a73a36, signed off at 9a376cc with
-open own checks.** The four inputs now take each stripe's first pixel in
-the same cycle, so a core reset never falls between the streams' stripe
-starts and the join keeps no record across a reset (the plan, section
-Lockstep and credits). Four new bench runs (`power_up_apart`,
-`both_resets_boundary`, `stall_two_resets`, `streams_restart`) fail on the
-earlier RTL and pass on it (`runs/stripe_starts.rst`). All six
-configurations were laid out again, and one
-`make signoff SIGNOFF_OPTIONS="-j 8 --record"` at 9a376cc gave SIGNOFF
-PASS for all six (28, 29, 29, 30, 28 and 29 checks; figures in
-`runs/signoff.csv`). It ended "not signed off" on our own checks: two of
-the top's SRAM clock pins miss their aim of 60 +/- 20 ps ahead of the
-flops (g_fine[3] at -14.0 ps, g_fine[0] at 31.1 ps, A and B), the lane's
-routed utilization is 55.5% against its band of 53 to 55% (A and B), and
-the lane's four-state reset simulation failed on its own stimulus, mended
-in fa1e6a0. The table below is still that of the run at c5c43a0; the new
-figures are in `runs/stripe_starts.rst` and `runs/signoff.csv`. The
-release bars and `make handoff` were not run on this layout, so no
-hand-off package matches it.
-
+**Stripe starts taken together: RTL 0a73a36, layout at 37cd448, SIGNOFF PASS in all six, two own checks open.**
+The four inputs take each stripe's first pixel in the same cycle, so a
+core reset never falls between the streams' stripe starts and the join
+keeps no record across a reset (the plan, section Lockstep and credits).
+Four bench runs (`power_up_apart`, `both_resets_boundary`,
+`stall_two_resets`, `streams_restart`) fail on the earlier RTL and pass on
+it (`runs/stripe_starts.rst`), and a fifth, `drop_back_to_back`, catches a
+mutant of the new RTL that sign-off's twelve runs leave
+(`runs/mutants.rst`). The tree step now feeds an SRAM clock pin that every
+near tap would land late through a chain of buffers from an earlier tap,
+which brought the top's SRAM clocks back within their aim and took 85 hold
+buffers off one of the lane's SRAMs (`runs/macro_clock_feeds.rst`). All six
+configurations were laid out again at 37cd448, and one
+`make signoff SIGNOFF_OPTIONS="-j 8 --record"` gave SIGNOFF PASS for all
+six (spindle_lane 28 checks, spindle_top 29, spindle_lane_b 29,
+spindle_top_b 30, spindle_lane_1200 28 and spindle_top_1200 29; figures in
+`runs/signoff.csv`). Every own check of A and B passed but the lane's
+floorplan check, and of the grade every one but flat timing, whose setup
+at SS misses by 5.6 ps at `fused_tdata[26]`: two hold buffers sit behind
+that port's buffer, and the output budget counts from a lane flop's clock
+in flat timing. The grade's own sign-off passes with the lanes' views.
+The lane's routed utilization is 55.4% in A and B, over our band of 53 to
+55%: the RTL added about 270 cells after the outline was fixed, and the
+outline stays for the top's floorplan. It is listed in `signoff/pending`
+(the plan, section Floorplan). `make signoff` ended "not signed off", on
+the lane's floorplan check in A and B and on the grade's flat timing. The release bars and `make handoff`
+were not run on this layout, so no hand-off package matches it.
 
 **The repairs at the resets are commit c5c43a0, signed off with the
 record.** Release 1.2's RTL had four faults at the resets, which the
@@ -113,7 +120,7 @@ for A, B and the 1.2 GHz grade at both levels, and every own check
 passed").
 The release bars were not applied to these layouts: `--release` compares
 with the record and refuses to write it, and a second whole run did not
-fit in the time. `signoff/pending` is empty.
+fit in the time. `signoff/pending` was empty then.
 
 Changed since release 1.2:
 
@@ -221,31 +228,41 @@ Changed since 1.0:
 
 Open, none of them a failing check:
 
-- The repaired layouts were signed off with the record, not with the
+- The layouts at 37cd448 were signed off with the record, not with the
   release bars, and `make handoff` has not been run on them; the hand-off
   packages written so far are release 1.2's.
-- The top's SRAM clocks g_fine[0] and g_fine[3] miss their aim and the
-  lane's utilization is over its band in the layout of 9a376cc
-  (`runs/stripe_starts.rst`). The bench has no direct check that the four
-  stripe starts transfer in one cycle, and exposure 1 is always the short
-  stream in the new runs. After a core reset a port drops pixels at one in
+- The lane's routed utilization is 55.4%, over our band of 53 to 55%
+  (above).
+- The grade misses setup at SS in flat timing on 14 fused output paths,
+  by 5.6 ps at worst (`fused_tdata[26]`, TNS -26.6 ps); the worst path has
+  two hold buffers after the port's buffer. The run at 9a376cc passed
+  there.
+- The bench has no direct check that the four stripe starts transfer in
+  one cycle; it sees that only through the fused data. Exposure 1 is the
+  short stream in the four runs of `runs/stripe_starts.rst`, and exposure 2
+  in `drop_back_to_back`. After a core reset a port drops pixels at one in
   three cycles until a stripe start.
 - The bench judges the write cut by `presetn` by the fused stripe that
   follows, so a second write of the same entry is not seen.
-- Of the mutants of the repaired RTL's draw, top mutant 1 (the core's
-  capture without its acknowledge term) is no longer caught, because the
-  apb reset run's aimed `STATUS` clear now misses its aim by 114 ps, and
-  mutant 15 (the join's `presetn` synchronizer stuck) is new and
-  uncaught. The earlier survivors stay with their answers; three proofs
-  are undecided (`make mutant-proofs-open` fails on them), and the rest
-  change only what no port shows or need a scene not found
+- Of the mutants of the current draw, top mutant 1 (the core's capture
+  without its acknowledge term) is not caught, because the apb reset run's
+  aimed `STATUS` clear misses its aim by 114 ps. Mutant 105 (the lane's
+  `steady` flag stuck) is caught by `drop_back_to_back` and
+  `streams_restart` in `make bench`, but not by sign-off's twelve runs,
+  which hold neither. The earlier survivors stay with their answers; three
+  proofs are undecided (`make mutant-proofs-open` fails on them), and the
+  rest change only what no port shows or need a scene not found
   (`runs/mutants.rst`).
-- The lanes' flops sit up to 9.5 ps after the top's at FF in flat timing,
-  0.5 ps inside the window, and the lanes' aim of 4 ps is a measured gap
+- Sign-off's coverage is 99.6% of lines and 99.5% of branches in the lane
+  and 99.8% and 99.6% at the top: its twelve runs never restart a stream
+  after a core reset (`rtl/lane_input.sv`, lines 221 and 222), which
+  `streams_restart` of `make bench` does.
+- The lanes' flops sit up to 9.1 ps before the top's at FF in flat timing,
+  0.9 ps inside the window, and the lanes' aim of 4 ps is a measured gap
   between the flow's extraction and sign-off's (`runs/lane_clock.rst`).
-- The top's insertion is 64% of the period (604.5 ps at SS); the trunk
-  that shortened it in an earlier trial broke the lanes' balance between
-  the corners (`runs/top_trunk.rst`).
+- The top's insertion is 62% of the period (582.1 ps at SS in flat
+  timing); the trunk that shortened it in an earlier trial broke the lanes'
+  balance between the corners (`runs/top_trunk.rst`).
 - The GDS files differ from build to build in their time stamps, so a
   top's sign-off needs its lane signed off again after any rebuild of the
   lane, even one that gives the same DEF.
@@ -258,11 +275,11 @@ Open, none of them a failing check:
 The grade builds the same RTL as A into the same outlines, pins, macros
 and layers at 833 ps (the plan, section The 1.2 GHz grade; the record
 `runs/grade.rst`). Its figures are in the table under Targets and results.
-In the run at c5c43a0 both levels sign off (SIGNOFF PASS, 28 checks at the
-lane and 29 at the top), and every own check of the grade passes: scan
-shift, four-state reset, targets, flat timing across both levels in both
-modes at SS and FF, setup by endpoint class, clock pins, floorplan, and the
-pins and outlines against A's abstracts. Release 1.2's grade signed off
+In the run at 37cd448 both levels sign off (SIGNOFF PASS, 28 checks at the
+lane and 29 at the top), and every own check of the grade passes but flat
+timing (above): scan shift, four-state reset, targets, setup by endpoint
+class, clock pins, floorplan, and the pins and outlines against A's
+abstracts. Release 1.2's grade signed off
 with the release bars at dc3fe50 (`runs/release_1_2.rst`). What it took is
 in `runs/grade.rst`: budgets of the lane's crossings from measured parts,
 no RVT buffers or delay cells at either level so that hold padding does not
@@ -278,8 +295,8 @@ Open for the grade:
   the lane and +110.0 ps at the top, reads +438.2 and +130.3 ps, and
   +394.6 and +86.7 ps with a 30% late derate) are release 1.2's and were
   not made again on the repaired layout.
-- The grade's mutant figures in this run are 90% / 95% in the lane and
-  90% / 85% at the top, with coverage 100% / 100% and 99.9% / 99.8%.
+- The grade's mutant figures in this run are 93.3% / 95% in the lane and
+  93.3% / 80% at the top, with coverage 99.6% / 99.5% and 99.8% / 99.6%.
 
 ## Building and testing
 
@@ -302,8 +319,8 @@ inputs), `make eco-spindle_lane`,
 `make final-spindle_top_1200` build the 1.2 GHz grade, `make checks-grade`
 runs our checks on it (with `make pins-match-LEVEL_1200` against A's
 abstracts) and `make handoff-1200` writes its package alone,
-`make bench` runs the testbench (the sign-off's twelve runs and the three
-longer reset tests), `make bench-faults` runs it on copies of
+`make bench` runs the testbench (the sign-off's twelve runs, seven more
+reset and stripe-start runs, and `power_up_apart` at eight seeds), `make bench-faults` runs it on copies of
 the RTL with one fault each, which must each trip their design assertion,
 `make checks` and `make checks-b` run our own checks (scan shift, four-state
 reset, targets, flat timing, setup by endpoint class, clock pins, floorplan,
@@ -312,8 +329,8 @@ the grade, and runs the whole sign-off of all six configurations and those
 checks.
 Each sign-off run takes `SIGNOFF_OPTIONS` (default `-j 8`). `make signoff`
 runs its steps as a graph, the lanes' sign-offs beside the top's build; in
-the run at c5c43a0 the six builds took 22 minutes, the lanes' sign-offs
-22 to 27 minutes and the tops' 63 to 71, most of it in mutants and DRC; the
+the run at 37cd448 the six builds took 28 minutes, the lanes' sign-offs
+24 to 27 minutes and the tops' 56 to 63, most of it in mutants and DRC; the
 three tops' sign-offs run one after another, four hours in all. Two top sign-offs side by side with a
 DRC draw ran out of the machine's 48 GB. `make excerpts` writes
 `runs/signoff_excerpts.rst` from the six sign-off reports of the working
